@@ -26,8 +26,9 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 
 .PHONY: all test functional model cases early check-floorplan \
-        slice-synth slice-floorplan slice-scan slice-pdn slice-place slice-cts slice-route slice-eco slice-views \
-        top-synth top-floorplan top-scan top-pdn top-place top-congestion idle-power clean
+        slice-synth slice-floorplan slice-scan slice-pdn slice-place slice-cts slice-route slice-eco slice-gds slice-views slice-views-placed \
+        top-synth top-floorplan top-scan top-pdn top-place top-congestion top-cts top-route top-eco top-gds \
+        slice-signoff top-signoff idle-power clean
 
 all: slice-place top-place
 
@@ -46,9 +47,10 @@ functional:
 	$(SIGNOFF) signoff/padang_mme.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_padang_mme
 
 # Constraints and taps: the placed slice and the synthesized top
-early: slice-views top-synth
+early: slice-views-placed top-synth
 	$(SIGNOFF) signoff/mme_slice.toml --early $(SLICE)/5_place.odb --out $(SIGNOFF_OUT)/early_mme_slice
-	$(SIGNOFF) signoff/padang_mme.toml --early $(TOP)/1_synth.v --out $(SIGNOFF_OUT)/early_padang_mme
+	$(SIGNOFF) signoff/padang_mme.toml --early $(TOP)/1_synth.v -D slice_views=$(SLICE)/views_placed \
+	  --out $(SIGNOFF_OUT)/early_padang_mme
 
 check-floorplan: slice-place
 	CHECK_DB=$(SLICE)/5_place.odb CHECK_LEVEL=mme_slice $(OPENROAD) tests/check_floorplan.tcl
@@ -127,20 +129,30 @@ slice-eco: slice-route
 	  $(addprefix --input ,$(SLICE)/7_route.odb flow/scripts/eco.tcl $(STAGE_TCL) constraints/mme_slice.sdc) -- \
 	  "$(SLICE_ENV) $(OPENROAD) flow/scripts/eco.tcl"
 
-# Hand-off views for the top, one session a corner; the abstract comes from
-# the same stage as the Liberty views
-SLICE_VIEW_SOURCE ?= 5_place
+slice-gds: slice-eco
+	$(STAGE) --output $(SLICE)/mme_slice.gds --log $(SLICE)/logs/9_gds.log \
+	  $(addprefix --input ,$(SLICE)/8_eco.odb flow/scripts/gds.sh) -- \
+	  "flow/scripts/gds.sh mme_slice $(SLICE)/8_eco.odb $(SLICE)/mme_slice.gds"
 
-slice-views: slice-place
-	$(STAGE) --output $(SLICE)/views/mme_slice_slow.lib --log $(SLICE)/logs/views_slow.log \
-	  $(addprefix --input ,$(SLICE)/$(SLICE_VIEW_SOURCE).odb flow/scripts/slice_views.tcl flow/scripts/load.tcl constraints/mme_slice.sdc) -- \
-	  "$(SLICE_ENV) STAGE_CORNERS=slow VIEW_SOURCE=$(SLICE_VIEW_SOURCE) $(OPENROAD) flow/scripts/slice_views.tcl"
-	$(STAGE) --output $(SLICE)/views/mme_slice_fast.lib --log $(SLICE)/logs/views_fast.log \
-	  $(addprefix --input ,$(SLICE)/$(SLICE_VIEW_SOURCE).odb flow/scripts/slice_views.tcl flow/scripts/load.tcl constraints/mme_slice.sdc) -- \
-	  "$(SLICE_ENV) STAGE_CORNERS=fast VIEW_SOURCE=$(SLICE_VIEW_SOURCE) $(OPENROAD) flow/scripts/slice_views.tcl"
-	$(STAGE) --output $(SLICE)/views/mme_slice_typical.lib --log $(SLICE)/logs/views_typical.log \
-	  $(addprefix --input ,$(SLICE)/$(SLICE_VIEW_SOURCE).odb flow/scripts/slice_views.tcl flow/scripts/load.tcl constraints/mme_slice.sdc) -- \
-	  "$(SLICE_ENV) STAGE_CORNERS=typical VIEW_SOURCE=$(SLICE_VIEW_SOURCE) $(OPENROAD) flow/scripts/slice_views.tcl"
+# Hand-off views for the top, one session a corner, from the routed and
+# extracted slice; the abstract comes from the same stage as the Liberty views.
+# CI's early check reads views of the placed slice, in a folder of their own.
+define slice_view
+	$(STAGE) --output $(SLICE)/$(2)/mme_slice_$(3).lib --log $(SLICE)/logs/$(2)_$(3).log \
+	  $(addprefix --input ,$(SLICE)/$(1).odb $(wildcard $(SLICE)/$(1).spef) \
+	    flow/scripts/slice_views.tcl flow/scripts/load.tcl constraints/mme_slice.sdc) -- \
+	  "$(SLICE_ENV) STAGE_CORNERS=$(3) VIEW_SOURCE=$(1) VIEW_FOLDER=$(SLICE)/$(2) $(OPENROAD) flow/scripts/slice_views.tcl"
+endef
+
+slice-views: slice-eco
+	$(call slice_view,8_eco,views,slow)
+	$(call slice_view,8_eco,views,fast)
+	$(call slice_view,8_eco,views,typical)
+
+slice-views-placed: slice-place
+	$(call slice_view,5_place,views_placed,slow)
+	$(call slice_view,5_place,views_placed,fast)
+	$(call slice_view,5_place,views_placed,typical)
 
 # ----------------------------------------------------------------------------
 # Top: padang_mme
@@ -188,6 +200,40 @@ top-congestion: top-place
 	$(STAGE) --output $(TOP)/reports/5_congestion.rpt --log $(TOP)/logs/5_congestion.log \
 	  $(addprefix --input ,$(TOP)/5_place.odb flow/scripts/congestion.tcl) -- \
 	  "$(TOP_ENV) STAGE_TOP_LAYER=M7 QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit -threads $(THREADS) flow/scripts/congestion.tcl"
+
+# Clock tree, routing, ECO and stream, as the slice's
+TOP_INPUTS = $(SLICE_VIEW_FILES) $(STAGE_TCL) constraints/padang_mme.sdc
+
+top-cts: top-place
+	$(STAGE) --output $(TOP)/6_cts.odb --log $(TOP)/logs/6_cts.log \
+	  $(addprefix --input ,$(TOP)/5_place.odb flow/scripts/cts.tcl $(TOP_INPUTS)) -- \
+	  "$(TOP_ENV) $(OPENROAD) flow/scripts/cts.tcl"
+
+top-route: top-cts
+	$(STAGE) --output $(TOP)/7_route.odb --log $(TOP)/logs/7_route.log \
+	  $(addprefix --input ,$(TOP)/6_cts.odb flow/scripts/route.tcl $(TOP_INPUTS)) -- \
+	  "$(TOP_ENV) $(OPENROAD) flow/scripts/route.tcl"
+
+top-eco: top-route
+	$(STAGE) --output $(TOP)/8_eco.odb --log $(TOP)/logs/8_eco.log \
+	  $(addprefix --input ,$(TOP)/7_route.odb flow/scripts/eco.tcl $(TOP_INPUTS)) -- \
+	  "$(TOP_ENV) $(OPENROAD) flow/scripts/eco.tcl"
+
+top-gds: top-eco slice-gds
+	$(STAGE) --output $(TOP)/padang_mme.gds --log $(TOP)/logs/9_gds.log \
+	  $(addprefix --input ,$(TOP)/8_eco.odb $(SLICE)/mme_slice.gds $(SLICE)/views/mme_slice.lef flow/scripts/gds.sh) -- \
+	  "flow/scripts/gds.sh padang_mme $(TOP)/8_eco.odb $(TOP)/padang_mme.gds \
+	   $(SLICE)/views/mme_slice.lef $(SLICE)/mme_slice.gds"
+
+# ----------------------------------------------------------------------------
+# Sign-off, slice first
+# ----------------------------------------------------------------------------
+
+slice-signoff: slice-gds slice-views
+	$(SIGNOFF) signoff/mme_slice.toml --out $(SIGNOFF_OUT)/mme_slice
+
+top-signoff: top-gds slice-signoff
+	$(SIGNOFF) signoff/padang_mme.toml --out $(SIGNOFF_OUT)/padang_mme
 
 # ----------------------------------------------------------------------------
 # Idle power against the workload's, from the placed levels

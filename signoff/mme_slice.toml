@@ -3,6 +3,12 @@
 include = "signoff/mme_slice.limits.toml"
 design  = "designs/mme_slice.json"
 
+# Layout from the flow's ECO stage, streamed by flow/scripts/gds.sh
+[files]
+synth = "build/mme_slice/1_synth.v"
+odb   = "build/mme_slice/8_eco.odb"
+gds   = "build/mme_slice/mme_slice.gds"
+
 # Scan chains are stitched after synthesis, so the RTL ties its scan outputs low
 [[inserted]]
 hold   = { scan_en = 0 }

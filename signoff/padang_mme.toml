@@ -3,6 +3,12 @@
 include = "signoff/padang_mme.limits.toml"
 design  = "design.json"
 
+# Layout from the flow's ECO stage, streamed by flow/scripts/gds.sh
+[files]
+synth = "build/padang_mme/1_synth.v"
+odb   = "build/padang_mme/8_eco.odb"
+gds   = "build/padang_mme/padang_mme.gds"
+
 # Scan chains are stitched after synthesis, so the RTL ties its scan outputs low
 [[inserted]]
 hold   = { scan_en = 0 }
@@ -31,14 +37,15 @@ sdc  = ["constraints/padang_mme.sdc"]
 # Slices
 # ----------------------------------------------------------------------------
 
-# The slice's views come from its own flow; until it is routed they are the
-# placed slice's (see the Makefile's SLICE_VIEW_SOURCE)
+# The slice's views come from its routed and extracted database; CI's early
+# check reads the placed slice's (see the Makefile)
 [vars]
 slice_views = "build/mme_slice/views"
 
 [[macro]]
 name = "mme_slice"
 lef  = "$slice_views/mme_slice.lef"
+gds  = "build/mme_slice/mme_slice.gds"
 lib  = { slow = "$slice_views/mme_slice_slow.lib", typical = "$slice_views/mme_slice_typical.lib", fast = "$slice_views/mme_slice_fast.lib" }
 
 # ----------------------------------------------------------------------------

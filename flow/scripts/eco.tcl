@@ -95,7 +95,10 @@ if {$changed > 0} {
 
 set antennas [check_antennas -report_file $build/reports/8_eco_antennas.rpt]
 
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+filler_placement [list \
+  FILLER_ASAP7_75t_R  FILLERxp5_ASAP7_75t_R \
+  FILLER_ASAP7_75t_L  FILLERxp5_ASAP7_75t_L \
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL]
 global_connect
 check_placement -verbose
 
