@@ -28,7 +28,7 @@ OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 .PHONY: all test functional model cases early check-floorplan \
         slice-synth slice-floorplan slice-scan slice-pdn slice-place slice-cts slice-route slice-eco slice-gds slice-views slice-views-placed \
         top-synth top-floorplan top-scan top-pdn top-place top-congestion top-cts top-route top-eco top-gds \
-        slice-signoff top-signoff idle-power clean
+        slice-signoff top-signoff idle-power vt-share clean
 
 all: slice-place top-place
 
@@ -171,7 +171,7 @@ top-synth:
 
 TOP_ENV = PROJECT_ROOT=$(PROJECT_ROOT) STAGE_BUILD=$(TOP) STAGE_DESIGN=padang_mme \
           SLICE_VIEWS=$(PROJECT_ROOT)/$(SLICE)/views PLACE_DENSITY=0.55 \
-          STAGE_CHAINS=$(PROJECT_ROOT)/flow/scripts/top_chains.tcl
+          STAGE_CHAINS=$(PROJECT_ROOT)/flow/scripts/top_chains.tcl STAGE_RECOVER_POWER=1
 SLICE_VIEW_FILES = $(SLICE)/views/mme_slice.lef $(SLICE)/views/mme_slice_slow.lib $(SLICE)/views/mme_slice_fast.lib
 
 top-floorplan: top-synth slice-views
@@ -236,13 +236,23 @@ top-signoff: top-gds slice-signoff
 	$(SIGNOFF) signoff/padang_mme.toml --out $(SIGNOFF_OUT)/padang_mme
 
 # ----------------------------------------------------------------------------
-# Idle power against the workload's, from the placed levels
+# Idle power and threshold-voltage share, from the final databases
 # ----------------------------------------------------------------------------
 
-POWER := $(BUILD)/power
+POWER       := $(BUILD)/power
+POWER_SLICE ?= $(SLICE)/8_eco
+POWER_TOP   ?= $(TOP)/8_eco
 
-idle-power: slice-place top-place
-	POWER_BUILD=$(POWER) THREADS=4 tests/power/run_idle_power.sh
+idle-power: slice-eco top-eco
+	SLICE_DB=$(POWER_SLICE).odb TOP_DB=$(POWER_TOP).odb \
+	  SLICE_SPEF=$(wildcard $(POWER_SLICE).spef) TOP_SPEF=$(wildcard $(POWER_TOP).spef) \
+	  POWER_REQUIRE_TREE=1 POWER_BUILD=$(POWER) THREADS=4 tests/power/run_idle_power.sh
+
+VT_SLICE_DB ?= $(SLICE)/8_eco.odb
+VT_TOP_DB   ?= $(TOP)/8_eco.odb
+
+vt-share: slice-eco top-eco
+	VT_SLICE=$(VT_SLICE_DB) VT_TOP=$(VT_TOP_DB) $(OPENROAD) tests/vt/check_vt_share.tcl
 
 clean:
 	rm -rf $(BUILD)/mme_slice $(BUILD)/padang_mme

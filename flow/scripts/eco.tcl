@@ -45,6 +45,14 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 repair_design -slew_margin 10 -cap_margin 10
+
+# The top's synthesis leaves over a third of its cells SLVT, above the 32%
+# limit. Cells off the critical paths go back to slower flavours, which share
+# the SLVT cells' pins, or to smaller sizes, while every path keeps 15 ps.
+if {[info exists ::env(STAGE_RECOVER_POWER)]} {
+  repair_timing -recover_power 100 -setup_margin 15
+}
+
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap
 repair_timing -hold -hold_margin 10.0 -max_buffer_percent 10
 
@@ -54,14 +62,17 @@ join_fences
 detailed_placement
 
 # The nets of every new, resized or moved cell lose their wires, so that the
-# incremental route and the detailed router build them again.
+# incremental route and the detailed router build them again. A cell that
+# changed only its flavour keeps its pins, and its wires stay.
 set touched [dict create]
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name]} {
     lassign [dict get $before $name] master location
-    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+    set flavourless [regsub {_(R|L|SL)$} $master ""]
+    if {$flavourless eq [regsub {_(R|L|SL)$} [[$inst getMaster] getName] ""] \
+        && $location eq [$inst getLocation]} {
       continue
     }
   }

@@ -185,7 +185,7 @@ add_pdn_connect -grid slice -layers {M8 M9} -cut_pitch $via8_pitch
 pdngen
 
 # ----------------------------------------------------------------------------
-# Bumps
+# Bump array
 # ----------------------------------------------------------------------------
 
 # A full-area array at a 45 um pitch, centred on the die, with one row on the
@@ -215,6 +215,267 @@ set spine_centre [expr {($north_bottom + $south_top) / 2.0}]
 set reach_x [expr {int(($centre_x - $bump_pad / 2) / $bump_pitch)}]
 set reach_y [expr {int(min($spine_centre, $die_height - $spine_centre - $bump_pad / 2) / $bump_pitch)}]
 
+# ----------------------------------------------------------------------------
+# Supply joins
+# ----------------------------------------------------------------------------
+
+# pdngen builds each slice's mesh on its own, so VDD_SW would be eight
+# pieces and each slice's VSS mesh would meet the top's VSS only inside the
+# slice. M8 straps of both rails therefore continue across every channel
+# (VSS drops to the channel's M7 and M9 straps there, and the channel's VDD
+# via stacks give way: its M7 and M9 straps still meet at the spine), and a
+# few M9 VDD_SW straps per slice column continue across the spine, where the
+# spine's M9 straps in their way and their vias are removed.
+set spine_crossings 4
+
+proc strap_boxes {net layer {inside {}}} {
+  set boxes {}
+  foreach wire [[$::block findNet $net] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} {
+        continue
+      }
+      if {$inside ne {} && ([$box xMin] < [$inside xMin] || [$box xMax] > [$inside xMax] \
+          || [$box yMin] < [$inside yMin] || [$box yMax] > [$inside yMax])} {
+        continue
+      }
+      lappend boxes $box
+    }
+  }
+  return $boxes
+}
+
+# The via that pdngen placed where a strap of one layer crosses the next
+proc crossing_via {net bottom width height} {
+  foreach wire [[$::block findNet $net] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] || [$box getBlockVia] eq "NULL"} {
+        continue
+      }
+      set via [$box getBlockVia]
+      if {[[$via getBottomLayer] getName] eq $bottom \
+          && [$box getDX] == $width && [$box getDY] == $height} {
+        return $via
+      }
+    }
+  }
+  error "pdn: no $bottom via of $width x $height on $net to copy"
+}
+
+proc overlap {low_a high_a low_b high_b} {
+  return [expr {min($high_a, $high_b) > max($low_a, $low_b)}]
+}
+
+set join_wire [dict create]
+foreach net {VDD_SW VSS} {
+  dict set join_wire $net [odb::dbSWire_create [$block findNet $net] ROUTED]
+}
+
+proc join_box {net layer x0 y0 x1 y1} {
+  odb::dbSBox_create [dict get $::join_wire $net] [[ord::get_db_tech] findLayer $layer] \
+    $x0 $y0 $x1 $y1 STRIPE
+}
+
+proc join_via {net via x y} {
+  odb::dbSBox_create [dict get $::join_wire $net] $via $x $y STRIPE
+}
+
+# Remove the other nets' shapes on a layer that stand closer than the strap
+# spacing to a join, with their vias, and count them
+proc clear_join {net layer x0 y0 x1 y1} {
+  set clear   [expr {round([dict get $::strap_spacing $layer] * $::dbu)}]
+  set removed 0
+  foreach other {VDD VDD_SW VSS} {
+    if {$other eq $net} {
+      continue
+    }
+    foreach box [strap_boxes $other $layer] {
+      if {[$box xMin] >= $x1 + $clear || [$box xMax] <= $x0 - $clear \
+          || [$box yMin] >= $y1 + $clear || [$box yMax] <= $y0 - $clear} {
+        continue
+      }
+      foreach wire [[$::block findNet $other] getSWires] {
+        foreach via [$wire getWires] {
+          if {![$via isVia] || [$via xMin] >= [$box xMax] || [$via xMax] <= [$box xMin] \
+              || [$via yMin] >= [$box yMax] || [$via yMax] <= [$box yMin]} {
+            continue
+          }
+          set definition [$via getBlockVia]
+          if {$definition eq "NULL"} {
+            set definition [$via getTechVia]
+          }
+          if {[[$definition getBottomLayer] getName] eq $layer \
+              || [[$definition getTopLayer] getName] eq $layer} {
+            odb::dbSBox_destroy $via
+          }
+        }
+      }
+      odb::dbSBox_destroy $box
+      incr removed
+    }
+  }
+  return $removed
+}
+
+set m8_width [expr {round([dict get $strap_width M8] * $dbu)}]
+set m7_width [expr {round([dict get $strap_width M7] * $dbu)}]
+set m9_width [expr {round([dict get $strap_width M9] * $dbu)}]
+set via78 [crossing_via VSS M7 $m7_width $m8_width]
+set via89 [crossing_via VSS M8 $m8_width $m9_width]
+
+set north_row {}
+set south_row {}
+foreach inst [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $slices] {
+  if {[$inst getOrient] eq "R0"} {
+    lappend north_row $inst
+  } else {
+    lappend south_row $inst
+  }
+}
+
+# Channels on M8
+set channel_joins [dict create VDD_SW 0 VSS 0]
+set channel_vias  0
+set channel_pads  0
+foreach row [list $north_row $south_row] {
+  foreach west [lrange $row 0 end-1] east [lrange $row 1 end] {
+    foreach net {VDD_SW VSS} {
+      set east_straps [dict create]
+      foreach box [strap_boxes $net M8 [$east getBBox]] {
+        dict set east_straps "[$box yMin] [$box yMax]" $box
+      }
+      foreach box [strap_boxes $net M8 [$west getBBox]] {
+        set key "[$box yMin] [$box yMax]"
+        if {![dict exists $east_straps $key]} {
+          continue
+        }
+        set x0 [expr {[$box xMax] - $m8_width}]
+        set x1 [expr {[[dict get $east_straps $key] xMin] + $m8_width}]
+        incr channel_pads [clear_join $net M8 $x0 [$box yMin] $x1 [$box yMax]]
+        join_box $net M8 $x0 [$box yMin] $x1 [$box yMax]
+        dict incr channel_joins $net
+        if {$net ne "VSS"} {
+          continue
+        }
+        foreach {layer via} [list M7 $via78 M9 $via89] {
+          foreach strap [strap_boxes VSS $layer] {
+            if {[overlap [$strap xMin] [$strap xMax] [[$west getBBox] xMax] [[$east getBBox] xMin]] \
+                && [overlap [$strap yMin] [$strap yMax] [$box yMin] [$box yMax]]} {
+              join_via VSS $via [expr {([$strap xMin] + [$strap xMax]) / 2}] \
+                [expr {([$box yMin] + [$box yMax]) / 2}]
+              incr channel_vias
+            }
+          }
+        }
+      }
+    }
+  }
+}
+puts [format "pdn: %d VDD_SW and %d VSS M8 straps cross the channels, %d VSS vias there, %d M8 pads removed" \
+  [dict get $channel_joins VDD_SW] [dict get $channel_joins VSS] $channel_vias $channel_pads]
+
+# Spine on M9. A crossing keeps clear of the spine's bump pads and of the
+# channel straps, and displaces at most two spine straps.
+set m9_clear    [expr {round([dict get $strap_spacing M9] * $dbu)}]
+set spine_low   [expr {round($south_top * $dbu)}]
+set spine_high  [expr {round($north_bottom * $dbu)}]
+set spine_pads  {}
+for {set column [expr {-$reach_x}]} {$column <= $reach_x} {incr column} {
+  set x [expr {$centre_x + $column * $bump_pitch}]
+  lappend spine_pads [expr {round(($x - $bump_pad / 2.0) * $dbu) - $m9_clear}] \
+                     [expr {round(($x + $bump_pad / 2.0) * $dbu) + $m9_clear}]
+}
+
+set spine_straps {}
+set fixed_straps {}
+foreach net $always_on {
+  foreach box [strap_boxes $net M9] {
+    if {[$box yMin] >= $spine_low && [$box yMax] <= $spine_high} {
+      lappend spine_straps [list $net $box]
+    } elseif {[$box yMin] < $spine_high && [$box yMax] > $spine_low} {
+      lappend fixed_straps $box
+    }
+  }
+}
+
+set removed [dict create VDD 0 VSS 0]
+set removed_vias 0
+foreach north $north_row south $south_row {
+  set south_straps [dict create]
+  foreach box [strap_boxes VDD_SW M9 [$south getBBox]] {
+    dict set south_straps "[$box xMin] [$box xMax]" $box
+  }
+
+  set candidates {}
+  foreach box [strap_boxes VDD_SW M9 [$north getBBox]] {
+    set key "[$box xMin] [$box xMax]"
+    if {![dict exists $south_straps $key]} {
+      continue
+    }
+    set low  [expr {[$box xMin] - $m9_clear}]
+    set high [expr {[$box xMax] + $m9_clear}]
+    set clear 1
+    foreach {pad_low pad_high} $spine_pads {
+      if {[overlap $low $high $pad_low $pad_high]} {
+        set clear 0
+      }
+    }
+    foreach strap $fixed_straps {
+      if {[overlap $low $high [$strap xMin] [$strap xMax]]} {
+        set clear 0
+      }
+    }
+    set displaced {}
+    foreach entry $spine_straps {
+      set strap [lindex $entry 1]
+      if {[overlap $low $high [$strap xMin] [$strap xMax]]} {
+        lappend displaced $entry
+      }
+    }
+    if {$clear && [llength $displaced] <= 2} {
+      lappend candidates [list $box [dict get $south_straps $key] $displaced]
+    }
+  }
+  set candidates [lsort -command {apply {{a b} {
+    expr {[[lindex $a 0] xMin] - [[lindex $b 0] xMin]}}}} $candidates]
+  if {[llength $candidates] < $spine_crossings} {
+    error "pdn: [$north getName] has [llength $candidates] clear M9 crossings of the spine, expected $spine_crossings"
+  }
+
+  # Spread the crossings evenly over the candidates
+  set step [expr {double([llength $candidates] - 1) / max(1, $spine_crossings - 1)}]
+  set crossings {}
+  for {set index 0} {$index < $spine_crossings} {incr index} {
+    lassign [lindex $candidates [expr {int(round($index * $step))}]] upper lower displaced
+    foreach entry $displaced {
+      lassign $entry net strap
+      foreach wire [[$block findNet $net] getSWires] {
+        foreach via [$wire getWires] {
+          if {[$via isVia] && [$via getBlockVia] ne "NULL" \
+              && [[[$via getBlockVia] getTopLayer] getName] eq "M9" \
+              && [$via xMin] >= [$strap xMin] && [$via xMax] <= [$strap xMax] \
+              && [$via yMin] >= [$strap yMin] && [$via yMax] <= [$strap yMax]} {
+            odb::dbSBox_destroy $via
+            incr removed_vias
+          }
+        }
+      }
+      odb::dbSBox_destroy $strap
+      dict incr removed $net
+    }
+    join_box VDD_SW M9 [$upper xMin] [expr {[$lower yMax] - $m9_width}] \
+      [$upper xMax] [expr {[$upper yMin] + $m9_width}]
+    lappend crossings [format %.3f [microns [expr {([$upper xMin] + [$upper xMax]) / 2}]]]
+  }
+  puts "pdn: [$north getName] and [$south getName] join on M9 at x [join $crossings {, }] um"
+}
+puts [format "pdn: spine gives up %d VDD and %d VSS M9 straps, %d vias" \
+  [dict get $removed VDD] [dict get $removed VSS] $removed_vias]
+
+# ----------------------------------------------------------------------------
+# Bumps
+# ----------------------------------------------------------------------------
+
 proc strap_points {net x y} {
   set half [expr {$::bump_pad / 2.0}]
   set points {}
@@ -237,6 +498,7 @@ proc strap_points {net x y} {
 set bumps [open $build/bumps.csv w]
 puts $bumps "name,net,x_um,y_um,pad_um,m9_straps"
 set count [dict create VDD 0 VDD_SW 0 VSS 0]
+set sources [dict create VDD {} VDD_SW {} VSS {}]
 for {set row [expr {-$reach_y}]} {$row <= $reach_y} {incr row} {
   set map {}
   for {set column [expr {-$reach_x}]} {$column <= $reach_x} {incr column} {
@@ -249,7 +511,11 @@ for {set row [expr {-$reach_y}]} {$row <= $reach_y} {incr row} {
     } else {
       set net VDD_SW
     }
-    set straps [llength [strap_points $net $x $y]]
+    set points [strap_points $net $x $y]
+    set straps [llength $points]
+    foreach point $points {
+      dict lappend sources $net [format {["M9", %.3f, %.3f]} $point $y]
+    }
     if {$straps == 0} {
       error [format "pdn: bump at %.3f %.3f um has no %s strap on M9 under its pad" $x $y $net]
     }
@@ -261,6 +527,22 @@ for {set row [expr {-$reach_y}]} {$row <= $reach_y} {incr row} {
   puts [format "bumps at y %7.3f: %s" $y [join $map]]
 }
 close $bumps
+
+# Sign-off feeds each supply at the M9 straps under its pads. The list is
+# committed as signoff/padang_mme.power.toml, which must equal this copy.
+set handle [open $build/power_sources.toml w]
+puts $handle "# Generated by flow/scripts/top_pdn.tcl from the bump plan: one feed point on"
+puts $handle "# each M9 strap under each 20 um pad. Do not edit; copy it from the build."
+puts $handle ""
+puts $handle "\[power\]"
+dict for {net points} $sources {
+  puts $handle "sources.$net = \["
+  foreach point $points {
+    puts $handle "  $point,"
+  }
+  puts $handle "\]"
+}
+close $handle
 puts "bumps: [dict get $count VDD_SW] VDD_SW, [dict get $count VDD] VDD, [dict get $count VSS] VSS"
 
 write_db $build/4_pdn.odb

@@ -10,7 +10,8 @@ import sys
 SLICES = [f"u_slice_{index}" for index in range(8)]
 GROUPS = ["clock", "registers", "combinational", "total"]
 KEYS = ["nets_simulated", "nets_annotated", "registers", "registers_annotated", "clock_nets_unmatched",
-        "sequential", "combinational", "clock", "total", "clock_estimate"]
+        "sequential", "combinational", "clock", "total", "clock_estimate", "clock_tree", "clock_tree_cells",
+        "clock_root_per_ns", "parasitics_extracted", "clock_ports_stopped"]
 
 
 def read_power(path, instances, problems):
@@ -34,6 +35,11 @@ def read_power(path, instances, problems):
                 continue
             if figures[(name, "nets_annotated")] == 0 or figures[(name, "registers_annotated")] == 0:
                 problems.append(f"{path}: {name} has no annotated activity")
+            tree = figures[(name, "clock_tree")] == 1
+            if tree and figures[(name, "clock_estimate")] != 0:
+                problems.append(f"{path}: {name} adds a clock estimate to a built tree")
+            if run == "workload" and figures[(name, "clock_root_per_ns")] <= 0:
+                problems.append(f"{path}: {name} has no activity at the clock root")
             clock = figures[(name, "clock")] + figures[(name, "clock_estimate")]
             levels[name] = {
                 "clock":         clock,
@@ -41,6 +47,8 @@ def read_power(path, instances, problems):
                 "combinational": figures[(name, "combinational")],
                 "total":         figures[(name, "total")] + figures[(name, "clock_estimate")],
                 "estimate":      figures[(name, "clock_estimate")],
+                "tree":          (tree, figures[(name, "clock_tree_cells")],
+                                  figures[(name, "parasitics_extracted")] == 1),
                 "annotated":     (figures[(name, "nets_annotated")], figures[(name, "nets_simulated")],
                                   figures[(name, "registers_annotated")], figures[(name, "registers")]),
             }
@@ -67,6 +75,9 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--limit", type=float, required=True)
     parser.add_argument("--plan", type=float, required=True)
+    parser.add_argument("--slice-db", default="slice database")
+    parser.add_argument("--top-db", default="top database")
+    parser.add_argument("--require-tree", action="store_true", help="fail where the clock tree is estimated")
     arguments = parser.parse_args()
 
     problems = []
@@ -92,6 +103,28 @@ def main():
                   f"{registers:.0f} of {register_total:.0f} registers, "
                   f"clock estimate {figures['estimate'] * 1e3:.3f} mW")
 
+    # Clock network of each level, from the first run that reports it
+    clock_sources = {}
+    for label, database, level in (("mme_slice", arguments.slice_db, slices),
+                                   ("padang_mme", arguments.top_db, top)):
+        runs = sorted((level or {}).items())
+        if not runs:
+            continue
+        trees = {figures["tree"] for _, figures in runs}
+        if len(trees) != 1:
+            problems.append(f"{label}: runs disagree on the clock tree")
+        tree, cells, extracted = runs[0][1]["tree"]
+        parasitics = "extracted parasitics" if extracted else "placement estimates"
+        if tree:
+            clock_sources[label] = "tree"
+            print(f"clock {label}: built tree of {cells:.0f} buffers and inverters in {database}, "
+                  f"{parasitics}, no estimate added")
+        else:
+            clock_sources[label] = "estimate"
+            print(f"clock {label}: no tree in {database}, clock network estimated, {parasitics}")
+            if arguments.require_tree:
+                problems.append(f"{label}: the clock tree is estimated, a built one is required")
+
     if problems or not slices or not top or len(slices) != 2 * len(SLICES) or len(top) != 2:
         for problem in problems:
             print(f"FAIL idle_power: {problem}")
@@ -110,10 +143,11 @@ def main():
         print(f"plan: within {arguments.plan * 100:.0f}%")
     else:
         print(f"plan: above {arguments.plan * 100:.0f}%")
+    clocks = f"clock tree: slice {clock_sources['mme_slice']}, top {clock_sources['padang_mme']}"
     if engine_ratio > arguments.limit:
-        print(f"FAIL idle_power: {engine_ratio * 100:.2f}% of full load, limit {arguments.limit * 100:.0f}%")
+        print(f"FAIL idle_power: {engine_ratio * 100:.2f}% of full load, limit {arguments.limit * 100:.0f}%, {clocks}")
         return 1
-    print(f"PASS idle_power: {engine_ratio * 100:.2f}% of full load, limit {arguments.limit * 100:.0f}%")
+    print(f"PASS idle_power: {engine_ratio * 100:.2f}% of full load, limit {arguments.limit * 100:.0f}%, {clocks}")
     return 0
 
 

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # ============================================================================
 # run_idle_power.sh
-# Idle against workload power of the placed engine
+# Idle against workload power of the engine
 # ============================================================================
 
 set -euo pipefail
@@ -12,8 +12,6 @@ cd "$project"
 out=${POWER_BUILD:-build/power}
 threads=${THREADS:-4}
 period_ns=1.0667
-slice_db=${SLICE_DB:-build/mme_slice/5_place.odb}
-top_db=${TOP_DB:-build/padang_mme/5_place.odb}
 scope=padang_mme_power_tb/bench/dut
 simulator=$out/sim/padang_mme_power_tb
 
@@ -23,6 +21,27 @@ fail() {
   echo "FAIL idle_power: $*"
   exit 1
 }
+
+# ----------------------------------------------------------------------------
+# Databases
+# ----------------------------------------------------------------------------
+
+# Each level's database is named, never guessed: the power script finds its
+# clock tree or states that it estimates one, and the check reports which.
+[[ -n ${SLICE_DB:-} ]] || fail "SLICE_DB is not set"
+[[ -n ${TOP_DB:-} ]]   || fail "TOP_DB is not set"
+slice_db=$SLICE_DB
+top_db=$TOP_DB
+slice_spef=${SLICE_SPEF:-}
+top_spef=${TOP_SPEF:-}
+for file in "$slice_db" "$top_db" $slice_spef $top_spef; do
+  [[ -f $file ]] || fail "no file $file"
+done
+
+require=()
+if [[ ${POWER_REQUIRE_TREE:-0} == 1 ]]; then
+  require=(--require-tree)
+fi
 
 # ----------------------------------------------------------------------------
 # Simulation build
@@ -107,19 +126,34 @@ done
 # Power
 # ----------------------------------------------------------------------------
 
+# The top sees each slice through a typical view written from the slice
+# database used here. A view of a placed slice would load the slice's clock
+# pin with every sink, which the slice's own tree already counts.
+slice_stage=$(basename "$slice_db" .odb)
+views=$out/views
+if [[ ! -f $views/mme_slice_typical.lib || $slice_db -nt $views/mme_slice_typical.lib
+      || $(cat "$views/source" 2>/dev/null) != "$slice_db" ]]; then
+  rm -rf "$views"
+  PROJECT_ROOT=$project STAGE_BUILD=$(dirname "$slice_db") VIEW_SOURCE=$slice_stage STAGE_CORNERS=typical \
+    VIEW_FOLDER=$views openroad -no_init -no_splash -exit -threads "$threads" flow/scripts/slice_views.tcl \
+    > "$out/slice_view.log" 2>&1 || fail "slice view, see $out/slice_view.log"
+  [[ -f $views/mme_slice_typical.lib ]] || fail "no slice view in $views, see $out/slice_view.log"
+  echo "$slice_db" > "$views/source"
+fi
+
 # Each level is reported even when the other cannot be, and the check fails on
 # whatever is missing.
 status=0
-PROJECT_ROOT=$project POWER_LEVEL=mme_slice POWER_DB=$slice_db POWER_RUNS="${slice_runs[*]}" \
+PROJECT_ROOT=$project POWER_LEVEL=mme_slice POWER_DB=$slice_db POWER_SPEF=$slice_spef POWER_RUNS="${slice_runs[*]}" \
   POWER_OUT=$out/mme_slice.power \
   openroad -no_init -no_splash -exit -threads "$threads" tests/power/idle_power.tcl > "$out/mme_slice.log" 2>&1 \
   || { echo "FAIL idle_power: slice power, see $out/mme_slice.log"; rm -f "$out/mme_slice.power"; status=1; }
 
-PROJECT_ROOT=$project POWER_LEVEL=padang_mme POWER_DB=$top_db POWER_RUNS="${top_runs[*]}" \
-  POWER_OUT=$out/padang_mme.power SLICE_VIEWS=$project/build/mme_slice/views \
+PROJECT_ROOT=$project POWER_LEVEL=padang_mme POWER_DB=$top_db POWER_SPEF=$top_spef POWER_RUNS="${top_runs[*]}" \
+  POWER_OUT=$out/padang_mme.power SLICE_VIEWS=$views \
   openroad -no_init -no_splash -exit -threads "$threads" tests/power/idle_power.tcl > "$out/padang_mme.log" 2>&1 \
   || { echo "FAIL idle_power: top power, see $out/padang_mme.log"; rm -f "$out/padang_mme.power"; status=1; }
 
 python3 tests/power/check_idle_power.py --slice "$out/mme_slice.power" --top "$out/padang_mme.power" \
-  --limit 0.15 --plan 0.08 || status=1
+  --slice-db "$slice_db" --top-db "$top_db" --limit 0.15 --plan 0.08 "${require[@]}" || status=1
 exit $status
