@@ -232,7 +232,10 @@ top-gds: top-eco slice-gds
 slice-signoff: slice-gds slice-views
 	$(SIGNOFF) signoff/mme_slice.toml --out $(SIGNOFF_OUT)/mme_slice
 
+# The committed feed points must be the grid stage's
 top-signoff: top-gds slice-signoff
+	cmp $(TOP)/power_sources.toml signoff/padang_mme.power.toml || \
+	  { echo "signoff/padang_mme.power.toml differs from the grid's feed points"; exit 1; }
 	$(SIGNOFF) signoff/padang_mme.toml --out $(SIGNOFF_OUT)/padang_mme
 
 # ----------------------------------------------------------------------------

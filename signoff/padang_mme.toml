@@ -1,6 +1,7 @@
 # padang_mme: the always-on top level with eight slice partitions
 
-include = "signoff/padang_mme.limits.toml"
+# The drop analysis's feed points under the bumps come from the grid stage
+include = ["signoff/padang_mme.limits.toml", "signoff/padang_mme.power.toml"]
 design  = "design.json"
 
 # Layout from the flow's ECO stage, streamed by flow/scripts/gds.sh

@@ -44,6 +44,66 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# Logic without loads
+# Stitching the slice's chains gave its scan outputs nets of their own, and
+# left the RTL's tie and buffer on nets that still carry the ports' names
+# and reach nothing; written out, those names join the tie to the port.
+# Cells whose outputs drive no pin and no port go, with their nets, until
+# none is left. The tree builder's dummy loads on clock nets stay.
+set swept 0
+set swept_nets {}
+while 1 {
+  set unloaded {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ni {CORE CORE_TIEHIGH CORE_TIELOW} || [$inst isDoNotTouch]} {
+      continue
+    }
+    set outputs 0
+    set loaded  0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        set loaded 1
+      }
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      incr outputs
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+        set loaded 1
+      }
+    }
+    if {$outputs > 0 && !$loaded} {
+      lappend unloaded $inst
+    }
+  }
+  if {[llength $unloaded] == 0} {
+    break
+  }
+  foreach inst $unloaded {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend nets $net
+      }
+    }
+    puts "eco: [$inst getName] ([[$inst getMaster] getName]) drives nothing, removed"
+    odb::dbInst_destroy $inst
+    incr swept
+    foreach net [lsort -unique $nets] {
+      if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+        set swept_nets [lsearch -all -inline -not -exact $swept_nets $net]
+      } else {
+        lappend swept_nets $net
+      }
+    }
+  }
+}
+puts "eco: $swept cells without loads removed"
+
 repair_design -slew_margin 10 -cap_margin 10
 
 # The top's synthesis leaves over a third of its cells SLVT, above the 32%
@@ -64,8 +124,12 @@ detailed_placement
 # The nets of every new, resized or moved cell lose their wires, so that the
 # incremental route and the detailed router build them again. A cell that
 # changed only its flavour keeps its pins, and its wires stay.
+# The nets that fed swept cells are routed again too, without their stubs
 set touched [dict create]
-set changed 0
+foreach net [lsort -unique $swept_nets] {
+  dict set touched [$net getName] $net
+}
+set changed $swept
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name]} {
