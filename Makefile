@@ -28,7 +28,8 @@ OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 .PHONY: all test functional model cases early check-floorplan \
         slice-synth slice-floorplan slice-scan slice-pdn slice-place slice-cts slice-route slice-eco slice-gds slice-views slice-views-placed \
         top-synth top-floorplan top-scan top-pdn top-place top-congestion top-cts top-route top-eco top-gds \
-        slice-signoff top-signoff idle-power vt-share clean
+        slice-signoff top-signoff idle-power vt-share check-floorplan-top \
+        scan-shift gate-sim flat-timing signoff clean
 
 all: slice-place top-place
 
@@ -54,6 +55,9 @@ early: slice-views-placed top-synth
 
 check-floorplan: slice-place
 	CHECK_DB=$(SLICE)/5_place.odb CHECK_LEVEL=mme_slice $(OPENROAD) tests/check_floorplan.tcl
+
+check-floorplan-top: top-place
+	CHECK_DB=$(TOP)/5_place.odb CHECK_LEVEL=padang_mme $(OPENROAD) tests/check_floorplan.tcl
 
 # ----------------------------------------------------------------------------
 # Model and test vectors
@@ -256,6 +260,31 @@ VT_TOP_DB   ?= $(TOP)/8_eco.odb
 
 vt-share: slice-eco top-eco
 	VT_SLICE=$(VT_SLICE_DB) VT_TOP=$(VT_TOP_DB) $(OPENROAD) tests/vt/check_vt_share.tcl
+
+# ----------------------------------------------------------------------------
+# Project checks on the final netlists, after both sign-off runs
+# ----------------------------------------------------------------------------
+
+CELL_MODELS := $(BUILD)/gate/asap7_cells.v
+
+$(CELL_MODELS): tests/gate/cell_models.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) tests/gate/cell_models.py --out $@
+
+scan-shift: $(CELL_MODELS)
+	CELL_MODELS=$(CELL_MODELS) THREADS=4 tests/scan/run_scan_shift.sh
+
+gate-sim: $(CELL_MODELS)
+	tests/gate/run_gate.sh all
+
+flat-timing:
+	THREADS=4 tests/timing/run_flat_timing.sh
+
+# Every level from its sources, both sign-off runs, then every project check;
+# -k lets each check report even when one before it failed
+signoff: top-signoff
+	$(MAKE) --no-print-directory -k check-floorplan check-floorplan-top vt-share idle-power \
+	  scan-shift gate-sim flat-timing
 
 clean:
 	rm -rf $(BUILD)/mme_slice $(BUILD)/padang_mme

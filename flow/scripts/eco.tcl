@@ -1,6 +1,6 @@
 # ============================================================================
 # eco.tcl
-# Timing ECO round on the routed database
+# Metal-neutral ECO round on the routed database
 # ============================================================================
 
 source $::env(PROJECT_ROOT)/flow/scripts/load.tcl
@@ -10,48 +10,31 @@ source $::env(PROJECT_ROOT)/flow/scripts/stage_common.tcl
 set build  $::env(STAGE_BUILD)
 set design $::env(STAGE_DESIGN)
 
+# The round changes no wire. A detailed route on the routed slice, with its
+# guides from an incremental global route, counted over 500,000 violations
+# in its first pass and was stopped; so the edits here are those that keep
+# every pin where it is: removing cells that drive nothing, and swapping a
+# cell for another flavour of the same size.
 read_db $build/7_route.odb
-set_parasitic_estimates
 set ::clock_tree_built 1
-
-set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}]
+read_sdc $project/constraints/$design.sdc
+read_spef $build/7_route.spef
 
 set block [ord::get_db_block]
-set tech  [[ord::get_db] getTech]
-set top_layer [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
-set_global_routing_layer_adjustment M2-$top_layer 0.25
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-
-# ----------------------------------------------------------------------------
-# Routed timing
-# ----------------------------------------------------------------------------
-
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-read_sdc $project/constraints/$design.sdc
 
 puts "eco: before, setup [picoseconds [sta::worst_slack_cmd max]] ps, hold [picoseconds [sta::worst_slack_cmd min]] ps"
 
 # ----------------------------------------------------------------------------
-# Edits
+# Logic without loads
 # ----------------------------------------------------------------------------
 
-remove_fillers
-
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-global_route -start_incremental
-
-# Logic without loads
 # Stitching the slice's chains gave its scan outputs nets of their own, and
 # left the RTL's tie and buffer on nets that still carry the ports' names
 # and reach nothing; written out, those names join the tie to the port.
 # Cells whose outputs drive no pin and no port go, with their nets, until
-# none is left. The tree builder's dummy loads on clock nets stay.
+# none is left. The tree builder's dummy loads on clock nets stay. The nets
+# that fed them keep their wires, which now end in a stub.
 set swept 0
-set swept_nets {}
 while 1 {
   set unloaded {}
   foreach inst [$block getInsts] {
@@ -69,7 +52,6 @@ while 1 {
         continue
       }
       incr outputs
-      set net [$iterm getNet]
       if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
         set loaded 1
       }
@@ -95,81 +77,92 @@ while 1 {
     foreach net [lsort -unique $nets] {
       if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
         odb::dbNet_destroy $net
-        set swept_nets [lsearch -all -inline -not -exact $swept_nets $net]
-      } else {
-        lappend swept_nets $net
       }
     }
   }
 }
 puts "eco: $swept cells without loads removed"
 
-repair_design -slew_margin 10 -cap_margin 10
+# ----------------------------------------------------------------------------
+# Flavour recovery
+# ----------------------------------------------------------------------------
 
 # The top's synthesis leaves over a third of its cells SLVT, above the 32%
-# limit. Cells off the critical paths go back to slower flavours, which share
-# the SLVT cells' pins, or to smaller sizes, while every path keeps 15 ps.
-if {[info exists ::env(STAGE_RECOVER_POWER)]} {
-  repair_timing -recover_power 100 -setup_margin 15
-}
-
-repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap
-repair_timing -hold -hold_margin 10.0 -max_buffer_percent 10
-
-# Unchanged cells are left free: locking them stopped legalization with
-# DPL-0017 inside the PE fences. Every cell that moves is caught below.
-join_fences
-detailed_placement
-
-# The nets of every new, resized or moved cell lose their wires, so that the
-# incremental route and the detailed router build them again. A cell that
-# changed only its flavour keeps its pins, and its wires stay.
-# The nets that fed swept cells are routed again too, without their stubs
-set touched [dict create]
-foreach net [lsort -unique $swept_nets] {
-  dict set touched [$net getName] $net
-}
-set changed $swept
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]} {
-    lassign [dict get $before $name] master location
-    set flavourless [regsub {_(R|L|SL)$} $master ""]
-    if {$flavourless eq [regsub {_(R|L|SL)$} [[$inst getMaster] getName] ""] \
-        && $location eq [$inst getLocation]} {
+# limit. SLVT cells off the critical paths become LVT, which has the same
+# pins, in batches by falling slack; a batch that takes setup below the
+# margin is undone and ends the search. Clock-tree cells keep their flavour.
+proc flavour_recovery {margin batch} {
+  set candidates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match *_SL $master] || [$inst isDoNotTouch]} {
       continue
     }
-  }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+    set clocked 0
+    set worst 1e6
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        set clocked 1
+      }
+      if {[$iterm isOutputSignal]} {
+        set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+        if {$pin ne "NULL" && $pin ne ""} {
+          set slack [get_property $pin slack_max]
+          if {[string is double -strict $slack]} {
+            set worst [expr {min($worst, $slack)}]
+          }
+        }
+      }
     }
+    if {$clocked} {
+      continue
+    }
+    lappend candidates [list $worst $inst]
   }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: $changed cells new, resized or moved, [dict size $touched] nets to route again"
+  set candidates [lsort -real -decreasing -index 0 $candidates]
+  puts "eco: [llength $candidates] SLVT cells off the clock tree"
 
-global_route -end_incremental -congestion_report_file $build/reports/8_eco_congestion.rpt
+  set library [ord::get_db]
+  set swapped 0
+  for {set start 0} {$start < [llength $candidates]} {incr start $batch} {
+    set done {}
+    foreach candidate [lrange $candidates $start [expr {$start + $batch - 1}]] {
+      lassign $candidate slack inst
+      set master [[$inst getMaster] getName]
+      set slower [$library findMaster [regsub {_SL$} $master {_L}]]
+      if {$slower eq "NULL"} {
+        continue
+      }
+      $inst swapMaster $slower
+      lappend done [list $inst $master]
+    }
+    if {[sta::worst_slack_cmd max] * 1e12 < $margin} {
+      foreach pair $done {
+        lassign $pair inst master
+        $inst swapMaster [$library findMaster $master]
+      }
+      puts "eco: batch from [expr {$start + 1}] undone, setup [picoseconds [sta::worst_slack_cmd max]] ps"
+      break
+    }
+    incr swapped [llength $done]
+  }
+  puts "eco: $swapped SLVT cells became LVT"
+  return $swapped
+}
+
+set recovered 0
+if {[info exists ::env(STAGE_RECOVER_POWER)]} {
+  set recovered [flavour_recovery 15.0 250]
+}
 
 # ----------------------------------------------------------------------------
-# Route and fill
+# Fill
 # ----------------------------------------------------------------------------
 
-if {$changed > 0} {
-  detailed_route \
-    -output_drc           $build/reports/8_eco_drc.rpt \
-    -verbose              1
-}
-
-set antennas [check_antennas -report_file $build/reports/8_eco_antennas.rpt]
-
+# Fillers are placed again: a filler next to a cell must share its implant,
+# and swept cells leave gaps.
+remove_fillers
 filler_placement [list \
   FILLER_ASAP7_75t_R  FILLERxp5_ASAP7_75t_R \
   FILLER_ASAP7_75t_L  FILLERxp5_ASAP7_75t_L \
@@ -183,26 +176,14 @@ write_db $build/8_eco.odb
 # Reports
 # ----------------------------------------------------------------------------
 
+# The report reads the extraction back from its SPEF, as the views do
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/8_eco.spef
-
-set violations 0
-set drc_report $build/reports/8_eco_drc.rpt
-if {[file exists $drc_report]} {
-  set handle [open $drc_report]
-  foreach line [split [read $handle] \n] {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr violations
-    }
-  }
-  close $handle
-}
+read_spef $build/8_eco.spef
 
 report_stage 8_eco $build
 set handle [open $build/reports/8_eco.summary a]
-puts $handle [format "%-24s %d" eco_cells $changed]
-puts $handle [format "%-24s %d" eco_nets [dict size $touched]]
-puts $handle [format "%-24s %d" drc_violations $violations]
-puts $handle [format "%-24s %d" antenna_violations $antennas]
+puts $handle [format "%-24s %d" swept_cells $swept]
+puts $handle [format "%-24s %d" flavour_swaps $recovered]
 puts $handle [format "%-24s %s" parasitics extracted]
 close $handle
