@@ -13,8 +13,8 @@ set design $::env(STAGE_DESIGN)
 # The round changes no wire. A detailed route on the routed slice, with its
 # guides from an incremental global route, counted over 500,000 violations
 # in its first pass and was stopped; so the edits here are those that keep
-# every pin where it is: removing cells that drive nothing, and swapping a
-# cell for another flavour of the same size.
+# every pin where it is: removing the cone of a net left without loads, and
+# swapping a cell for another flavour of the same size.
 read_db $build/7_route.odb
 set ::clock_tree_built 1
 read_sdc $project/constraints/$design.sdc
@@ -25,63 +25,61 @@ set block [ord::get_db_block]
 puts "eco: before, setup [picoseconds [sta::worst_slack_cmd max]] ps, hold [picoseconds [sta::worst_slack_cmd min]] ps"
 
 # ----------------------------------------------------------------------------
-# Logic without loads
+# Stale port nets
 # ----------------------------------------------------------------------------
 
 # Stitching the slice's chains gave its scan outputs nets of their own, and
 # left the RTL's tie and buffer on nets that still carry the ports' names
-# and reach nothing; written out, those names join the tie to the port.
-# Cells whose outputs drive no pin and no port go, with their nets, until
-# none is left. The tree builder's dummy loads on clock nets stay. The nets
-# that fed them keep their wires, which now end in a stub.
-set swept 0
-while 1 {
-  set unloaded {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ni {CORE CORE_TIEHIGH CORE_TIELOW} || [$inst isDoNotTouch]} {
-      continue
-    }
-    set outputs 0
-    set loaded  0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-        set loaded 1
-      }
-      if {![$iterm isOutputSignal]} {
-        continue
-      }
-      incr outputs
-      if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
-        set loaded 1
-      }
-    }
-    if {$outputs > 0 && !$loaded} {
-      lappend unloaded $inst
+# and reach nothing; written out, those names join the tie to the port. Such
+# a net goes with its driver, and so on up the cone while a driver's input
+# net has no other load, so that no wire is left ending in a stub. Other
+# unloaded cells stay: removing them left M1 stubs under the minimum area.
+proc remove_cone {net} {
+  set removed 0
+  if {[llength [$net getBTerms]] > 0} {
+    return 0
+  }
+  set inputs {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      return 0
     }
   }
-  if {[llength $unloaded] == 0} {
-    break
-  }
-  foreach inst $unloaded {
-    set nets {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        lappend nets $net
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    foreach pin [$inst getITerms] {
+      set upstream [$pin getNet]
+      if {[$pin isInputSignal] && $upstream ne "NULL" && ![$upstream isSpecial]} {
+        lappend inputs $upstream
       }
     }
     puts "eco: [$inst getName] ([[$inst getMaster] getName]) drives nothing, removed"
     odb::dbInst_destroy $inst
-    incr swept
-    foreach net [lsort -unique $nets] {
-      if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-        odb::dbNet_destroy $net
+    incr removed
+  }
+  odb::dbNet_destroy $net
+  foreach upstream [lsort -unique $inputs] {
+    set loads 0
+    foreach iterm [$upstream getITerms] {
+      if {![$iterm isOutputSignal]} {
+        incr loads
       }
     }
+    if {$loads == 0} {
+      incr removed [remove_cone $upstream]
+    }
+  }
+  return $removed
+}
+
+set swept 0
+foreach bterm [$block getBTerms] {
+  set net [$block findNet [$bterm getName]]
+  if {$net ne "NULL" && $net ne [$bterm getNet] && [llength [$net getBTerms]] == 0} {
+    incr swept [remove_cone $net]
   }
 }
-puts "eco: $swept cells without loads removed"
+puts "eco: $swept cells on stale port nets removed"
 
 # ----------------------------------------------------------------------------
 # Flavour recovery

@@ -1,0 +1,80 @@
+=============================================
+Run 09: the slice routed, streamed and viewed
+=============================================
+
+Run
+===
+
+``make slice-gds slice-views`` at commit fa0a4cd for the route and 4c733db for
+the ECO round (``THREADS`` = 6), on the slice with its clock tree from run 08.
+The route is the stage of run 08 with the fill fixed; the ECO round, the
+stream and the three views are new.
+
+Route
+=====
+
+Global route with repair left setup at +12.0 ps and hold at +5.9 ps on its
+estimates, and the repair added 19 hold buffers. Detailed routing took the
+same five passes as in run 08, about 85 minutes at 6 threads on a loaded
+machine::
+
+   [INFO DRT-0199]   Number of violations = 6651.
+   [INFO DRT-0199]   Number of violations = 853.
+   [INFO DRT-0199]   Number of violations = 509.
+   [INFO DRT-0199]   Number of violations = 8.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DPL-0001] Placed 98938 filler instances.
+
+Signal wiring is 139,600 um, almost all of it on M2 (38,501 um) and M3
+(72,056 um). M4 and M5 carry 22,080 and 7,867 um and M6 almost nothing.
+
+First ECO round, stopped
+========================
+
+The first ECO script extracted in its own session, repaired hold on that
+extraction (254 endpoints at -17.2 ps) and routed the changed nets again
+after an incremental global route, which ended with congestion
+(``GRT-0116``; run again with ``-allow_congestion``). Its detailed route then
+counted 316,221 violations after 30% of the first pass and 501,325 after
+60%, and it was stopped.
+
+Read from the SPEF that the route stage wrote, the routed slice needs no
+repair::
+
+   setup 17.9 ps (SS)   hold 2.1 ps (FF)   no hold violation at FF
+
+The in-session extraction of the stopped round had given +80.3 ps and
+-17.2 ps on the same database. The ECO round was therefore rewritten to
+change no wire (commit 4c733db).
+
+ECO round
+=========
+
+The round reads the route's SPEF, removes cells that drive nothing and
+places the fillers again. It removed 22 cells: the tie and buffer that the
+RTL's tied-low scan outputs left on nets still named ``scan_out[0]`` and
+``scan_out[1]`` (written out, those names joined the ties to the ports, and
+the scan shift simulation saw chain 1 stuck at 0), and 18 inverters that
+synthesis left unloaded in the PEs of the last row and column. Its report
+(``8_eco.summary``), from the written SPEF read back::
+
+   setup_wns_slow_ps        17.9
+   hold_wns_fast_ps         2.1
+   latency_clk_slow_mean_ps 179.3
+   spread_clk_slow_ps       54.3
+   latency_clk_fast_mean_ps 108.9
+   spread_clk_fast_ps       38.7
+   instances                32672
+   utilization              0.6172
+
+The stream (``flow/scripts/gds.sh``) found a layout for every cell. The
+three views were written one corner a session from the ECO database and its
+SPEF with propagated clocks; the slow view's clock-tree path is 147 to
+149 ps.
+
+Findings
+========
+
+The hold margin at FF is 2.1 ps, below the 4 to 6 ps by which flat timing
+has been seen to read a block worse than alone. The flat timing run and
+sign-off decide it.
