@@ -92,7 +92,8 @@ The findings of the first review are listed below.
        at 8% of full load or less.
      - Bench run ``test=idle`` for the activity, and the idle-power estimate from the first
        placement against the workload's power (``runs/05_idle_power.rst``): 2.54% of full load at
-       TT, with the clock tree estimated since none exists yet.
+       TT with the clock tree estimated; again with the slice's built tree and the top's tree
+       estimated (``tests/power``, commit ac88132): 1.60%.
    * - D6
      - A PE row gated by its entering valid stops while the row's later PEs still hold the tile's
        last beats, so channels 1 to 7 lose their last beat in every tile. If the skew registers
@@ -111,7 +112,8 @@ The findings of the first review are listed below.
      - Every gate enable is ORed with the local reset, and each reset is held for its re-timing
        depth plus two cycles.
      - Bench run ``test=core_reset`` (``rst_n`` with a row half built, then a tile checked against
-       the model), and the sign-off gate-level runs from random starts (planned).
+       the model), and the sign-off gate-level runs from random starts and all ones on the routed slice's
+       final netlist (``gatesim``, 24 of 24 items, ``runs/09_slice_routed.rst``); the top's are not run.
    * - D8
      - A sleep request while ``result_ready`` is held low never turns isolation on. If the rail
        then drops, the fall of ``pwr_rail_ok`` is ignored and unpowered slice outputs reach the
@@ -125,7 +127,8 @@ The findings of the first review are listed below.
        ``pwr_rail_ok`` to stay high for 16 cycles. Every slice output, the scan outputs included,
        has a clamp.
      - Bench run ``test=rail_drop`` (rail drop in mid-tile with the result port stalled, cold start
-       with the rail down), and the four-state isolation simulation on the final netlist (planned).
+       with the rail down), and the four-state isolation simulation (``tests/gate``), which passes on
+       netlists of the clock-tree slice and the placed top; it has not run on final netlists.
    * - D9
      - ``cfg_req`` is high when ``rst_n`` alone is asserted. If the ``clk`` side ignores the
        still-high request after its reset, ``cfg_ack`` never rises, ``cfg_req`` never falls, and the
@@ -148,7 +151,9 @@ The findings of the first review are listed below.
        carry only ``VDD_SW`` and ``VSS``, and M7 lands on every slice M6 power pin. The straps are
        sized by a per-rail calculation (specification, section 10.6). The drop limit is split as
        0.3% for the slice grid and 2.1% for the top grid.
-     - Sign-off IR runs at both levels with the bump sources, end slices first (planned, not run).
+     - Sign-off IR on the routed slice: 0.246% against its 0.3% share (``runs/09_slice_routed.rst``).
+       The top's grid is joined into one piece per supply and feeds sign-off at every M9 strap
+       under each bump (``signoff/padang_mme.power.toml``); the top's IR run waits for its route.
    * - D11
      - A central 8:1 row multiplexer draws 512 to 768 row wires through one cut of the spine, which
        with the weight, activation, partial and control nets fills 70 to 95% of M4 and M6 in a

@@ -78,3 +78,29 @@ Findings
 The hold margin at FF is 2.1 ps, below the 4 to 6 ps by which flat timing
 has been seen to read a block worse than alone. The flat timing run and
 sign-off decide it.
+
+Sign-off
+========
+
+``signoff run signoff/mme_slice.toml`` on the ECO database of commit 4c733db
+ended SIGNOFF FAIL with 23 checks passed, among them lvs, equiv, gatesim,
+slack, clocks, grid, ir and power. Its figures::
+
+   setup_slack_ns  0.026874   hold_slack_ns  0.001931
+   clock_latency_ns 0.219     clock_skew_ns  0.053
+   power_mw        9.31       ir_drop_pct    0.246 (limit 0.3)
+   utilisation_pct 62.25      wire_length_um 139,600
+
+Four checks failed::
+
+   FAIL electrical port_buffers: 4 ports meet logic with no buffer or pad
+        between: op_valid, partial_valid, scan_out[0], scan_out[1]
+   FAIL routing rules/Min_Area/M1: 18 ...
+   FAIL drc rule/M1.A.1: 12 of 'Min. area of M1 : 504nm2'
+   ERROR record: runs/signoff.csv has no row for mme_slice
+
+The routing and drc markers lie at the stubs that the round left on the
+nets of the 18 unloaded PE inverters it removed. The round now removes only
+the cones of the stale scan-port nets (four cells, no wire left behind,
+commit 2a62383); the slice's placement stage buffers no port yet. Each miss
+stands in ``signoff/pending``.

@@ -25,10 +25,14 @@ run    commit       level       stage       WNS (ps)   TNS (ps)  hold    overflo
 07     4c0b06a      padang_mme  placement   +43.8      0         --      --        --     5,676.9     floorplan check passes
 08     4c0b06a      mme_slice   clock tree  +8.6       0         +9.1    --        --     4,476.6     977 hold buffers; 61.7%
 08     4c0b06a      mme_slice   groute      +12.0      0         +10.0   0         0      4,479.3     routed clean; fill stopped
+09     fa0a4cd      mme_slice   route       +17.9      0         +2.1    0         0      4,479.3     from the route's SPEF; 61.7%
+09     4c733db      mme_slice   sign-off    +26.9      0         +1.9    --        30     4,478.2     FAIL: 23 pass; IR 0.246%
+10     4c733db      padang_mme  placement   -160.7     -1,339    --      --        --     5,677.3     routed views; scan_out only
+10     4c733db      padang_mme  clock tree  -274.8     --        -137.7  --        --     --          11,855 hold buffers; stopped
 =====  ===========  ==========  ==========  =========  ========  ======  ========  =====  ==========  ===============================
 
 The stage groute is the global route with its repair, and its DRC column
-counts the detailed router's violations after its last pass. The top's
+counts the detailed router's violations after its last pass; in a sign-off row it counts the routing and drc markers (18 and 12). The top's
 overflow column is its global route's (run 03); the slice's placement rows
 give the global placer's final overflow figure. Runs 04 (testbench, mutants and
 early sign-off) and 05 (idle power) have no stage figures and are recorded

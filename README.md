@@ -18,35 +18,44 @@ is `doc/interface.rst`, and the review of the plan is `doc/design_review.rst`.
 
 ## Status
 
-The design is not signed off. Both levels are synthesized at full size and
-placed on their designed floorplans with setup met at SS and their scan
-chains stitched; the slice has its clock tree and global route. Detailed routing, the top's
-tree, GDS
-and the whole `signoff` run are not done yet. The table gives
-each target against the latest measured figure and the run that produced it.
-Placement figures are at SS (0.63 V, 100 C) with 5% OCV, 32 ps of setup
-uncertainty and ideal clocks.
+The design is not signed off. The slice is routed with no router violation,
+streamed to GDS and run through the whole `signoff` command, which ends
+SIGNOFF FAIL with 23 checks passed (LVS, equivalence, gate simulation,
+slack, clocks, grid, IR and power among them) and four failed (runs/09). The
+top is placed on the routed slice's views, but its clock tree stage failed,
+so the top has no route, GDS or whole sign-off run yet (runs/10). Every miss
+stands in `signoff/pending`. The table gives each target against the latest
+measured figure and the run that produced it. Timing is at SS (0.63 V,
+100 C) for setup and FF (0.77 V, 25 C) for hold, with 5% OCV and 32 ps and
+8 ps of uncertainty.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| slice setup at placement | WNS at least -53 ps | +25.0 ps, TNS 0 | runs/07, commit 4c0b06a | met at placement |
-| top setup at placement | WNS at least -53 ps | +43.8 ps, TNS 0, chains stitched | runs/07, commit 4c0b06a | met at placement |
-| slice after its clock tree and global route | setup and hold at least 0 | setup +12.0 ps at SS, hold +10.0 ps at FF, 192 ps insertion, 58 ps spread | runs/08, commit 4c0b06a | met at global route; detailed route reached 0 violations, the stage stopped at fill (fixed, to be run again) |
-| setup and hold at SS and FF after routing | slack at least 0 | not run | | open |
+| slice setup and hold, signed off | slack at least 0 | setup +26.9 ps, hold +1.9 ps | sign-off, runs/09, commit 4c733db | met |
+| slice clock skew and latency | skew at most 100 ps | 53 ps, 219 ps latency | sign-off, runs/09 | met within the slice; flat skew not measured |
+| slice IR drop | 0.3% | 0.246% (1.72 mV) | sign-off, runs/09 | met |
+| slice LVS, equivalence, gate simulation | pass | pass | sign-off, runs/09 | met |
+| slice routing and DRC | no marker | 18 M1 minimum-area markers (12 in DRC) at stubs the ECO left | sign-off, runs/09 | open: the ECO fixed in 2a62383, sign-off to run again |
+| slice port buffers | a buffer at each port | op_valid, partial_valid, scan_out[1:0] without | sign-off, runs/09 | open |
+| top setup at placement | WNS at least -53 ps | -160.7 ps, all on the core scan_out ports in the functional modes | runs/10, commit 4c733db | open |
+| top clock tree | built, hold at least 0 | stopped: hold -137.7 ps, 11,855 hold buffers did not fit | runs/10 | open |
+| top route, GDS, whole sign-off | SIGNOFF PASS | not run | | open |
 | throughput at K = 1,024 | 510 MACs per cycle (8 rows) | 382.5 at 6 rows, no engine stall | workload run, runs/04 | pending: the goal assumes 8 rows |
 | slice instances as placed | nearest 22,000 with 6 to 12 rows | 30,759 at 6 rows | runs/01, runs/07 | PE_ROWS set to 6 |
 | top's own instances | planned 15,500, ceiling 31,000 cells | 40,013 placed without taps (37,433 synthesized) | runs/01, runs/07 | above the plan |
-| slice utilization | 58% | 57.9% placed, 61.7% after the tree and hold repair | floorplan check, runs/07 and 08 | met at placement, open after the tree |
+| slice utilization | 58% on the placed slice | 57.9% placed; 61.7% routed | floorplan check, runs/07; runs/09 | met as the plan measures it |
 | channels between slices | at most 10 um | 8.208 um | floorplan check, runs/07 | met |
-| SLVT share | at most 32% | 24.1% slice, 30.8% top (placed) | runs/07 | met at placement |
-| top global route (D11) | no overflow | 0 overflow, 26.8% of tracks used, M2 to M7 | runs/03 | met at placement |
-| idle power (D5) | at most 15% of full load | 2.54% at TT, clock tree estimated | runs/05, commit d9bdb4a | met as an estimate at placement |
-| testbench and mutants | 26 of 30, 14 of 20 | slice 29/30, 18/20; top 27/30, 19/20 | runs/04, commit 0a59530 | met |
-| early sign-off (constraints, taps) | pass | pass at both levels | runs/04; `.ci/run` at 4c0b06a | met |
-| supply grid in one piece | every supply net connected | slice: VDD and VSS connected; top: VDD_SW in eight pieces, one a slice | runs/06 | open at the top |
-| clock skew, IR drop, DRC, LVS, isolation proof | specification | not run | | open |
+| SLVT share | at most 32% of cells | slice 26.2% (tree built); top 35.5% placed, before the ECO's recovery | tests/vt, commit ac88132 | open at the top |
+| supply grid in one piece | every supply net connected | slice: sign-off grid passes; top: VDD, VDD_SW and VSS each one piece by check_power_grid | runs/09; commit ac88132 | met at the slice, top not signed off |
+| idle power (D5) | at most 15% of full load | 1.60% at TT, slice tree built, top tree estimated | tests/power, commit ac88132 | met with the top's tree estimated |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage, runs/09 and commit 2a62383 | met |
+| testbench and mutants | 26 of 30, 14 of 20 | slice 29/30, 18/20; top 27/30, 19/20 | runs/04; slice again in runs/09 | met |
+| scan shift, every chain | pass | 19 chains pass on the clock-tree slice (stale scan-port ties removed, as the ECO now does) and the placed top | tests/scan | met on development netlists, not on final ones |
+| isolation proof (D8) | no X past the clamps, tile matches | pass, 48 of 48 rows after wake | tests/gate, development netlists | met on development netlists, not on final ones |
+| no control output unknown after reset | pass | fail: scan_out unknown after reset, every other output known | tests/gate, development netlists | open |
+| flat timing and skew across the hierarchy | slack at least 0, skew at most 100 ps | not run on final netlists; the top has no tree | tests/timing | open |
 
-## Tools
+## Tools## Tools
 
 The project needs OpenROAD with OpenROAD-flow-scripts (`FLOW_HOME`), Yosys,
 Verilator, Icarus Verilog, KLayout, Python 3 and the machine's `signoff`
@@ -66,7 +75,12 @@ counts as signed off.
 | `make top-place` | the slice's views, then the top from synthesis to placement |
 | `make slice-cts`, `slice-route`, `slice-eco` | the slice's clock tree, routing and the ECO round on the routed database |
 | `make top-congestion` | the top's global route and congestion map |
-| `make idle-power` | idle power against the workload's, from the placed levels |
+| `make slice-gds`, `slice-views` | the slice's GDS and its hand-off views (LEF, Liberty for each corner) |
+| `make top-cts`, `top-route`, `top-eco`, `top-gds` | the top's clock tree, route, ECO round and GDS |
+| `make slice-signoff`, `top-signoff` | `signoff` on each level |
+| `make idle-power`, `vt-share` | idle power against the workload's, and the SLVT share, from the final databases |
+| `make scan-shift`, `gate-sim`, `flat-timing` | the scan shift, four-state reset and isolation, and flat timing runs on the final netlists |
+| `make signoff` | every level from its sources, both sign-off runs, then every project check |
 
 Each flow stage writes a database under `build/` and is redone only when the
 content of its inputs changes. The thread count is pinned in the Makefile.
@@ -78,7 +92,7 @@ content of its inputs changes. The thread count is pinned in the Makefile.
 | `rtl/` | Verilog, one module per file |
 | `tb/` | the top-level testbench |
 | `model/` | the bit-exact reference model, its tests and the vector generator |
-| `tests/` | generated vectors (`tests/cases/`), the floorplan check and the idle-power check |
+| `tests/` | generated vectors (`tests/cases/`), the floorplan check, idle power, SLVT share, scan shift, gate-level and flat timing runs |
 | `constraints/` | SDC for each level, with every mode |
 | `upf/` | power intent |
 | `flow/` | ORFS synthesis settings and the project's own Tcl stages |
