@@ -104,3 +104,12 @@ nets of the 18 unloaded PE inverters it removed. The round now removes only
 the cones of the stale scan-port nets (four cells, no wire left behind,
 commit 2a62383); the slice's placement stage buffers no port yet. Each miss
 stands in ``signoff/pending``.
+
+Sign-off again
+==============
+
+After the ECO fix (commit 2a62383) the round removed four cells, and
+``signoff run signoff/mme_slice.toml --record`` ended SIGNOFF FAIL with 25
+checks passed, routing and drc among them, and electrical alone failed on
+the same four ports. Slack, power and the other figures are unchanged; they
+are written to ``runs/signoff.csv``.
