@@ -196,8 +196,8 @@ top-pdn: top-scan
 
 top-place: top-pdn
 	$(STAGE) --output $(TOP)/5_place.odb --log $(TOP)/logs/5_place.log \
-	  $(addprefix --input ,$(TOP)/4_pdn.odb flow/scripts/place.tcl flow/scripts/top_chains.tcl $(COMMON_TCL) \
-	    constraints/padang_mme.sdc) -- \
+	  $(addprefix --input ,$(TOP)/4_pdn.odb $(SLICE_VIEW_FILES) flow/scripts/place.tcl flow/scripts/top_chains.tcl \
+	    $(COMMON_TCL) constraints/padang_mme.sdc) -- \
 	  "$(TOP_ENV) $(OPENROAD) flow/scripts/place.tcl"
 
 top-congestion: top-place
@@ -206,7 +206,7 @@ top-congestion: top-place
 	  "$(TOP_ENV) STAGE_TOP_LAYER=M7 QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit -threads $(THREADS) flow/scripts/congestion.tcl"
 
 # Clock tree, routing, ECO and stream, as the slice's
-TOP_INPUTS = $(SLICE_VIEW_FILES) $(STAGE_TCL) constraints/padang_mme.sdc
+TOP_INPUTS = $(SLICE_VIEW_FILES) $(STAGE_TCL) flow/scripts/top_slice_clocks.tcl constraints/padang_mme.sdc
 
 top-cts: top-place
 	$(STAGE) --output $(TOP)/6_cts.odb --log $(TOP)/logs/6_cts.log \

@@ -69,7 +69,7 @@ name                 dir    width   clock     meaning
 ``pwr_sleep_ack``    out    1       clk       the slices are off and isolated (registered)
 ``scan_en``          in     1       clk       scan shift enable, 0 in functional use
 ``scan_in``          in     16      clk       core scan chain inputs
-``scan_out``         out    16      clk       core scan chain outputs
+``scan_out``         out    16      clk       core scan chain outputs, 0 while ``scan_en`` is low
 ``reg_scan_in``      in     1       reg_clk   register clock chain input
 ``reg_scan_out``     out    1       reg_clk   register clock chain output
 ===================  =====  ======  ========  ====================================================

@@ -633,6 +633,12 @@ ends on a synchronizer's first stage.
 Shift runs at 100 MHz with ``scan_en`` high, which also opens every clock gate through its test
 enable. The slices must be powered to shift.
 
+Outside shift the scan outputs read 0. After each slice's ``scan_out`` clamp, a second kit AND gate
+per bit (``u_scan_out_gate`` in the same group) passes the chain only while ``scan_en`` is high. The
+last flop of each slice chain is a datapath flop without reset, so without the gate ``scan_out``
+would be unknown after reset, and the functional modes would time a path from the slice's lockup
+latch to a port that no tester samples there.
+
 
 10 Floorplan
 ============
@@ -906,7 +912,9 @@ The slice's constraints therefore set an input delay of 600 ps (maximum) and 0 p
 every data input, and an output delay of 600 ps (maximum) and 0 ps (minimum) on every output, both
 counted from the mean clock arrival at the slice's registers. The one exception is ``scan_out``,
 whose maximum output delay is 300 ps. Each chain leaves the slice through a lockup latch that opens
-at the falling edge, and the top passes ``scan_out`` through its clamp straight to its own port.
+at the falling edge, and the top passes ``scan_out`` through its clamp and its scan gate straight
+to its own port; with ``scan_en`` low the gate holds the port at 0, so the path is timed in shift
+only.
 The minimum of 0 ps asks each slice flop to hold against a launch at its own clock, and the hold
 across the edge is confirmed by flat timing of both levels.
 

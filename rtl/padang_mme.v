@@ -458,6 +458,7 @@ module padang_mme #(
 
   isolation_clamps u_isolation_clamps (
     .iso_enable         (iso_enable),
+    .scan_en            (scan_en),
     .raw_row_valid      (raw_row_valid),
     .raw_row_data       (raw_row_data),
     .raw_partial_credit (raw_partial_credit),

@@ -57,3 +57,48 @@ proc check_stage_integrity {} {
     }
   }
 }
+
+# ----------------------------------------------------------------------------
+# Stale port cones
+# ----------------------------------------------------------------------------
+
+# A net that has lost its port goes with its driver, and so on up the cone
+# while a driver's input net has no other load, so that no wire is left
+# ending in a stub. Returns the number of cells removed.
+proc remove_cone {net} {
+  set removed 0
+  if {[llength [$net getBTerms]] > 0} {
+    return 0
+  }
+  set inputs {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      return 0
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    foreach pin [$inst getITerms] {
+      set upstream [$pin getNet]
+      if {[$pin isInputSignal] && $upstream ne "NULL" && ![$upstream isSpecial]} {
+        lappend inputs $upstream
+      }
+    }
+    puts "stale port cone: [$inst getName] ([[$inst getMaster] getName]) drives nothing, removed"
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+  odb::dbNet_destroy $net
+  foreach upstream [lsort -unique $inputs] {
+    set loads 0
+    foreach iterm [$upstream getITerms] {
+      if {![$iterm isOutputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      incr removed [remove_cone $upstream]
+    }
+  }
+  return $removed
+}

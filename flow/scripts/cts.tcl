@@ -27,6 +27,14 @@ set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75
 # across the hierarchy, short; the tree is a few hundred cells.
 set tree_buffer BUFx12f_ASAP7_75t_SL
 
+# At the top, the slices' clock gates leave the clock net while the tree is
+# built and join it afterwards where their registers meet the top's
+set slice_level [expr {[info exists ::env(SLICE_VIEWS)]}]
+if {$slice_level} {
+  source $project/flow/scripts/top_slice_clocks.tcl
+  slice_gates_off
+}
+
 repair_clock_inverters
 
 clock_tree_synthesis \
@@ -53,6 +61,13 @@ set ::clock_tree_built 1
 read_sdc $project/constraints/$design.sdc
 estimate_parasitics -placement
 
+if {$slice_level} {
+  slice_gates_on
+  # The port budgets count from the registers' mean arrival, read again
+  read_sdc $project/constraints/$design.sdc
+  estimate_parasitics -placement
+}
+
 puts "cts: before repair, setup [picoseconds [sta::worst_slack_cmd max]] ps, hold [picoseconds [sta::worst_slack_cmd min]] ps"
 
 # ----------------------------------------------------------------------------
@@ -78,5 +93,8 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 
 report_stage 6_cts $build
+if {$slice_level} {
+  report_slice_clocks
+}
 
 write_db $build/6_cts.odb

@@ -28,50 +28,11 @@ puts "eco: before, setup [picoseconds [sta::worst_slack_cmd max]] ps, hold [pico
 # Stale port nets
 # ----------------------------------------------------------------------------
 
-# Stitching the slice's chains gave its scan outputs nets of their own, and
-# left the RTL's tie and buffer on nets that still carry the ports' names
-# and reach nothing; written out, those names join the tie to the port. Such
-# a net goes with its driver, and so on up the cone while a driver's input
-# net has no other load, so that no wire is left ending in a stub. Other
-# unloaded cells stay: removing them left M1 stubs under the minimum area.
-proc remove_cone {net} {
-  set removed 0
-  if {[llength [$net getBTerms]] > 0} {
-    return 0
-  }
-  set inputs {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      return 0
-    }
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    foreach pin [$inst getITerms] {
-      set upstream [$pin getNet]
-      if {[$pin isInputSignal] && $upstream ne "NULL" && ![$upstream isSpecial]} {
-        lappend inputs $upstream
-      }
-    }
-    puts "eco: [$inst getName] ([[$inst getMaster] getName]) drives nothing, removed"
-    odb::dbInst_destroy $inst
-    incr removed
-  }
-  odb::dbNet_destroy $net
-  foreach upstream [lsort -unique $inputs] {
-    set loads 0
-    foreach iterm [$upstream getITerms] {
-      if {![$iterm isOutputSignal]} {
-        incr loads
-      }
-    }
-    if {$loads == 0} {
-      incr removed [remove_cone $upstream]
-    }
-  }
-  return $removed
-}
-
+# Stitching removes the stale tie and buffer cones on the scan outputs
+# (slice_chains.tcl). This sweep finds any that a database from before that
+# change still holds: a net that carries a port's name, has lost the port and
+# reaches nothing goes with its cone. Other unloaded cells stay: removing
+# them left M1 stubs under the minimum area.
 set swept 0
 foreach bterm [$block getBTerms] {
   set net [$block findNet [$bterm getName]]

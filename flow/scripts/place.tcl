@@ -43,6 +43,11 @@ if {[info exists ::env(STAGE_CHAINS)]} {
 # Repair and legalization
 # ----------------------------------------------------------------------------
 
+# Every port that switches gets a buffer of its own, placed at the pin, so
+# that its load and drive do not follow the logic behind it; the clock
+# ports are left to the tree
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 
 # Slew, capacitance and fanout first, then setup on the placed wires

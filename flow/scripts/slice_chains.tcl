@@ -30,6 +30,7 @@ proc chain_net {block name} {
 # Order
 # ----------------------------------------------------------------------------
 
+set stale_nets {}
 set halves {{} {}}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
@@ -94,12 +95,24 @@ for {set chain 0} {$chain < 2} {incr chain} {
   # gets a net of its own, driven by the latch alone
   set out_port [$block findBTerm "scan_out\[$chain\]"]
   set out_net  [odb::dbNet_create $block "scan_out_chain_$chain"]
+  set old_net  [$out_port getNet]
+  if {$old_net ne "NULL"} {
+    lappend stale_nets $old_net
+  }
   $out_port disconnect
   $out_port connect $out_net
   [$latch findITerm Q] connect $out_net
 
   puts "scan chains: chain $chain has [llength $ordered] flops, ends at [$last getName]"
 }
+
+# The RTL's tie and buffer cones on the old scan output nets now reach
+# nothing: written out, those nets' names would join the tie to the port
+set stale_cells 0
+foreach net [lsort -unique $stale_nets] {
+  incr stale_cells [remove_cone $net]
+}
+puts "scan chains: $stale_cells cells on stale scan output nets removed"
 
 # Ties left without a load
 foreach inst [$block getInsts] {

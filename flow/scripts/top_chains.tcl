@@ -389,7 +389,7 @@ if {$tie_net ne "NULL"} {
 
 # Follows a chain from its input port's net to an output port, through scan
 # flops (SI to QN), lockup latches, a slice (scan_in[k] to scan_out[k]), a
-# scan_out clamp and buffers. A fork, a dead end, a loop or the wrong port stops the flow.
+# scan_out clamp, the scan_out gate and buffers. A fork, a dead end, a loop or the wrong port stops the flow.
 proc trace_chain {net expected} {
   set elements {}
   set seen [dict create]
@@ -417,7 +417,7 @@ proc trace_chain {net expected} {
         lappend next [list latch $inst Q]
       } elseif {[$master isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> bit]} {
         lappend next [list slice $inst "scan_out\[$bit\]" $bit]
-      } elseif {[string match AND* [$master getName]] && [string match u_isolation_clamps/*u_scan_out_clamp* [$inst getName]]} {
+      } elseif {[string match AND* [$master getName]] && ([string match u_isolation_clamps/*u_scan_out_clamp* [$inst getName]] || [string match u_isolation_clamps/*u_scan_out_gate* [$inst getName]])} {
         lappend next [list clamp $inst Y]
       }
     }

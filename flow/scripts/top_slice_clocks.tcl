@@ -1,0 +1,300 @@
+# ============================================================================
+# top_slice_clocks.tcl
+# Hangs each slice's clock gate on the top's tree where the slice's
+# registers then meet the top's registers
+# ============================================================================
+
+# Each slice is clocked through its top-level clock gate, and behind the
+# slice's clock pin lies the slice's own tree, which the view gives as its
+# clock tree path. Left on the tree, the gates are balanced like registers or
+# against a latency the tree builder guesses, and the slice registers end up
+# far from the top's. So the gates leave the clock net before the tree is
+# built (slice_gates_off) and join it afterwards (slice_gates_on) on the
+# ungated tree net, near the gate, whose arrival puts the slice registers
+# nearest the mean of the top's registers at the slow corner. The same
+# placement holds at the fast corner, since both trees are buffers of one
+# library; the stage reports both.
+
+set slice_gate_pattern {u_slice_clock_control/*u_slice_gate/u_icg}
+
+proc slice_gates {} {
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $::slice_gate_pattern [$inst getName]]} {
+      lappend gates $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates]
+}
+
+# Each gate also moves next to its slice's clock pin, in the spine, so that
+# the gated net is a few microns long; its enable has a whole cycle to come.
+proc slice_gates_off {} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set gates [slice_gates]
+  if {[llength $gates] != 8} {
+    error "slice clocks: [llength $gates] slice clock gates found, 8 expected"
+  }
+  set die [$block getDieArea]
+  set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+  foreach gate $gates {
+    set pin [[$block findInst [slice_of_gate $gate]] findITerm clk]
+    set box [$pin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    # Two rows (0.54 um) into the spine from the slice's edge
+    if {[$box yMin] > $middle} {
+      set y [expr {[$box yMin] - round(1.08 * $dbu)}]
+    } else {
+      set y [expr {[$box yMax] + round(0.54 * $dbu)}]
+    }
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    [$gate findITerm CLK] disconnect
+  }
+  puts "slice clocks: [llength $gates] slice clock gates moved to their slices' clock pins and off the clock net while the tree is built"
+  clock_port_buffer clk
+  clock_port_buffer reg_clk
+  upsize_clock_gates
+}
+
+# The RTL's clock gates are ICGx1, which drive the root buffer of their
+# branch, or a slice's clock pin, too slowly: their delay varied from 40 to
+# over 200 ps with the branch's wire, and the tree builder then padded every
+# other branch with delay buffers to match. ICGx4 has the same pins.
+proc upsize_clock_gates {} {
+  set master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+      $inst swapMaster $master
+      incr count
+    }
+  }
+  puts "slice clocks: $count clock gates from ICGx1 to ICGx4"
+}
+
+# The clock port's own buffer: the port's driver is weak (the specification's
+# BUFx2 at every port) and the tree's root stands in the middle of the spine,
+# so a strong buffer at the pin drives the root's wire
+proc clock_port_buffer {port} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set bpin  [lindex [[$block findBTerm $port] getBPins] 0]
+  set box   [$bpin getBBox]
+  set die   [$block getDieArea]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  # Keep it inside the core, a few microns in from the pin
+  set x [expr {max($x, [$die xMin] + round(3.0 * $dbu))}]
+  set x [expr {min($x, [$die xMax] - round(3.0 * $dbu))}]
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net $port \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name ${port}_port_buffer -net_name ${port}_root
+  puts "slice clocks: $port gets a BUFx12f at its pin"
+}
+
+# The slice's register arrival behind its clock pin at one corner, from its
+# view: midway between the clk pin's earliest and latest clock tree path for
+# a rising edge, as the registers' mean lies between them, in seconds
+proc slice_tree_delay {corner} {
+  set path $::env(SLICE_VIEWS)/mme_slice_$corner.lib
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  if {![regexp {time_unit\s*:\s*"1(ps|ns)"} $text -> unit]} {
+    error "slice clocks: $path gives no time unit that this script reads"
+  }
+  set scale [expr {$unit eq "ps" ? 1e-12 : 1e-9}]
+  set found [dict create]
+  foreach kind {min max} {
+    # \u007b is the opening brace of the table
+    set pattern "timing_type\\s*:\\s*${kind}_clock_tree_path\\s*;\\s*cell_rise\\(scalar\\)\\s*\u007b\\s*values\\(\"(\[-0-9.eE+\]+)\"\\)"
+    if {![regexp $pattern $text -> value]} {
+      error "slice clocks: $path has no ${kind}_clock_tree_path that this script reads"
+    }
+    dict set found $kind $value
+  }
+  return [expr {([dict get $found min] + [dict get $found max]) / 2.0 * $scale}]
+}
+
+# Latest arrival of the rising clock at a pin at one corner, in seconds
+proc clock_rise_arrival {pin corner} {
+  # Brings the arrivals up to date after the netlist changed
+  sta::worst_slack_cmd max
+  set vertex [lindex [[get_pins $pin] vertices] 0]
+  set found [::clock_arrival::edges $vertex rise max]
+  set key [list clk $corner rise]
+  if {![dict exists $found $key]} {
+    error "slice clocks: no rising clk arrival at $pin at $corner"
+  }
+  return [dict get $found $key]
+}
+
+proc clock_out_arrival {iterm corner} {
+  set name [$iterm getInst]
+  return [clock_rise_arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $corner]
+}
+
+# The ungated tree: the clock port's net and every net that a buffer on it
+# drives, and so on down to the registers and clock gates
+proc ungated_clock_nets {} {
+  set block [ord::get_db_block]
+  set start [[$block findBTerm clk] getNet]
+  set nets [list $start]
+  set queue [list $start]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+          lappend nets [$pin getNet]
+          lappend queue [$pin getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Distance in um from a gate to the nearest pin of a net
+proc net_distance {net x y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set best 1e12
+  foreach iterm [$net getITerms] {
+    lassign [inst_centre [$iterm getInst]] px py
+    set best [expr {min($best, abs($px - $x) + abs($py - $y))}]
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      set best [expr {min($best, abs([$box xMin] - $x) + abs([$box yMin] - $y))}]
+    }
+  }
+  return [expr {double($best) / $dbu}]
+}
+
+proc slice_gates_on {} {
+  set block  [ord::get_db_block]
+  set gates  [slice_gates]
+  set insertion [slice_tree_delay slow]
+
+  set candidates {}
+  foreach net [ungated_clock_nets] {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lappend candidates [list $net [clock_out_arrival $driver slow]]
+  }
+
+  # First on the nearest ungated net, to measure each gate's own delay
+  foreach gate $gates {
+    lassign [inst_centre $gate] x y
+    set best {}
+    set best_distance 1e12
+    foreach candidate $candidates {
+      set distance [net_distance [lindex $candidate 0] $x $y]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best [lindex $candidate 0]
+      }
+    }
+    [$gate findITerm CLK] connect $best
+  }
+  estimate_parasitics -placement
+
+  # Then twice: each gate joins the net near it whose driver's arrival puts
+  # its slice's registers at the top registers' mean, counting 0.1 ps a
+  # micron for the wire to the gate and a little for the wire's length
+  for {set round 1} {$round <= 2} {incr round} {
+    lassign [::clock_arrival::measure clk] name pins means
+    set mean [dict get $means slow]
+    foreach gate $gates {
+      set slice [slice_of_gate $gate]
+      set at_gate  [clock_rise_arrival "[$gate getName]/CLK" slow]
+      set at_slice [expr {[clock_rise_arrival "$slice/clk" slow] + $insertion}]
+      set error    [expr {$at_slice - $mean}]
+      if {abs($error) < 5e-12} {
+        continue
+      }
+      set wanted [expr {$at_gate - $error}]
+      lassign [inst_centre $gate] x y
+      set best {}
+      set best_cost 1e12
+      foreach candidate $candidates {
+        lassign $candidate net arrival
+        set distance [net_distance $net $x $y]
+        if {$distance > 150.0} {
+          continue
+        }
+        set cost [expr {abs($arrival + $distance * 0.1e-12 - $wanted) + $distance * 0.02e-12}]
+        if {$cost < $best_cost} {
+          set best_cost $cost
+          set best $net
+        }
+      }
+      [$gate findITerm CLK] disconnect
+      [$gate findITerm CLK] connect $best
+      puts [format "slice clocks: round %d, %s %+.1f ps from the mean, joins %s" $round $slice \
+        [expr {$error * 1e12}] [$best getName]]
+    }
+    estimate_parasitics -placement
+  }
+  report_slice_clocks
+}
+
+proc slice_of_gate {gate} {
+  set net [[$gate findITerm GCLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  error "slice clocks: [$gate getName] drives no slice"
+}
+
+# Each slice's register arrival (clock pin plus its tree) against the top
+# registers' mean and range, at every corner
+proc report_slice_clocks {} {
+  lassign [::clock_arrival::measure clk] name pins means
+  foreach corner $::corners {
+    set tree [slice_tree_delay $corner]
+    set times {}
+    dict for {pin corners} $pins {
+      lappend times [dict get $corners $corner]
+    }
+    set mean [dict get $means $corner]
+    puts [format "slice clocks: %s top registers mean %s ps, %s to %s ps; slice tree %s ps" $corner \
+      [picoseconds $mean] [picoseconds [tcl::mathfunc::min {*}$times]] \
+      [picoseconds [tcl::mathfunc::max {*}$times]] [picoseconds $tree]]
+    foreach gate [slice_gates] {
+      set slice [slice_of_gate $gate]
+      set at [expr {[clock_rise_arrival "$slice/clk" $corner] + $tree}]
+      puts [format "slice clocks: %s %s registers at %s ps, %+.1f ps from the top's mean" $corner $slice \
+        [picoseconds $at] [expr {($at - $mean) * 1e12}]]
+    }
+  }
+}
