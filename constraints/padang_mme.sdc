@@ -125,8 +125,14 @@ set_output_delay {*}$register_outside -min 0.0             [get_ports reg_scan_o
 # the functional period, which it cannot meet and which means nothing; it
 # keeps the hold checks, so that shift paths get hold repair. The fanout limit
 # has the flow buffer it and the resets like any other high-fanout net.
+#
+# Likewise the scan outputs: in the functional modes scan_en = 0 holds them at
+# 0 through their gates, and in shift the 10 ns clock leaves the latch-to-port
+# path nine nanoseconds. The combined mode would time it at the functional
+# period from the slices' lockup latches, which open at the falling edge.
 if {$mode eq "flow"} {
   set_false_path -setup -from [get_ports scan_en]
+  set_false_path -setup -to [get_ports scan_out*]
   set_max_fanout 24 [current_design]
 }
 

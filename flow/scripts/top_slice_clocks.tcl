@@ -53,8 +53,6 @@ proc slice_gates_off {} {
     [$gate findITerm CLK] disconnect
   }
   puts "slice clocks: [llength $gates] slice clock gates moved to their slices' clock pins and off the clock net while the tree is built"
-  clock_port_buffer clk
-  clock_port_buffer reg_clk
   upsize_clock_gates
 }
 
@@ -76,7 +74,9 @@ proc upsize_clock_gates {} {
 
 # The clock port's own buffer: the port's driver is weak (the specification's
 # BUFx2 at every port) and the tree's root stands in the middle of the spine,
-# so a strong buffer at the pin drives the root's wire
+# so a strong buffer at the pin drives the root's wire. It goes in after the
+# tree is built: before it, the tree builder stopped at this buffer and left
+# the whole root net to repair buffers.
 proc clock_port_buffer {port} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
@@ -197,6 +197,10 @@ proc net_distance {net x y} {
 }
 
 proc slice_gates_on {} {
+  # After the tree, which the tree builder would not have traced through it
+  clock_port_buffer clk
+  clock_port_buffer reg_clk
+
   set block  [ord::get_db_block]
   set gates  [slice_gates]
   set insertion [slice_tree_delay slow]
@@ -226,43 +230,71 @@ proc slice_gates_on {} {
   }
   estimate_parasitics -placement
 
-  # Then twice: each gate joins the net near it whose driver's arrival puts
-  # its slice's registers at the top registers' mean, counting 0.1 ps a
-  # micron for the wire to the gate and a little for the wire's length
-  for {set round 1} {$round <= 2} {incr round} {
-    lassign [::clock_arrival::measure clk] name pins means
-    set mean [dict get $means slow]
+  # Then in rounds: each gate joins the net near it whose driver's arrival,
+  # plus the gate's own measured wire from its present net, puts its slice's
+  # registers at the top registers' mean. Every net tried is remembered with
+  # the error measured on it, and each gate ends on its best.
+  set tried [dict create]
+  for {set round 1} {$round <= 4} {incr round} {
+    lassign [::clock_arrival::measure clk] name pins mean_by_corner
+    set mean [dict get $mean_by_corner slow]
+    set moved 0
     foreach gate $gates {
-      set slice [slice_of_gate $gate]
+      set slice    [slice_of_gate $gate]
+      set net      [[$gate findITerm CLK] getNet]
       set at_gate  [clock_rise_arrival "[$gate getName]/CLK" slow]
-      set at_slice [expr {[clock_rise_arrival "$slice/clk" slow] + $insertion}]
-      set error    [expr {$at_slice - $mean}]
-      if {abs($error) < 5e-12} {
+      set at_net   [clock_out_arrival [net_driver $net] slow]
+      set error    [expr {[clock_rise_arrival "$slice/clk" slow] + $insertion - $mean}]
+      dict set tried [$gate getName] [$net getName] $error
+      if {abs($error) < 8e-12 || $round == 4} {
         continue
       }
-      set wanted [expr {$at_gate - $error}]
+      set wanted [expr {$at_net - $error}]
       lassign [inst_centre $gate] x y
       set best {}
       set best_cost 1e12
       foreach candidate $candidates {
-        lassign $candidate net arrival
-        set distance [net_distance $net $x $y]
+        lassign $candidate other arrival
+        if {[dict exists $tried [$gate getName] [$other getName]]} {
+          continue
+        }
+        set distance [net_distance $other $x $y]
         if {$distance > 150.0} {
           continue
         }
-        set cost [expr {abs($arrival + $distance * 0.1e-12 - $wanted) + $distance * 0.02e-12}]
+        set cost [expr {abs($arrival - $wanted) + $distance * 0.05e-12}]
         if {$cost < $best_cost} {
           set best_cost $cost
-          set best $net
+          set best $other
         }
+      }
+      if {$best eq {}} {
+        continue
       }
       [$gate findITerm CLK] disconnect
       [$gate findITerm CLK] connect $best
-      puts [format "slice clocks: round %d, %s %+.1f ps from the mean, joins %s" $round $slice \
-        [expr {$error * 1e12}] [$best getName]]
+      incr moved
+      puts [format "slice clocks: round %d, %s %+.1f ps from the mean on %s, tries %s" $round $slice \
+        [expr {$error * 1e12}] [$net getName] [$best getName]]
     }
     estimate_parasitics -placement
+    if {$moved == 0} {
+      break
+    }
   }
+  foreach gate $gates {
+    set best {}
+    set best_error 1e12
+    dict for {name error} [dict get $tried [$gate getName]] {
+      if {abs($error) < $best_error} {
+        set best_error [expr {abs($error)}]
+        set best $name
+      }
+    }
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect [$block findNet $best]
+  }
+  estimate_parasitics -placement
   report_slice_clocks
 }
 
