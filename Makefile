@@ -215,8 +215,8 @@ top-cts: top-place
 
 top-route: top-cts
 	$(STAGE) --output $(TOP)/7_route.odb --log $(TOP)/logs/7_route.log \
-	  $(addprefix --input ,$(TOP)/6_cts.odb flow/scripts/route.tcl $(TOP_INPUTS)) -- \
-	  "$(TOP_ENV) $(OPENROAD) flow/scripts/route.tcl"
+	  $(addprefix --input ,$(TOP)/6_cts.odb flow/scripts/top_route.tcl $(TOP_INPUTS)) -- \
+	  "$(TOP_ENV) $(OPENROAD) flow/scripts/top_route.tcl"
 
 top-eco: top-route
 	$(STAGE) --output $(TOP)/8_eco.odb --log $(TOP)/logs/8_eco.log \

@@ -4,6 +4,10 @@
 include = ["signoff/padang_mme.limits.toml", "signoff/padang_mme.power.toml"]
 design  = "design.json"
 
+# The flat layout holds about 300,000 instances with the slices and fill, and
+# its decks take several times a slice's
+patience = 3
+
 # Layout from the flow's ECO stage, streamed by flow/scripts/gds.sh
 [files]
 synth = "build/padang_mme/1_synth.v"

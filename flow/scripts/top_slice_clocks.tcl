@@ -196,17 +196,85 @@ proc net_distance {net x y} {
   return [expr {double($best) / $dbu}]
 }
 
+# Register clock pins behind a gate: its gated net and every net that a
+# buffer on it drives, down to the registers
+proc gate_registers {gate} {
+  set pins {}
+  set queue [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        foreach pin [$inst getITerms] {
+          if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+            lappend queue [$pin getNet]
+          }
+        }
+      } elseif {![[$inst getMaster] isBlock]} {
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $pins
+}
+
+# How far a gate's registers lie from the top registers' mean at the slow
+# corner: for a slice gate, its slice's clock pin plus the slice's tree; for
+# the top's own gates, the mean of the registers behind it
+proc gate_error {gate latencies mean insertion} {
+  if {[string match $::slice_gate_pattern [$gate getName]]} {
+    set slice [slice_of_gate $gate]
+    return [expr {[clock_rise_arrival "$slice/clk" slow] + $insertion - $mean}]
+  }
+  set times {}
+  foreach pin [dict get $::gate_pins [$gate getName]] {
+    if {[dict exists $latencies $pin]} {
+      lappend times [dict get $latencies $pin]
+    }
+  }
+  if {[llength $times] == 0} {
+    return 0.0
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]
+}
+
+# The registers' latencies at the slow corner by pin name, and their mean
+proc register_latencies {} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set latencies [dict create]
+  dict for {pin corners} $pins {
+    dict set latencies [sta::get_full_name $pin] [dict get $corners slow]
+  }
+  return [list $latencies [dict get $means slow]]
+}
+
+# Each clock gate on the core clock's ungated tree, slices' and top's: the
+# tree builder balances the top's gates by its own estimate of their
+# branches, which left the registers behind some of them 130 ps after the
+# mean, among them the operand registers at the west end of the spine. In
+# rounds, each gate whose registers lie more than a few picoseconds from
+# the mean joins the ungated net near it whose driver's arrival, plus the
+# gate's own wire from its present net, moves them onto it. Every net tried
+# is remembered with the error measured on it, and each gate ends on its
+# best. Tree buffers left driving nothing go.
 proc slice_gates_on {} {
   # After the tree, which the tree builder would not have traced through it
   clock_port_buffer clk
   clock_port_buffer reg_clk
 
-  set block  [ord::get_db_block]
-  set gates  [slice_gates]
+  set block     [ord::get_db_block]
+  set slices    [slice_gates]
   set insertion [slice_tree_delay slow]
+  set ungated   [ungated_clock_nets]
 
   set candidates {}
-  foreach net [ungated_clock_nets] {
+  foreach net $ungated {
     set driver [net_driver $net]
     if {$driver eq "NULL"} {
       continue
@@ -214,8 +282,8 @@ proc slice_gates_on {} {
     lappend candidates [list $net [clock_out_arrival $driver slow]]
   }
 
-  # First on the nearest ungated net, to measure each gate's own delay
-  foreach gate $gates {
+  # First the slice gates, on the nearest ungated net
+  foreach gate $slices {
     lassign [inst_centre $gate] x y
     set best {}
     set best_distance 1e12
@@ -228,25 +296,38 @@ proc slice_gates_on {} {
     }
     [$gate findITerm CLK] connect $best
   }
-  estimate_parasitics -placement
 
-  # Then in rounds: each gate joins the net near it whose driver's arrival,
-  # plus the gate's own measured wire from its present net, puts its slice's
-  # registers at the top registers' mean. Every net tried is remembered with
-  # the error measured on it, and each gate ends on its best.
+  # The top's own gates on the ungated core tree
+  set ungated_names [dict create]
+  foreach net $ungated {
+    dict set ungated_names [$net getName] 1
+  }
+  set gates $slices
+  set ::gate_pins [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [lsearch -exact $slices $inst] >= 0} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net ne "NULL" && [dict exists $ungated_names [$net getName]]} {
+      lappend gates $inst
+      dict set ::gate_pins [$inst getName] [gate_registers $inst]
+    }
+  }
+  estimate_parasitics -placement
+  puts "slice clocks: [llength $gates] clock gates on the core clock's ungated tree, [llength $candidates] ungated nets"
+
   set tried [dict create]
+  set old_nets {}
   for {set round 1} {$round <= 4} {incr round} {
-    lassign [::clock_arrival::measure clk] name pins mean_by_corner
-    set mean [dict get $mean_by_corner slow]
+    lassign [register_latencies] latencies mean
     set moved 0
     foreach gate $gates {
-      set slice    [slice_of_gate $gate]
       set net      [[$gate findITerm CLK] getNet]
-      set at_gate  [clock_rise_arrival "[$gate getName]/CLK" slow]
       set at_net   [clock_out_arrival [net_driver $net] slow]
-      set error    [expr {[clock_rise_arrival "$slice/clk" slow] + $insertion - $mean}]
+      set error    [gate_error $gate $latencies $mean $insertion]
       dict set tried [$gate getName] [$net getName] $error
-      if {abs($error) < 8e-12 || $round == 4} {
+      if {abs($error) < 10e-12 || $round == 4} {
         continue
       }
       set wanted [expr {$at_net - $error}]
@@ -271,10 +352,11 @@ proc slice_gates_on {} {
       if {$best eq {}} {
         continue
       }
+      lappend old_nets $net
       [$gate findITerm CLK] disconnect
       [$gate findITerm CLK] connect $best
       incr moved
-      puts [format "slice clocks: round %d, %s %+.1f ps from the mean on %s, tries %s" $round $slice \
+      puts [format "slice clocks: round %d, %s %+.1f ps from the mean on %s, tries %s" $round [$gate getName] \
         [expr {$error * 1e12}] [$net getName] [$best getName]]
     }
     estimate_parasitics -placement
@@ -282,6 +364,7 @@ proc slice_gates_on {} {
       break
     }
   }
+
   foreach gate $gates {
     set best {}
     set best_error 1e12
@@ -291,10 +374,32 @@ proc slice_gates_on {} {
         set best $name
       }
     }
-    [$gate findITerm CLK] disconnect
-    [$gate findITerm CLK] connect [$block findNet $best]
+    set net [[$gate findITerm CLK] getNet]
+    if {[$net getName] ne $best} {
+      lappend old_nets $net
+      [$gate findITerm CLK] disconnect
+      [$gate findITerm CLK] connect [$block findNet $best]
+    }
   }
+
+  # A tree buffer whose only load was a gate that moved now drives nothing
+  set removed 0
+  foreach name [lsort -unique [lmap net $old_nets {$net getName}]] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+      incr removed [remove_cone $net]
+    }
+  }
+  puts "slice clocks: $removed tree buffers left without a load removed"
   estimate_parasitics -placement
+
+  lassign [register_latencies] latencies mean
+  set worst 0.0
+  foreach gate $gates {
+    set error [gate_error $gate $latencies $mean $insertion]
+    set worst [expr {max($worst, abs($error))}]
+  }
+  puts [format "slice clocks: every gate's registers within %.1f ps of the mean at slow" [expr {$worst * 1e12}]]
   report_slice_clocks
 }
 
