@@ -93,3 +93,54 @@ output_ns = [0.0, 0.2667]
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "transparent-low DLLx1 lockup latches where each top scan segment passes to its slice, stitched after placement"
+
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]",
+          "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]",
+          "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]",
+          "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "the widest writable field (DEPTH, K - 1) is 12 bits; the register port is 32 bits wide and ignores bits 31:12 on a write (interface specification, register map: unlisted bits ignore writes)"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["pwr_rail_ok", "pwr_sleep_req"]
+to     = ["u_power_sequencer.u_input_sync.sync_meta"]
+reason = "the power controls are asynchronous board inputs; each enters a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_register_port.request_held", "u_register_port.acknowledge_flag"]
+reason = "the register port's four-phase handshake: the registered request enters a two-flop synchronizer on clk, the acknowledge flag one on reg_clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["reg_rst_n"]
+to     = ["u_reg_reset_sync.u_stage_one", "u_reg_reset_sync.u_stage_two"]
+reason = "reg_rst_n asserts asynchronously and releases through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset_sync.u_stage_one", "u_core_reset_sync.u_stage_two"]
+reason = "rst_n asserts asynchronously and releases through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_power_sequencer.u_clock_stop_flop.u_flop", "u_power_sequencer.u_iso_flop.u_flop", "u_power_sequencer.u_slice_reset_flop.u_flop"]
+reason = "the isolation, clock stop and slice reset flops are set asynchronously by rst_n so that a cold start isolates at once (design review D8); their D inputs are ORed with the synchronized core reset, which is still high when rst_n releases, so the set's removal cannot change them"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_port.captured_addr", "u_register_port.captured_write", "u_register_port.captured_wdata"]
+reason = "address, write flag and data are captured on reg_clk before the request is registered and held until the access is acknowledged; clk reads them only on the synchronized request"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_register_port.read_hold"]
+reason = "read data are loaded on clk before the acknowledge flag rises and held until the next request; the requester reads cfg_rdata only while cfg_ack, which leaves through the acknowledge synchronizer, is high (interface specification, register port handshake)"

@@ -49,12 +49,16 @@ puts "eco: $swept cells on stale port nets removed"
 # The top's synthesis leaves over a third of its cells SLVT, above the 32%
 # limit. SLVT cells off the critical paths become LVT, which has the same
 # pins, in batches by falling slack; a batch that takes setup below the
-# margin is undone and ends the search. Clock-tree cells keep their flavour.
+# margin, or below the setup it started from where that is lower, is undone
+# and ends the search. Clock-tree cells keep their flavour, and fillers and
+# taps, which the round places again, are left out.
 proc flavour_recovery {margin batch} {
+  set floor [expr {min($margin, [sta::worst_slack_cmd max] * 1e12)}]
   set candidates {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
-    if {![string match *_SL $master] || [$inst isDoNotTouch]} {
+    if {![string match *_SL $master] || [$inst isDoNotTouch]
+        || [string match FILLER* $master] || [string match TAPCELL* $master]} {
       continue
     }
     set clocked 0
@@ -96,7 +100,7 @@ proc flavour_recovery {margin batch} {
       $inst swapMaster $slower
       lappend done [list $inst $master]
     }
-    if {[sta::worst_slack_cmd max] * 1e12 < $margin} {
+    if {[sta::worst_slack_cmd max] * 1e12 < $floor} {
       foreach pair $done {
         lassign $pair inst master
         $inst swapMaster [$library findMaster $master]

@@ -185,6 +185,41 @@ foreach name $slices {
   puts [format "%s: %s at %.3f %.3f" $name [$inst getOrient] [microns [$box xMin]] [microns [$box yMin]]]
 }
 
+# The margin between a slice and the die edge holds no row and no pin. The
+# router used it on the first routed top to run pin wires from the crowded
+# mouth of a south channel under the next slice, and 37 markers stayed there
+# through the stubborn passes. Routing obstructions on M1 to M7 close it
+# beside every slice; the channel mouths stay open for the pins.
+set die_box [$block getDieArea]
+set closed 0
+foreach name $slices {
+  set box [[$block findInst $name] getBBox]
+  set strips {}
+  if {[$box yMin] - [$die_box yMin] <= round(($margin_y + 0.01) * $dbu)} {
+    lappend strips [list [$box xMin] [$die_box yMin] [$box xMax] [$box yMin]]
+  }
+  if {[$die_box yMax] - [$box yMax] <= round(($margin_y + 0.01) * $dbu)} {
+    lappend strips [list [$box xMin] [$box yMax] [$box xMax] [$die_box yMax]]
+  }
+  if {[$box xMin] - [$die_box xMin] <= round(($margin_x + 0.01) * $dbu)} {
+    lappend strips [list [$die_box xMin] [$box yMin] [$box xMin] [$box yMax]]
+  }
+  if {[$die_box xMax] - [$box xMax] <= round(($margin_x + 0.01) * $dbu)} {
+    lappend strips [list [$box xMax] [$box yMin] [$die_box xMax] [$box yMax]]
+  }
+  foreach strip $strips {
+    lassign $strip x1 y1 x2 y2
+    if {$x2 <= $x1 || $y2 <= $y1} {
+      continue
+    }
+    foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+      odb::dbObstruction_create $block [$tech findLayer $layer] $x1 $y1 $x2 $y2
+    }
+    incr closed
+  }
+}
+puts "floorplan: $closed margin strips beside the slices closed to routing"
+
 # ----------------------------------------------------------------------------
 # Rows and taps
 # ----------------------------------------------------------------------------
@@ -204,10 +239,13 @@ tapcell \
 # Pins
 # ----------------------------------------------------------------------------
 
-# The clock enters on the spine's centre line, on an M4 track
+# The clock enters on the spine's centre line, on an M4 track, shaped as
+# place_pins shapes the other M4 pins (84 nm along the track, one wire wide
+# across it). The first routed top had it 24 nm along and 300 nm across,
+# half outside the die, and five M4 markers stayed at it.
 set m4_offset 0.012
 set clk_y [expr {$m4_offset + round(($spine_centre - $m4_offset) / [layer_pitch M4]) * [layer_pitch M4]}]
-place_pin -pin_name clk -layer M4 -location [list 0 $clk_y] -pin_size {0.024 0.300}
+place_pin -pin_name clk -layer M4 -location [list 0.042 $clk_y] -pin_size {0.084 0.024}
 
 # Operand ports on the west end and results on the east end of the spine
 set spine_region [format "%.3f-%.3f" [expr {$spine_bottom + 1.0}] [expr {$spine_top - 1.0}]]
