@@ -235,7 +235,7 @@ LATCH = re.compile(r"^(DLL|DHL)")
 BUFFER = re.compile(r"^(BUF|HB|CKBUF)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 AND_GATE = re.compile(r"^AND\d")
-CLAMP_NAME = re.compile(r"scan_out_clamp")
+CLAMP_NAME = re.compile(r"scan_out_(clamp|gate)")  # the isolation clamp and the shift-only gate
 SCAN_OUTPUT = re.compile(r"^(scan_out\[\d+\]|reg_scan_out)$")
 
 
@@ -322,7 +322,7 @@ class Design:
         return outputs[0]
 
     # Chain sinks reached from a net through buffers, inverters, assigns and
-    # scan_out clamps, each with the inversions on the way
+    # scan_out clamps and gates, each with the inversions on the way
     def sinks(self, module, net):
         loads = self.load_index(module)
         found = {}
