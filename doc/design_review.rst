@@ -93,7 +93,8 @@ The findings of the first review are listed below.
      - Bench run ``test=idle`` for the activity, and the idle-power estimate from the first
        placement against the workload's power (``runs/05_idle_power.rst``): 2.54% of full load at
        TT with the clock tree estimated; again with the slice's built tree and the top's tree
-       estimated (``tests/power``, commit ac88132): 1.60%.
+       estimated (``tests/power``, commit ac88132): 1.60%; with both levels' trees built, on the
+       routed databases: 2.36% (``runs/11_both_levels_routed.rst``).
    * - D6
      - A PE row gated by its entering valid stops while the row's later PEs still hold the tile's
        last beats, so channels 1 to 7 lose their last beat in every tile. If the skew registers
@@ -113,7 +114,8 @@ The findings of the first review are listed below.
        depth plus two cycles.
      - Bench run ``test=core_reset`` (``rst_n`` with a row half built, then a tile checked against
        the model), and the sign-off gate-level runs from random starts and all ones on the routed slice's
-       final netlist (``gatesim``, 24 of 24 items, ``runs/09_slice_routed.rst``); the top's are not run.
+       final netlist (``gatesim``, 24 of 24 items, ``runs/09_slice_routed.rst``), and on the routed
+       top's (24 of 24, ``runs/11_both_levels_routed.rst``).
    * - D8
      - A sleep request while ``result_ready`` is held low never turns isolation on. If the rail
        then drops, the fall of ``pwr_rail_ok`` is ignored and unpowered slice outputs reach the
@@ -128,7 +130,7 @@ The findings of the first review are listed below.
        has a clamp.
      - Bench run ``test=rail_drop`` (rail drop in mid-tile with the result port stalled, cold start
        with the rail down), and the four-state isolation simulation (``tests/gate``), which passes on
-       netlists of the clock-tree slice and the placed top; it has not run on final netlists.
+       the final netlists of both levels (``runs/11_both_levels_routed.rst``).
    * - D9
      - ``cfg_req`` is high when ``rst_n`` alone is asserted. If the ``clk`` side ignores the
        still-high request after its reset, ``cfg_ack`` never rises, ``cfg_req`` never falls, and the
@@ -151,9 +153,11 @@ The findings of the first review are listed below.
        carry only ``VDD_SW`` and ``VSS``, and M7 lands on every slice M6 power pin. The straps are
        sized by a per-rail calculation (specification, section 10.6). The drop limit is split as
        0.3% for the slice grid and 2.1% for the top grid.
-     - Sign-off IR on the routed slice: 0.246% against its 0.3% share (``runs/09_slice_routed.rst``).
-       The top's grid is joined into one piece per supply and feeds sign-off at every M9 strap
-       under each bump (``signoff/padang_mme.power.toml``); the top's IR run waits for its route.
+     - Sign-off IR on the routed slice: 0.254% against its 0.3% share
+       (``runs/11_both_levels_routed.rst``). The top's grid is joined into one piece per supply and
+       feeds sign-off at every M9 strap under each bump (``signoff/padang_mme.power.toml``). The
+       routed top's sign-off reads 3.99% on VDD and 2.26% on VSS against the top's 2.1%, with the
+       peak at a clock buffer in the middle south channel: open.
    * - D11
      - A central 8:1 row multiplexer draws 512 to 768 row wires through one cut of the spine, which
        with the weight, activation, partial and control nets fills 70 to 95% of M4 and M6 in a

@@ -29,6 +29,12 @@ run    commit       level       stage       WNS (ps)   TNS (ps)  hold    overflo
 09     4c733db      mme_slice   sign-off    +26.9      0         +1.9    --        30     4,478.2     FAIL: 23 pass; IR 0.246%
 10     4c733db      padang_mme  placement   -160.7     -1,339    --      --        --     5,677.3     routed views; scan_out only
 10     4c733db      padang_mme  clock tree  -274.8     --        -137.7  --        --     --          11,855 hold buffers; stopped
+11     30c9c8e      mme_slice   route       +29.8      0         +2.4    0         0      4,488.2     rebuilt; port buffers; 61.9%
+11     30c9c8e      mme_slice   sign-off    +38.8      0         +2.1    --        0      4,488.2     PASS: 26 checks
+11     6d56a1b      padang_mme  placement   +62.3      0         --      --        --     5,729.1     scan_out gated; 588+183 port bufs
+11     6d56a1b      padang_mme  clock tree  +3.2       0         +8.7    --        --     6,276.2     gates hung at the mean; 3,923 hold
+11     6d56a1b      padang_mme  route       -9.8       -25.8     +9.8    0         5      6,324.0     15% kept back; 64 passes
+11     6d56a1b      padang_mme  sign-off    -19.1      -19.1     +4.3    --        11     6,324.0     FAIL: 18 pass, 10 fail
 =====  ===========  ==========  ==========  =========  ========  ======  ========  =====  ==========  ===============================
 
 The stage groute is the global route with its repair, and its DRC column

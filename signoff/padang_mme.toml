@@ -14,9 +14,13 @@ synth = "build/padang_mme/1_synth.v"
 odb   = "build/padang_mme/8_eco.odb"
 gds   = "build/padang_mme/padang_mme.gds"
 
-# Scan chains are stitched after synthesis, so the RTL ties its scan outputs low
+# Scan chains are stitched after synthesis, so the RTL ties its scan outputs low.
+# Each slice's scan inputs are driven by the top segment's lockup latch in the
+# layout and by the scan_in ports in the RTL; with scan_en = 0 they reach no
+# slice register (the slice's own equivalence holds scan_en = 0), so both
+# sides hold them at 0.
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "u_slice_*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*", "reg_scan_in", "reg_scan_out"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after synthesis and the chains, with their lockup latches, stitched after placement"

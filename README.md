@@ -18,43 +18,44 @@ is `doc/interface.rst`, and the review of the plan is `doc/design_review.rst`.
 
 ## Status
 
-The design is not signed off. The slice is routed with no router violation,
-streamed to GDS and run through the whole `signoff` command, which ends
-SIGNOFF FAIL with 25 checks passed (LVS, DRC, routing, equivalence, gate
-simulation, slack, clocks, grid, IR and power among them) and only
-electrical failed, on four unbuffered ports (runs/09, commit 2a62383). The
-top is placed on the routed slice's views, but its clock tree stage failed,
-so the top has no route, GDS or whole sign-off run yet (runs/10). Every miss
-stands in `signoff/pending`. The table gives each target against the latest
-measured figure and the run that produced it. Timing is at SS (0.63 V,
-100 C) for setup and FF (0.77 V, 25 C) for hold, with 5% OCV and 32 ps and
-8 ps of uncertainty.
+The design is not signed off. The slice is signed off: rebuilt from its
+sources, routed clean, streamed and run through the whole `signoff` command,
+it ends SIGNOFF PASS with 26 checks passed (runs/11, commit 30c9c8e). The
+top is routed, streamed and run through the whole command on the layout of
+commit 6d56a1b: SIGNOFF FAIL with 18 checks passed and ten failed. Four of
+those (structure, crossings, equiv, rtl) were configuration, now written and
+passing when run again on the same layout; six (slack, clocks, electrical,
+routing, drc, ir) stand in `signoff/pending` with their figures. Timing is at
+SS (0.63 V, 100 C) for setup and FF (0.77 V, 25 C) for hold, with 5% OCV and
+32 ps and 8 ps of uncertainty.
+
+![Routed top: eight slices, the spine and the channels](runs/padang_mme_routed.png)
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| slice setup and hold, signed off | slack at least 0 | setup +26.9 ps, hold +1.9 ps | sign-off, runs/09, commit 4c733db | met |
-| slice clock skew and latency | skew at most 100 ps | 53 ps, 219 ps latency | sign-off, runs/09 | met within the slice; flat skew not measured |
-| slice IR drop | 0.3% | 0.246% (1.72 mV) | sign-off, runs/09 | met |
-| slice LVS, equivalence, gate simulation | pass | pass | sign-off, runs/09 | met |
-| slice routing and DRC | no marker | none (18 and 12 M1 minimum-area markers at 4c733db, removed with the ECO fix) | sign-off, runs/09, commit 2a62383 | met |
-| slice port buffers | a buffer at each port | op_valid, partial_valid, scan_out[1:0] without | sign-off, runs/09 | open |
-| top setup at placement | WNS at least -53 ps | -160.7 ps, all on the core scan_out ports in the functional modes | runs/10, commit 4c733db | open |
-| top clock tree | built, hold at least 0 | stopped: hold -137.7 ps, 11,855 hold buffers did not fit | runs/10 | open |
-| top route, GDS, whole sign-off | SIGNOFF PASS | not run | | open |
-| throughput at K = 1,024 | 510 MACs per cycle (8 rows) | 382.5 at 6 rows, no engine stall | workload run, runs/04 | pending: the goal assumes 8 rows |
+| slice sign-off | SIGNOFF PASS | PASS, 26 checks | runs/11, commit 30c9c8e | met |
+| slice setup and hold | slack at least 0 | setup +38.8 ps, hold +2.1 ps; flat inside the top +4.0 ps hold | sign-off and flat timing, runs/11 | met |
+| slice clock skew, slew, port registers | slew at most 60 ps, port registers within 53 ps | 39.6 ps; within 24 ps | sign-off, runs/11 | met |
+| slice IR drop | 0.3% | 0.254% (VSS), 0.236% (VDD) | sign-off, runs/11 | met |
+| slice port buffers | a buffer at each port | every port buffered (100 in, 133 out) | sign-off, runs/11 | met |
+| top sign-off | SIGNOFF PASS | FAIL: 18 pass, 10 fail (4 since fixed in the configuration) | runs/11, layout of 6d56a1b | open |
+| top setup and hold | slack at least 0 | setup -19.1 ps (one endpoint), hold +4.3 ps; flat -27.0 ps and +4.0 ps | sign-off and flat timing, runs/11 | open |
+| top clocks | port registers within 53.3 ps of the mean, clock slew at most 60 ps | 80.3 ps (6 of 1,239); 183.9 ps at the lockup latches | sign-off, runs/11 | open |
+| top slew | 0.32 ns at SS | 0.688 ns on one net (20 pins) | sign-off, runs/11 | open |
+| top routing and DRC | no marker | 5 and 6 M4 markers, all at the clock pin | sign-off, runs/11 | open; floorplan fixed, not routed again |
+| top IR drop | 2.1% | VDD 3.99%, VSS 2.26% | sign-off, runs/11 | open |
+| top LVS, gate simulation, mutants, coverage | pass | pass (gatesim 24 of 24, mutants 27/30 and 19/20, lines and branches 100%) | sign-off, runs/11 | met |
+| flat skew across the hierarchy | at most 100 ps | 198.9 ps at SS, latest at a top lockup latch | flat timing, runs/11 | open |
+| throughput at K = 1,024 | 510 MACs per cycle (8 rows) | 382.5 at 6 rows, no engine stall | sign-off bench, runs/11 | pending: the goal assumes 8 rows |
 | slice instances as placed | nearest 22,000 with 6 to 12 rows | 30,759 at 6 rows | runs/01, runs/07 | PE_ROWS set to 6 |
-| top's own instances | planned 15,500, ceiling 31,000 cells | 40,013 placed without taps (37,433 synthesized) | runs/01, runs/07 | above the plan |
-| slice utilization | 58% on the placed slice | 57.9% placed; 61.7% routed | floorplan check, runs/07; runs/09 | met as the plan measures it |
+| top's own instances | planned 15,500, ceiling 31,000 cells | 37,450 synthesized, 52,562 routed (fill not counted) | runs/11 | above the plan |
+| slice utilization | 58% on the placed slice | 57.9% placed; 61.9% routed | floorplan check, runs/07; runs/11 | met as the plan measures it |
 | channels between slices | at most 10 um | 8.208 um | floorplan check, runs/07 | met |
-| SLVT share | at most 32% of cells | slice 26.2% (tree built); top 35.5% placed, before the ECO's recovery | tests/vt, commit ac88132 | open at the top |
-| supply grid in one piece | every supply net connected | slice: sign-off grid passes; top: VDD, VDD_SW and VSS each one piece by check_power_grid | runs/09; commit ac88132 | met at the slice, top not signed off |
-| idle power (D5) | at most 15% of full load | 1.60% at TT, slice tree built, top tree estimated | tests/power, commit ac88132 | met with the top's tree estimated |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage, runs/09 and commit 2a62383 | met |
-| testbench and mutants | 26 of 30, 14 of 20 | slice 29/30, 18/20; top 27/30, 19/20 | runs/04; slice again in runs/09 | met |
-| scan shift, every chain | pass | 19 chains pass on the clock-tree slice (stale scan-port ties removed, as the ECO now does) and the placed top | tests/scan | met on development netlists, not on final ones |
-| isolation proof (D8) | no X past the clamps, tile matches | pass, 48 of 48 rows after wake | tests/gate, development netlists | met on development netlists, not on final ones |
-| no control output unknown after reset | pass | fail: scan_out unknown after reset, every other output known | tests/gate, development netlists | open |
-| flat timing and skew across the hierarchy | slack at least 0, skew at most 100 ps | not run on final netlists; the top has no tree | tests/timing | open |
+| SLVT share | at most 32% of cells | slice 26.10%, top 32.77%, engine 27.14% | tests/vt, runs/11 | open at the top |
+| idle power (D5) | at most 15% of full load | 2.36% at TT, both trees built | tests/power, runs/11 | met |
+| scan shift, every chain | pass | 2 slice and 17 top chains pass on the final netlists | tests/scan, runs/11 | met |
+| no control output unknown after reset | pass | pass on the final netlists (scan_out gated by scan_en); tile after reset 48 of 48 rows | tests/gate, runs/11 | met |
+| isolation proof (D8) | no X past the clamps, tile matches | pass on the final netlists: top state and outputs known over 300 cycles asleep, 48 of 48 rows after the wake | tests/gate, runs/11 | met |
 
 ## Tools## Tools
 
