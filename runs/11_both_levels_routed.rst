@@ -152,6 +152,9 @@ repeated.
 Project checks on the final netlists
 ====================================
 
+- Floorplan checks (``tests/check_floorplan.tcl``) on the placed databases
+  of this run: both pass; slice utilization 58.1% without taps, channels
+  8.208 um, no top cell or row over a slice, 797 ports on their sides.
 - Scan shift (``make scan-shift``): 2 slice chains and 17 top chains pass.
   The top's trace first stopped at the new ``scan_out`` gate; the tracer now
   follows it (commit bbccdb5).

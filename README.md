@@ -49,8 +49,8 @@ SS (0.63 V, 100 C) for setup and FF (0.77 V, 25 C) for hold, with 5% OCV and
 | throughput at K = 1,024 | 510 MACs per cycle (8 rows) | 382.5 at 6 rows, no engine stall | sign-off bench, runs/11 | pending: the goal assumes 8 rows |
 | slice instances as placed | nearest 22,000 with 6 to 12 rows | 30,759 at 6 rows | runs/01, runs/07 | PE_ROWS set to 6 |
 | top's own instances | planned 15,500, ceiling 31,000 cells | 37,450 synthesized, 52,562 routed (fill not counted) | runs/11 | above the plan |
-| slice utilization | 58% on the placed slice | 57.9% placed; 61.9% routed | floorplan check, runs/07; runs/11 | met as the plan measures it |
-| channels between slices | at most 10 um | 8.208 um | floorplan check, runs/07 | met |
+| slice utilization | 58% on the placed slice | 58.1% placed; 61.9% routed | floorplan check, runs/11 | met as the plan measures it |
+| channels between slices | at most 10 um | 8.208 um | floorplan check, runs/11 | met |
 | SLVT share | at most 32% of cells | slice 26.10%, top 32.77%, engine 27.14% | tests/vt, runs/11 | open at the top |
 | idle power (D5) | at most 15% of full load | 2.36% at TT, both trees built | tests/power, runs/11 | met |
 | scan shift, every chain | pass | 2 slice and 17 top chains pass on the final netlists | tests/scan, runs/11 | met |
