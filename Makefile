@@ -196,9 +196,9 @@ top-pdn: top-scan
 
 top-place: top-pdn
 	$(STAGE) --output $(TOP)/5_place.odb --log $(TOP)/logs/5_place.log \
-	  $(addprefix --input ,$(TOP)/4_pdn.odb $(SLICE_VIEW_FILES) flow/scripts/place.tcl flow/scripts/top_chains.tcl \
+	  $(addprefix --input ,$(TOP)/4_pdn.odb $(SLICE_VIEW_FILES) flow/scripts/top_place.tcl flow/scripts/top_chains.tcl \
 	    $(COMMON_TCL) constraints/padang_mme.sdc) -- \
-	  "$(TOP_ENV) $(OPENROAD) flow/scripts/place.tcl"
+	  "$(TOP_ENV) $(OPENROAD) flow/scripts/top_place.tcl"
 
 top-congestion: top-place
 	$(STAGE) --output $(TOP)/reports/5_congestion.rpt --log $(TOP)/logs/5_congestion.log \

@@ -687,7 +687,9 @@ from it. The die holds two rows of four slices around a horizontal spine.
   (0.054 um) and the M5 tracks (0.048 um), so that the pins of mirrored slices stay on the top's
   tracks. This gives 8.208 um, within the 10 um allowed.
 * The spine is at least 36 um high and at least as high as the west pins and the worst horizontal
-  cut need, rounded up to whole row pairs (0.54 um).
+  cut need, rounded up to whole row pairs (0.54 um). Together with the channels' bands (section
+  10.3) its rows must also hold the top's cells as routed at 55%, taken as the synthesized cell
+  area plus a quarter (the first routed top grew from 5,104 to 6,324 um2).
 * The die is the four slices and three channels wide and the two slices and the spine high, with a
   margin of three 0.432 um columns at each side and four rows at the top and bottom for the pins.
 
@@ -696,8 +698,10 @@ two-track pitch on M4 (96 nm) and M6 (128 nm) the edge holds 18.2 pins per um, s
 29.8 um. The worst cut lies near the west end. It carries the weight bus (256), the broadcast beat
 (24 activation bits and 7 flags), the partial bus (32), the result chain (128) and the clock and
 handshake wires of the eight slices (48), which is 495 nets. With half of the M4 and M6 tracks kept
-for the spine's own wiring, the cut needs 27.2 um. The 36 um minimum therefore sets the spine, which
-is 36.18 um after rounding, and the cut uses about 38% of its 1,319 M4 and M6 tracks.
+for the spine's own wiring, the cut needs 27.2 um. The cell area needs 39.7 um: 5,104 um2 x 1.25 /
+0.55 = 11,600 um2 of rows, less the six bands' 881 um2, across the 273.5 um row width, plus the
+two halo rows. The cell area therefore sets the spine, which is 39.96 um after rounding, and the
+cut uses about 34% of its M4 and M6 tracks.
 
 With the slice outline of section 10.1, these rules give the figures below.
 
@@ -705,12 +709,12 @@ With the slice outline of section 10.1, these rules give the figures below.
 item                              figure                         derived from
 ================================  =============================  ===============================
 channel between slices            8.208 um                       8 um on the 0.432 um grid
-spine height                      36.18 um                       36 um minimum, whole row pairs
+spine height                      39.96 um                       cell area, whole row pairs
 die width                         276.048 um                     4 x 62.208 + 3 x 8.208 + 2.592
-die height                        273.780 um                     2 x 117.720 + 36.18 + 2.16
+die height                        277.560 um                     2 x 117.720 + 39.96 + 2.16
 ================================  =============================  ===============================
 
-The die is near square (width over height 1.008). The spine height is derived again from the first
+The die is near square (width over height 0.995). The spine height is derived again from the first
 placement's congestion map.
 
 10.3 Placement
@@ -719,14 +723,16 @@ placement's congestion map.
 Slices are indexed 0 to 3 from west to east in the north row and 4 to 7 in the south row. The
 north row is placed R0, so that its south edge, which holds every signal pin, faces the spine. The
 south row is mirrored (MX). Inside a slice, every signal pin lies on the spine edge with the clock
-at its middle. The top's rows exist only in the spine and the channels, a site row and eight sites
-clear of the slice edges, and the top's per-slice registers and clamps sit next to that slice's
-pins.
+at its middle. The top's rows exist only in the spine and in a band of each channel within 20 um
+of the spine, a site row and eight sites clear of the slice edges, and the top's per-slice
+registers and clamps sit next to that slice's pins. The rest of each channel carries wires only,
+because the always-on rail reaches a channel through one M7 and one M9 strap. On the first routed
+top, with cells down to the channel mouths, the middle south channel dropped 4.0% on ``VDD``.
 
 The clock enters at the west end on the spine's centre line. The operand ports and ``rst_n`` enter
 at the spine's west end, and the results leave at its east end (130 pins). The register port,
 power control and scan ports (123 pins) are on the south edge, at the mouths of the south row's
-three channels, so that their nets can be buffered on the way to the spine. Scan and power control
+three channels. Their buffers stand at the end of the channel's band, up to 100 um from the pins. Scan and power control
 take the west channel (36 pins), the request half of the register port the middle one (50 pins),
 and its answer with the ``reg_clk`` pins the east one (37 pins). Each channel holds about 80 pins
 at a two-track pitch on M5.
@@ -858,6 +864,25 @@ The six-row slice is larger than the plan's (62.208 x 117.720 um against 51.5 x 
 power has only the estimate of run 05, so these figures stand only until the IR runs at both levels,
 with the bump sources and the end slices first. Those runs have not been made yet.
 
+
+10.7 Clock trees
+----------------
+
+Each slice's registers lie about 180 ps (SS) behind its ``clk`` pin, which its timing view gives as
+the clock tree path. The top's tree must therefore reach the slices' clock gates about 180 ps
+before it reaches the top's own registers, and it is built in three parts.
+
+1. The tree builder builds the top's tree from the ``clk`` pin to every top register and clock
+   gate, with the slices' clock gates taken off the clock while it works.
+2. A buffer at the ``clk`` pin then feeds a tree of the slices' gates alone: two BUFx12f repeaters
+   along the spine to the die's centre and one BUFx12f between each pair of slice columns, each
+   driving the four gates of its two columns. Every slice gate is then equally far from the pin.
+3. BUFx12f (RVT) buffers go in one at a time between the pin's buffer and the top's tree until the
+   top's registers lie no more than 10 ps before the slices' at SS. Each of the top's own clock
+   gates is then moved, within 30 um, to the ungated net whose arrival puts its registers nearest
+   the top's mean, and each lockup latch to the nearest leaf net that clocks flops.
+
+The figures of each run are in its record.
 
 11 Timing budgets
 =================

@@ -109,12 +109,33 @@ set tracks_per_um [expr {1.0 / [layer_pitch M4] + 1.0 / [layer_pitch M6]}]
 set cut_usage     0.5
 set cut_height    [expr {$cut_nets / ($tracks_per_um * $cut_usage)}]
 
+# Cell area. The channels keep rows only in a band next to the spine: the
+# always-on rail reaches a channel through one M7 and one M9 strap, and the
+# first routed top, with cells down to the channel mouths, dropped 4% there.
+# The spine and the bands hold the top's cells as routed (synthesis plus a
+# quarter, 6,324 um2 against 5,104 on the first routed top) at 55%.
+set synth_area 0.0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    set synth_area [expr {$synth_area + [microns [[$inst getMaster] getWidth]] * [microns [[$inst getMaster] getHeight]]}]
+  }
+}
+set cell_growth        1.25
+set target_utilization 0.55
+set channel_band       20.0
+set halo_x [expr {8 * $site_width}]
+set halo_y $row_height
+set row_width  [expr {$slice_columns * $slice_width + ($slice_columns - 1) * $channel}]
+set band_area  [expr {2 * ($slice_columns - 1) * ($channel - 2 * $halo_x) * $channel_band}]
+set area_height [expr {($synth_area * $cell_growth / $target_utilization - $band_area) / $row_width \
+                       + 2 * $halo_y}]
+
 set spine_minimum 36.0
-set spine [expr {max($spine_minimum, $west_height, $cut_height)}]
+set spine [expr {max($spine_minimum, $west_height, $cut_height, $area_height)}]
 set spine [snap_up $spine [expr {2 * $row_height}]]
 
-puts [format "spine: %d west pins need %.1f um, %d nets in the worst cut need %.1f um, spine %.2f um" \
-  $west_pins $west_height $cut_nets $cut_height $spine]
+puts [format "spine: %d west pins need %.1f um, %d nets in the worst cut need %.1f um, %.0f um2 of cells need %.1f um, spine %.2f um" \
+  $west_pins $west_height $cut_nets $cut_height $synth_area $area_height $spine]
 
 # ----------------------------------------------------------------------------
 # Die
@@ -224,11 +245,22 @@ puts "floorplan: $closed margin strips beside the slices closed to routing"
 # Rows and taps
 # ----------------------------------------------------------------------------
 
-# Rows remain only in the spine and the channels. The halo keeps the top's
-# cells a site row off the slice edges.
-set halo_x [expr {8 * $site_width}]
-set halo_y $row_height
+# Rows remain only in the spine and in each channel's band next to it. The
+# halo keeps the top's cells a site row off the slice edges. The south pins'
+# buffers then stand at the band's end, up to 100 um from their pins.
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
+
+set band_low  [expr {round(($spine_bottom - $channel_band) * $dbu)}]
+set band_high [expr {round(($spine_top + $channel_band) * $dbu)}]
+set removed_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $band_low || [$box yMin] >= $band_high} {
+    odb::dbRow_destroy $row
+    incr removed_rows
+  }
+}
+puts "floorplan: $removed_rows channel rows beyond [format %.0f $channel_band] um from the spine removed"
 
 tapcell \
   -distance        25 \

@@ -224,8 +224,8 @@ set reach_y [expr {int(min($spine_centre, $die_height - $spine_centre - $bump_pa
 # slice. M8 straps of both rails therefore continue across every channel
 # (VSS drops to the channel's M7 and M9 straps there, and the channel's VDD
 # via stacks give way: its M7 and M9 straps still meet at the spine), and a
-# few M9 VDD_SW straps per slice column continue across the spine, where the
-# spine's M9 straps in their way and their vias are removed.
+# few M9 VDD_SW and VSS straps per slice column continue across the spine,
+# where the spine's M9 straps in their way and their vias are removed.
 set spine_crossings 4
 
 proc strap_boxes {net layer {inside {}}} {
@@ -375,7 +375,10 @@ puts [format "pdn: %d VDD_SW and %d VSS M8 straps cross the channels, %d VSS via
   [dict get $channel_joins VDD_SW] [dict get $channel_joins VSS] $channel_vias $channel_pads]
 
 # Spine on M9. A crossing keeps clear of the spine's bump pads and of the
-# channel straps, and displaces at most two spine straps.
+# channel straps, and displaces at most two spine straps. VSS crosses too:
+# the spine's own VSS bumps stand 90 um apart, and on the first routed top
+# its west end dropped 2.3% on VSS. Each VSS crossing joins the slices' VSS
+# meshes to the spine's M8 VSS straps that it passes.
 set m9_clear    [expr {round([dict get $strap_spacing M9] * $dbu)}]
 set spine_low   [expr {round($south_top * $dbu)}]
 set spine_high  [expr {round($north_bottom * $dbu)}]
@@ -386,91 +389,109 @@ for {set column [expr {-$reach_x}]} {$column <= $reach_x} {incr column} {
                      [expr {round(($x + $bump_pad / 2.0) * $dbu) + $m9_clear}]
 }
 
-set spine_straps {}
-set fixed_straps {}
-foreach net $always_on {
-  foreach box [strap_boxes $net M9] {
-    if {[$box yMin] >= $spine_low && [$box yMax] <= $spine_high} {
-      lappend spine_straps [list $net $box]
-    } elseif {[$box yMin] < $spine_high && [$box yMax] > $spine_low} {
-      lappend fixed_straps $box
-    }
+set spine_m8_vss {}
+foreach box [strap_boxes VSS M8] {
+  if {[$box yMin] >= $spine_low && [$box yMax] <= $spine_high} {
+    lappend spine_m8_vss $box
   }
 }
 
 set removed [dict create VDD 0 VSS 0]
 set removed_vias 0
-foreach north $north_row south $south_row {
-  set south_straps [dict create]
-  foreach box [strap_boxes VDD_SW M9 [$south getBBox]] {
-    dict set south_straps "[$box xMin] [$box xMax]" $box
+set crossing_vias 0
+foreach net {VDD_SW VSS} {
+  set spine_straps {}
+  set fixed_straps {}
+  foreach other $always_on {
+    foreach box [strap_boxes $other M9] {
+      if {[$box yMin] >= $spine_low && [$box yMax] <= $spine_high} {
+        lappend spine_straps [list $other $box]
+      } elseif {[$box yMin] < $spine_high && [$box yMax] > $spine_low} {
+        lappend fixed_straps $box
+      }
+    }
   }
 
-  set candidates {}
-  foreach box [strap_boxes VDD_SW M9 [$north getBBox]] {
-    set key "[$box xMin] [$box xMax]"
-    if {![dict exists $south_straps $key]} {
-      continue
+  foreach north $north_row south $south_row {
+    set south_straps [dict create]
+    foreach box [strap_boxes $net M9 [$south getBBox]] {
+      dict set south_straps "[$box xMin] [$box xMax]" $box
     }
-    set low  [expr {[$box xMin] - $m9_clear}]
-    set high [expr {[$box xMax] + $m9_clear}]
-    set clear 1
-    foreach {pad_low pad_high} $spine_pads {
-      if {[overlap $low $high $pad_low $pad_high]} {
-        set clear 0
-      }
-    }
-    foreach strap $fixed_straps {
-      if {[overlap $low $high [$strap xMin] [$strap xMax]]} {
-        set clear 0
-      }
-    }
-    set displaced {}
-    foreach entry $spine_straps {
-      set strap [lindex $entry 1]
-      if {[overlap $low $high [$strap xMin] [$strap xMax]]} {
-        lappend displaced $entry
-      }
-    }
-    if {$clear && [llength $displaced] <= 2} {
-      lappend candidates [list $box [dict get $south_straps $key] $displaced]
-    }
-  }
-  set candidates [lsort -command {apply {{a b} {
-    expr {[[lindex $a 0] xMin] - [[lindex $b 0] xMin]}}}} $candidates]
-  if {[llength $candidates] < $spine_crossings} {
-    error "pdn: [$north getName] has [llength $candidates] clear M9 crossings of the spine, expected $spine_crossings"
-  }
 
-  # Spread the crossings evenly over the candidates
-  set step [expr {double([llength $candidates] - 1) / max(1, $spine_crossings - 1)}]
-  set crossings {}
-  for {set index 0} {$index < $spine_crossings} {incr index} {
-    lassign [lindex $candidates [expr {int(round($index * $step))}]] upper lower displaced
-    foreach entry $displaced {
-      lassign $entry net strap
-      foreach wire [[$block findNet $net] getSWires] {
-        foreach via [$wire getWires] {
-          if {[$via isVia] && [$via getBlockVia] ne "NULL" \
-              && [[[$via getBlockVia] getTopLayer] getName] eq "M9" \
-              && [$via xMin] >= [$strap xMin] && [$via xMax] <= [$strap xMax] \
-              && [$via yMin] >= [$strap yMin] && [$via yMax] <= [$strap yMax]} {
-            odb::dbSBox_destroy $via
-            incr removed_vias
-          }
+    set candidates {}
+    foreach box [strap_boxes $net M9 [$north getBBox]] {
+      set key "[$box xMin] [$box xMax]"
+      if {![dict exists $south_straps $key]} {
+        continue
+      }
+      set low  [expr {[$box xMin] - $m9_clear}]
+      set high [expr {[$box xMax] + $m9_clear}]
+      set clear 1
+      foreach {pad_low pad_high} $spine_pads {
+        if {[overlap $low $high $pad_low $pad_high]} {
+          set clear 0
         }
       }
-      odb::dbSBox_destroy $strap
-      dict incr removed $net
+      foreach strap $fixed_straps {
+        if {[overlap $low $high [$strap xMin] [$strap xMax]]} {
+          set clear 0
+        }
+      }
+      set displaced {}
+      foreach entry $spine_straps {
+        set strap [lindex $entry 1]
+        if {[overlap $low $high [$strap xMin] [$strap xMax]]} {
+          lappend displaced $entry
+        }
+      }
+      if {$clear && [llength $displaced] <= 2} {
+        lappend candidates [list $box [dict get $south_straps $key] $displaced]
+      }
     }
-    join_box VDD_SW M9 [$upper xMin] [expr {[$lower yMax] - $m9_width}] \
-      [$upper xMax] [expr {[$upper yMin] + $m9_width}]
-    lappend crossings [format %.3f [microns [expr {([$upper xMin] + [$upper xMax]) / 2}]]]
+    set candidates [lsort -command {apply {{a b} {
+      expr {[[lindex $a 0] xMin] - [[lindex $b 0] xMin]}}}} $candidates]
+    if {[llength $candidates] < $spine_crossings} {
+      error "pdn: [$north getName] has [llength $candidates] clear $net M9 crossings of the spine, expected $spine_crossings"
+    }
+
+    # Spread the crossings evenly over the candidates
+    set step [expr {double([llength $candidates] - 1) / max(1, $spine_crossings - 1)}]
+    set crossings {}
+    for {set index 0} {$index < $spine_crossings} {incr index} {
+      lassign [lindex $candidates [expr {int(round($index * $step))}]] upper lower displaced
+      foreach entry $displaced {
+        lassign $entry other strap
+        foreach wire [[$block findNet $other] getSWires] {
+          foreach via [$wire getWires] {
+            if {[$via isVia] && [$via getBlockVia] ne "NULL" \
+                && [[[$via getBlockVia] getTopLayer] getName] eq "M9" \
+                && [$via xMin] >= [$strap xMin] && [$via xMax] <= [$strap xMax] \
+                && [$via yMin] >= [$strap yMin] && [$via yMax] <= [$strap yMax]} {
+              odb::dbSBox_destroy $via
+              incr removed_vias
+            }
+          }
+        }
+        set spine_straps [lsearch -all -inline -not -exact $spine_straps $entry]
+        odb::dbSBox_destroy $strap
+        dict incr removed $other
+      }
+      join_box $net M9 [$upper xMin] [expr {[$lower yMax] - $m9_width}] \
+        [$upper xMax] [expr {[$upper yMin] + $m9_width}]
+      if {$net eq "VSS"} {
+        foreach strap $spine_m8_vss {
+          join_via VSS $via89 [expr {([$upper xMin] + [$upper xMax]) / 2}] \
+            [expr {([$strap yMin] + [$strap yMax]) / 2}]
+          incr crossing_vias
+        }
+      }
+      lappend crossings [format %.3f [microns [expr {([$upper xMin] + [$upper xMax]) / 2}]]]
+    }
+    puts "pdn: [$north getName] and [$south getName] join $net on M9 at x [join $crossings {, }] um"
   }
-  puts "pdn: [$north getName] and [$south getName] join on M9 at x [join $crossings {, }] um"
 }
-puts [format "pdn: spine gives up %d VDD and %d VSS M9 straps, %d vias" \
-  [dict get $removed VDD] [dict get $removed VSS] $removed_vias]
+puts [format "pdn: spine gives up %d VDD and %d VSS M9 straps, %d vias; %d M8 to M9 vias on the VSS crossings" \
+  [dict get $removed VDD] [dict get $removed VSS] $removed_vias $crossing_vias]
 
 # ----------------------------------------------------------------------------
 # Bumps

@@ -254,6 +254,180 @@ proc register_latencies {} {
   return [list $latencies [dict get $means slow]]
 }
 
+# A gate's wire to its new net loads that net and every sink behind it. On
+# the first routed top, gates hung up to 150 um from their nets reached
+# 300 ps of clock slew and made the sinks downstream of those nets the
+# latest of the tree, so a gate looks no further than this, and each micron
+# of its wire costs half a picosecond in the choice.
+set gate_reach 30.0
+
+# Registers on the ungated tree's leaf nets
+proc leaf_clock_nets {} {
+  set leaves {}
+  foreach net [ungated_clock_nets] {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [string match {*DFF*} [[[$iterm getInst] getMaster] getName]]} {
+        lappend leaves $net
+        break
+      }
+    }
+  }
+  return $leaves
+}
+
+# The tree builder left a lockup latch on a trunk net 60 um from its
+# driver, at 184 ps of clock slew. Each latch joins the nearest leaf net
+# that clocks flops; a leaf's arrival lies near the mean.
+proc hang_lockup_latches {} {
+  set leaves [leaf_clock_nets]
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match scan_lockup_* [$inst getName]]} {
+      continue
+    }
+    lassign [inst_centre $inst] x y
+    set best {}
+    set best_distance 1e12
+    foreach net $leaves {
+      set distance [net_distance $net $x $y]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best $net
+      }
+    }
+    if {$best eq {}} {
+      error "slice clocks: no leaf clock net for [$inst getName]"
+    }
+    set pin [$inst findITerm CLK]
+    if {[$pin getNet] ne $best} {
+      $pin disconnect
+      $pin connect $best
+    }
+    incr count
+  }
+  puts "slice clocks: $count lockup latches on their nearest leaf clock nets"
+}
+
+proc slice_clock_buffer {x y input} {
+  set block [ord::get_db_block]
+  set inst  [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] \
+    "slice_clock_buffer_$::slice_clock_count"]
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $block "slice_clock_$::slice_clock_count"]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  incr ::slice_clock_count
+  return $output
+}
+
+# The slices' registers lie 180 ps (slow) behind their clock pins, so their
+# gates must take the clock about that much before the top's registers do,
+# near the root. Hung on the top's tree within reach, the east slices came
+# 135 ps late; hung further away, the gates' wires slowed the trunks. The
+# slice gates therefore get a balanced tree of their own from the clock
+# port's buffer: a repeater every 70 um to the die's centre, then one
+# buffer between each pair of slice columns, each driving the four gates of
+# its two columns.
+proc slice_clock_tree {gates} {
+  set block  [ord::get_db_block]
+  set dbu    [$block getDbUnitsPerMicron]
+  set port_loads [[[$block findBTerm clk] getNet] getITerms]
+  if {[llength $port_loads] != 1} {
+    error "slice clocks: the clock port drives [llength $port_loads] pins, its buffer alone expected"
+  }
+  set port_buffer [[lindex $port_loads 0] getInst]
+  set root [[$port_buffer findITerm Y] getNet]
+
+  set columns [dict create]
+  set spine_y 0
+  foreach gate $gates {
+    lassign [inst_centre $gate] x y
+    dict lappend columns $x $gate
+    set spine_y [expr {$spine_y + $y}]
+  }
+  set spine_y [expr {$spine_y / [llength $gates]}]
+  set xs [lsort -integer [dict keys $columns]]
+  if {[llength $xs] != 4} {
+    error "slice clocks: slice gates stand in [llength $xs] columns, 4 expected"
+  }
+
+  set ::slice_clock_count 0
+
+  # Trunk to the centre
+  lassign [inst_centre $port_buffer] x0 y0
+  set centre [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
+  set steps  [expr {max(1, int(ceil(double($centre - $x0) / (70.0 * $dbu))))}]
+  set net $root
+  for {set step 1} {$step <= $steps} {incr step} {
+    set x [expr {$x0 + ($centre - $x0) * $step / $steps}]
+    set net [slice_clock_buffer $x $spine_y $net]
+  }
+
+  # One buffer between each pair of columns
+  foreach {west east} $xs {
+    set branch [slice_clock_buffer [expr {($west + $east) / 2}] $spine_y $net]
+    foreach column [list $west $east] {
+      foreach gate [dict get $columns $column] {
+        set pin [$gate findITerm CLK]
+        $pin disconnect
+        $pin connect $branch
+      }
+    }
+  }
+  puts "slice clocks: the slice gates' own tree has $::slice_clock_count BUFx12f, $steps on the trunk"
+}
+
+# The slices' mean registers' arrival less the top's at the slow corner
+proc slice_error {slices insertion} {
+  estimate_parasitics -placement
+  lassign [register_latencies] latencies mean
+  set total 0.0
+  foreach gate $slices {
+    set total [expr {$total + [clock_rise_arrival "[slice_of_gate $gate]/clk" slow] + $insertion - $mean}]
+  }
+  return [expr {$total / [llength $slices]}]
+}
+
+# The slices' own tree is four buffers and a gate from the clock port, and
+# the tree builder's is quicker than that plus the slices' 180 ps: the
+# slices' registers came 125 ps after the top's. RVT buffers go in one at a
+# time between the clock port's buffer and the top's tree until the top's
+# registers are no more than 10 ps before the slices'.
+proc top_tree_delay {slices insertion} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+  set root   [[[lindex [[[$block findBTerm clk] getNet] getITerms] 0] getInst] findITerm Y]
+  set root   [$root getNet]
+  lassign [inst_centre [[net_driver $root] getInst]] x y
+
+  set net $root
+  set error [slice_error $slices $insertion]
+  set count 0
+  while {$error > 10e-12 && $count < 12} {
+    set inst [odb::dbInst_create $block $master "top_clock_delay_$count"]
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+    set output [odb::dbNet_create $block "top_clock_delay_$count"]
+    $output setSigType CLOCK
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [string match slice_clock_buffer_* [[$iterm getInst] getName]]} {
+        continue
+      }
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $output
+    set net $output
+    incr count
+    set error [slice_error $slices $insertion]
+    puts [format "slice clocks: %d delay buffers ahead of the top's tree, slices %+.1f ps from the top's mean" \
+      $count [expr {$error * 1e12}]]
+  }
+}
+
 # Each clock gate on the core clock's ungated tree, slices' and top's: the
 # tree builder balances the top's gates by its own estimate of their
 # branches, which left the registers behind some of them 130 ps after the
@@ -268,11 +442,23 @@ proc slice_gates_on {} {
   clock_port_buffer clk
   clock_port_buffer reg_clk
 
+  hang_lockup_latches
+
   set block     [ord::get_db_block]
   set slices    [slice_gates]
   set insertion [slice_tree_delay slow]
-  set ungated   [ungated_clock_nets]
 
+  # The slice gates on a tree of their own, and the top's tree behind a
+  # delay that brings its registers to the slices'
+  slice_clock_tree $slices
+  top_tree_delay $slices $insertion
+
+  set ungated {}
+  foreach net [ungated_clock_nets] {
+    if {![string match slice_clock_* [$net getName]]} {
+      lappend ungated $net
+    }
+  }
   set candidates {}
   foreach net $ungated {
     set driver [net_driver $net]
@@ -282,27 +468,12 @@ proc slice_gates_on {} {
     lappend candidates [list $net [clock_out_arrival $driver slow]]
   }
 
-  # First the slice gates, on the nearest ungated net
-  foreach gate $slices {
-    lassign [inst_centre $gate] x y
-    set best {}
-    set best_distance 1e12
-    foreach candidate $candidates {
-      set distance [net_distance [lindex $candidate 0] $x $y]
-      if {$distance < $best_distance} {
-        set best_distance $distance
-        set best [lindex $candidate 0]
-      }
-    }
-    [$gate findITerm CLK] connect $best
-  }
-
   # The top's own gates on the ungated core tree
   set ungated_names [dict create]
   foreach net $ungated {
     dict set ungated_names [$net getName] 1
   }
-  set gates $slices
+  set gates {}
   set ::gate_pins [dict create]
   foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]] || [lsearch -exact $slices $inst] >= 0} {
@@ -340,10 +511,10 @@ proc slice_gates_on {} {
           continue
         }
         set distance [net_distance $other $x $y]
-        if {$distance > 150.0} {
+        if {$distance > $::gate_reach} {
           continue
         }
-        set cost [expr {abs($arrival - $wanted) + $distance * 0.05e-12}]
+        set cost [expr {abs($arrival - $wanted) + $distance * 0.5e-12}]
         if {$cost < $best_cost} {
           set best_cost $cost
           set best $other
