@@ -283,7 +283,22 @@ if {!$slice_registers} {
 set skew_limit_ps $::env(FLAT_SKEW_LIMIT_PS)
 set boundary [get_pins u_slice_*/*]
 
-set latencies [::clock_arrival::latencies]
+# The tree's arrival at every register, taken at the clock's rising edge.
+# A lockup latch is transparent while the clock is low and closes at the
+# rising edge, like the flops' capture. Its falling (opening) edge, which
+# the port-budget measure takes, put half a shift period (4.6 ns) into the
+# shift mode's spread.
+sta::worst_slack_cmd max
+set latencies {}
+foreach pin [sta::all_registers -clock_pins] {
+  set vertex [lindex [$pin vertices] 0]
+  if {[::clock_arrival::active_edge $vertex] eq ""} {
+    continue
+  }
+  dict for {clock scenes} [::clock_arrival::at_vertex $vertex rise 1] {
+    dict set latencies $clock $pin $scenes
+  }
+}
 step "clock arrivals found"
 
 foreach mode $modes {
