@@ -217,7 +217,8 @@ proc gate_registers {gate} {
           }
         }
       } elseif {![[$inst getMaster] isBlock]} {
-        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+        # The database escapes a bus index's brackets and the timer does not
+        lappend pins [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]
       }
     }
   }
@@ -239,7 +240,7 @@ proc gate_error {gate latencies mean insertion} {
     }
   }
   if {[llength $times] == 0} {
-    return 0.0
+    error "slice clocks: no register behind [$gate getName] has a clock latency"
   }
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]
 }
