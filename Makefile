@@ -220,8 +220,8 @@ top-route: top-cts
 
 top-eco: top-route
 	$(STAGE) --output $(TOP)/8_eco.odb --log $(TOP)/logs/8_eco.log \
-	  $(addprefix --input ,$(TOP)/7_route.odb flow/scripts/eco.tcl $(TOP_INPUTS)) -- \
-	  "$(TOP_ENV) $(OPENROAD) flow/scripts/eco.tcl"
+	  $(addprefix --input ,$(TOP)/7_route.odb flow/scripts/top_eco.tcl $(TOP_INPUTS)) -- \
+	  "$(TOP_ENV) $(OPENROAD) flow/scripts/top_eco.tcl"
 
 top-gds: top-eco slice-gds
 	$(STAGE) --output $(TOP)/padang_mme.gds --log $(TOP)/logs/9_gds.log \

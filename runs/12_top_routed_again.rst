@@ -78,3 +78,30 @@ and moves each lockup latch to its nearest leaf net. Clock tree stage::
 
 Port registers lie within 19.4 ps of the mean at SS on this stage's
 estimates (51.6 ps before the bracket fix).
+
+Route
+=====
+
+Global routing had no overflow, with 23.1% of the tracks in use (M4 the
+fullest at 34.4%). Repair after it added 8 buffers and 359 hold buffers.
+Detailed routing took 17 passes to 0 violations (18,286, 4,142, 3,638,
+769, 517 and so on, 15, 1, 0), about 70 minutes at 6 threads. The stage's
+report, from its own extraction::
+
+   setup_wns_slow_ps  23.5    hold_wns_fast_ps  2.6
+   spread_clk_slow_ps 81.0    spread_clk_fast_ps 62.8
+   instances          47261   drc_violations    0
+
+ECO round
+=========
+
+The round (``flow/scripts/top_eco.tcl``, the top's copy of the slice's
+round) first renames five nets: the clock tree stage named each delay
+buffer and its output net alike (``top_clock_delay_N``), which no Verilog
+netlist can hold, and sign-off's netlist reader stopped at the first one.
+Its flavour recovery then turned 14,000 of the 14,229 SLVT cells off the
+clock tree into LVT and undid the last batch. Its report, from the round's
+own extraction read back, shows setup +19.5 ps at SS and hold -10.8 ps at
+FF on a scan-input path; the hold figure was the same before the swaps, so
+it comes from reading the route's SPEF back, which the route's own report
+(+2.6 ps) did not do.

@@ -57,7 +57,7 @@ SS (0.63 V, 100 C) for setup and FF (0.77 V, 25 C) for hold, with 5% OCV and
 | no control output unknown after reset | pass | pass on the final netlists (scan_out gated by scan_en); tile after reset 48 of 48 rows | tests/gate, runs/11 | met |
 | isolation proof (D8) | no X past the clamps, tile matches | pass on the final netlists: top state and outputs known over 300 cycles asleep, 48 of 48 rows after the wake | tests/gate, runs/11 | met |
 
-## Tools## Tools
+## Tools
 
 The project needs OpenROAD with OpenROAD-flow-scripts (`FLOW_HOME`), Yosys,
 Verilator, Icarus Verilog, KLayout, Python 3 and the machine's `signoff`
