@@ -94,7 +94,8 @@ The findings of the first review are listed below.
        placement against the workload's power (``runs/05_idle_power.rst``): 2.54% of full load at
        TT with the clock tree estimated; again with the slice's built tree and the top's tree
        estimated (``tests/power``, commit ac88132): 1.60%; with both levels' trees built, on the
-       routed databases: 2.36% (``runs/11_both_levels_routed.rst``).
+       routed databases: 2.36% (``runs/11_both_levels_routed.rst``), and 2.03% on run 12's
+       (``runs/12_top_routed_again.rst``).
    * - D6
      - A PE row gated by its entering valid stops while the row's later PEs still hold the tile's
        last beats, so channels 1 to 7 lose their last beat in every tile. If the skew registers
@@ -115,7 +116,7 @@ The findings of the first review are listed below.
      - Bench run ``test=core_reset`` (``rst_n`` with a row half built, then a tile checked against
        the model), and the sign-off gate-level runs from random starts and all ones on the routed slice's
        final netlist (``gatesim``, 24 of 24 items, ``runs/09_slice_routed.rst``), and on the routed
-       top's (24 of 24, ``runs/11_both_levels_routed.rst``).
+       top's (24 of 24, ``runs/11_both_levels_routed.rst`` and ``runs/12_top_routed_again.rst``).
    * - D8
      - A sleep request while ``result_ready`` is held low never turns isolation on. If the rail
        then drops, the fall of ``pwr_rail_ok`` is ignored and unpowered slice outputs reach the
@@ -130,7 +131,8 @@ The findings of the first review are listed below.
        has a clamp.
      - Bench run ``test=rail_drop`` (rail drop in mid-tile with the result port stalled, cold start
        with the rail down), and the four-state isolation simulation (``tests/gate``), which passes on
-       the final netlists of both levels (``runs/11_both_levels_routed.rst``).
+       the final netlists of both levels (``runs/11_both_levels_routed.rst``, and again on run 12's,
+       ``runs/12_top_routed_again.rst``).
    * - D9
      - ``cfg_req`` is high when ``rst_n`` alone is asserted. If the ``clk`` side ignores the
        still-high request after its reset, ``cfg_ack`` never rises, ``cfg_req`` never falls, and the
@@ -155,9 +157,10 @@ The findings of the first review are listed below.
        0.3% for the slice grid and 2.1% for the top grid.
      - Sign-off IR on the routed slice: 0.254% against its 0.3% share
        (``runs/11_both_levels_routed.rst``). The top's grid is joined into one piece per supply and
-       feeds sign-off at every M9 strap under each bump (``signoff/padang_mme.power.toml``). The
-       routed top's sign-off reads 3.99% on VDD and 2.26% on VSS against the top's 2.1%, with the
-       peak at a clock buffer in the middle south channel: open.
+       feeds sign-off at every M9 strap under each bump (``signoff/padang_mme.power.toml``). Run
+       11's top read 3.99% on VDD and 2.26% on VSS against the top's 2.1%. With the channels'
+       cells kept within 20 um of the spine and VSS crossing the spine on M9, run 12's sign-off
+       reads 0.94% on VDD, 1.19% on VSS and 0.51% on VDD_SW (``runs/12_top_routed_again.rst``).
    * - D11
      - A central 8:1 row multiplexer draws 512 to 768 row wires through one cut of the spine, which
        with the weight, activation, partial and control nets fills 70 to 95% of M4 and M6 in a
@@ -165,9 +168,11 @@ The findings of the first review are listed below.
      - minor
      - The row multiplexer is a distributed AND-OR chain, so every cut carries 128 result wires,
        and at 6 rows the worst cut carries 495 nets against 1,319 tracks of a 36.18 um spine. The
-       spine height is derived again from the first placement's congestion map.
+       spine height is derived again from the first placement's congestion map and, since run 12,
+       from the top's cell area (39.96 um).
      - The top's global route at the first placement (``runs/03_both_levels_placed.rst``): no
-       overflow on M2 to M7, 26.8% of the tracks used, so the 36.18 um spine stands.
+       overflow on M2 to M7, 26.8% of the tracks used, so the 36.18 um spine stood. Run 12's
+       global route with the 39.96 um spine: no overflow, 23.1% of the tracks used.
    * - D12
      - The result path, distribution, port registers, clamps, register file and port buffers come
        to about 10,900 cells before the outlier units, so the top's own logic would reach 17,000

@@ -860,9 +860,18 @@ is known. Current then flows along the spine between ``VDD`` bumps 90 um apart, 
 about 1.3 x 2.86 uA x 90^2 / 8 = 3.8 mV, plus about 0.9 mV in its own cell grid, which is within
 the share. ``VSS`` has 12 bumps for the current of both rails, so it drops less than ``VDD_SW``.
 
-The six-row slice is larger than the plan's (62.208 x 117.720 um against 51.5 x 97 um) and its
-power has only the estimate of run 05, so these figures stand only until the IR runs at both levels,
-with the bump sources and the end slices first. Those runs have not been made yet.
+The spine's own ``VSS`` bumps stand 90 um apart, at x = -45 and +45 um, so four ``VSS`` straps of
+each slice column cross the spine on M9 beside the four ``VDD_SW`` ones, with a via to each of the
+spine's M8 ``VSS`` straps that they pass. The slices' ``VSS`` bumps then feed the spine's ends too.
+The channels hold cells only within 20 um of the spine (section 10.3), because the always-on rail
+reaches a channel through a single M7 and M9 strap pair.
+
+The six-row slice is larger than the plan's (62.208 x 117.720 um against 51.5 x 97 um), so the
+figures above were checked by the sign-off IR runs, which feed each rail at the M9 straps under its
+bumps. The slice's grid drops 0.254% against its 0.3% share (run 11). On the top of run 12 the
+drops are 0.94% on ``VDD``, 1.19% on ``VSS`` and 0.51% on ``VDD_SW`` against the 2.1% share. Run 11,
+with cells down to the channel mouths and no ``VSS`` crossing of the spine, read 3.99% on ``VDD``
+and 2.26% on ``VSS``.
 
 
 10.7 Clock trees

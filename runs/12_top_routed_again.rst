@@ -100,8 +100,87 @@ round) first renames five nets: the clock tree stage named each delay
 buffer and its output net alike (``top_clock_delay_N``), which no Verilog
 netlist can hold, and sign-off's netlist reader stopped at the first one.
 Its flavour recovery then turned 14,000 of the 14,229 SLVT cells off the
-clock tree into LVT and undid the last batch. Its report, from the round's
-own extraction read back, shows setup +19.5 ps at SS and hold -10.8 ps at
-FF on a scan-input path; the hold figure was the same before the swaps, so
-it comes from reading the route's SPEF back, which the route's own report
-(+2.6 ps) did not do.
+clock tree into LVT and undid the last batch. Read back from the route's
+SPEF, three enable pins of the operand distribution's gates and one
+multiplier pin were then over the 320 ps slew limit (358 ps worst, the
+same in sign-off's first run on this route, which was stopped); the round
+now puts the drivers of such pins, and recovered cells feeding them, back
+to or up to SLVT (four cells), and no pin is left over. Its report, from
+its own extraction::
+
+   eco: before, setup 19.5 ps, hold -10.8 ps
+   eco: 14000 SLVT cells became LVT
+   eco: 4 drivers back to SLVT for slew, 0 pins still over
+   setup_wns_slow_ps  24.1    hold_wns_fast_ps  2.0
+
+The -10.8 ps of hold is the route's SPEF read back into both corners at
+once; sign-off, one corner at a time, reads +3.1 ps (below).
+
+Top sign-off
+============
+
+``signoff run signoff/padang_mme.toml --record`` on the layout of commit
+462bbdc ended SIGNOFF FAIL with 22 checks passed. Every check that failed
+did so only because its pending row from run 11 no longer had a miss to
+cover (slack, electrical, routing, drc, ir); those rows are removed. The
+figures::
+
+   setup_slack_ns 0.023517 (outlier_valid to the outlier input buffer's
+                  head gate enable), hold_slack_ns 0.003055 at FF
+   electrical     no pin over its slew or capacitance limit
+   routing, drc   no marker (drc on 157 of 784 windows)
+   ir             VDD 0.94%, VSS 1.19%, VDD_SW 0.51% (limit 2.1%)
+   clocks         port registers within 22.8 ps of the mean at SS and
+                  19.8 ps at FF (limit 53.3); clock-pin slew 87.1 ps at TT
+                  on 13 of 6,043 pins (limit 60)
+   power_mw 88.8, wire_length_um 373,840, die 276.048 x 277.560 um
+
+Clock-pin slew is the one open miss. Twelve of the pins are activation-buffer
+entry registers at the spine's west end, which the tree builder clustered
+under one leaf buffer of their gate's tree 80 um east of them; the
+thirteenth is a weight-buffer entry register (71.5 ps). The leaf is already
+a BUFx12f in SLVT, so no metal-neutral change helps; the fix lies in the
+gated tree's clustering, before routing, and was not made in this run. The
+row in ``signoff/pending`` names it. The checks that read the changed
+pending list (lock, slack, electrical, routing, ir, clocks) were run again
+on the same layout with ``--only`` into a folder of their own: slack,
+electrical, routing and ir pass, and clocks is open under its row (SIGNOFF
+PARTIAL, as ``--only`` gives). drc was not run again; the whole run above
+found no marker.
+
+Project checks on the final netlists
+====================================
+
+- Floorplan check on the placed top: pass; 0 of 42,504 top cells over a
+  slice, channels 8.208 um, 797 ports on their sides.
+- SLVT share (``make vt-share``): slice 26.10%, top 2.45%, engine 22.50%
+  (limit 32%): pass. Run 11's top read 32.77%.
+- Idle power (``make idle-power``): 2.03% of full load at TT, both trees
+  built (limit 15%).
+- Scan shift (``make scan-shift``): 2 slice chains and 17 top chains pass.
+- Four-state runs (``make gate-sim``): x_reset and isolation pass; the tile
+  after reset and after the wake matches the model in 48 of 48 rows.
+- Flat timing (``make flat-timing``), both final netlists and their
+  sign-off SPEFs, with every register's clock taken at its rising edge; ps:
+
+  ==========  ======  =========  ========  ==========
+  mode        corner  setup WNS  hold WNS  clk spread
+  ==========  ======  =========  ========  ==========
+  func        slow    29.4       18.3      61.3
+  func        fast    232.0      3.1       47.1
+  shift       slow    344.3      16.2      61.3
+  shift       fast    667.7      3.1       47.1
+  slices_off  slow    89.1       34.5      48.1
+  slices_off  fast    229.2      3.1       44.0
+  ==========  ======  =========  ========  ==========
+
+  Skew across the hierarchy is within its 100 ps limit (198.9 ps in run 11).
+  Flat hold at FF is +3.1 ps.
+
+Still open
+==========
+
+- Clock-pin slew at 13 pins (above).
+- The 510 MACs per cycle goal, a limit that assumes 8 rows (pending).
+- ``make signoff`` from a clean checkout was not run end to end; every
+  stage was run through the Makefile on this machine.

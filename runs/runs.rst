@@ -35,6 +35,12 @@ run    commit       level       stage       WNS (ps)   TNS (ps)  hold    overflo
 11     6d56a1b      padang_mme  clock tree  +3.2       0         +8.7    --        --     6,276.2     gates hung at the mean; 3,923 hold
 11     6d56a1b      padang_mme  route       -9.8       -25.8     +9.8    0         5      6,324.0     15% kept back; 64 passes
 11     6d56a1b      padang_mme  sign-off    -19.1      -19.1     +4.3    --        11     6,324.0     FAIL: 18 pass, 10 fail
+12     30c9c8e      mme_slice   sign-off    +38.8      0         +2.1    --        0      4,488.2     PASS: 27 checks, same layout
+12     4641042      padang_mme  placement   +71.4      0         --      --        --     5,714.0     channel bands; 39.96 um spine
+12     4a90dc8      padang_mme  clock tree  -0.1       -0.1      +7.0    --        --     6,197.9     slice gates' own tree; 3,195 hold
+12     4a90dc8      padang_mme  route       +23.5      0         +2.6    0         0      6,225.7     17 passes
+12     462bbdc      padang_mme  ECO         +24.1      0         +2.0    --        0      6,225.7     14,000 SLVT to LVT; 4 for slew
+12     462bbdc      padang_mme  sign-off    +23.5      0         +3.1    --        0      6,225.7     FAIL: 22 pass; clock slew open
 =====  ===========  ==========  ==========  =========  ========  ======  ========  =====  ==========  ===============================
 
 The stage groute is the global route with its repair, and its DRC column

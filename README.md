@@ -18,44 +18,51 @@ is `doc/interface.rst`, and the review of the plan is `doc/design_review.rst`.
 
 ## Status
 
-The design is not signed off. The slice is signed off: rebuilt from its
-sources, routed clean, streamed and run through the whole `signoff` command,
-it ends SIGNOFF PASS with 26 checks passed (runs/11, commit 30c9c8e). The
-top is routed, streamed and run through the whole command on the layout of
-commit 6d56a1b: SIGNOFF FAIL with 18 checks passed and ten failed. Four of
-those (structure, crossings, equiv, rtl) were configuration, now written and
-passing when run again on the same layout; six (slack, clocks, electrical,
-routing, drc, ir) stand in `signoff/pending` with their figures. Timing is at
-SS (0.63 V, 100 C) for setup and FF (0.77 V, 25 C) for hold, with 5% OCV and
-32 ps and 8 ps of uncertainty.
+The design is not signed off. The slice is signed off: routed clean,
+streamed and run through the whole `signoff` command, it ends SIGNOFF PASS
+with 27 checks passed (runs/12, layout of commit 30c9c8e, first signed off
+in runs/11). The top was routed again on a new floorplan, grid and clock
+tree and run through the whole command on the layout of commit 462bbdc
+(runs/12). Every target but one is met there: the run ended SIGNOFF FAIL
+with 22 checks passed, and each failed check failed only because its
+pending row from run 11 had nothing left to cover; those rows are removed.
+The open miss is clock-pin slew at 13 of 6,043 pins (87.1 ps at TT against
+60 ps), which stands in `signoff/pending` with its cause, beside the
+throughput goal that assumes 8 rows. Timing is at SS (0.63 V, 100 C) for
+setup and FF (0.77 V, 25 C) for hold, with 5% OCV and 32 ps and 8 ps of
+uncertainty.
 
-![Routed top: eight slices, the spine and the channels](runs/padang_mme_routed.png)
+![Routed top: eight slices, the spine and the channels' bands](runs/padang_mme_routed.png)
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| slice sign-off | SIGNOFF PASS | PASS, 26 checks | runs/11, commit 30c9c8e | met |
-| slice setup and hold | slack at least 0 | setup +38.8 ps, hold +2.1 ps; flat inside the top +4.0 ps hold | sign-off and flat timing, runs/11 | met |
+| slice sign-off | SIGNOFF PASS | PASS, 27 checks | runs/12, layout of 30c9c8e | met |
+| slice setup and hold | slack at least 0 | setup +38.8 ps, hold +2.1 ps | sign-off, runs/12 | met |
 | slice clock skew, slew, port registers | slew at most 60 ps, port registers within 53 ps | 39.6 ps; within 24 ps | sign-off, runs/11 | met |
 | slice IR drop | 0.3% | 0.254% (VSS), 0.236% (VDD) | sign-off, runs/11 | met |
-| slice port buffers | a buffer at each port | every port buffered (100 in, 133 out) | sign-off, runs/11 | met |
-| top sign-off | SIGNOFF PASS | FAIL: 18 pass, 10 fail (4 since fixed in the configuration) | runs/11, layout of 6d56a1b | open |
-| top setup and hold | slack at least 0 | setup -19.1 ps (one endpoint), hold +4.3 ps; flat -27.0 ps and +4.0 ps | sign-off and flat timing, runs/11 | open |
-| top clocks | port registers within 53.3 ps of the mean, clock slew at most 60 ps | 80.3 ps (6 of 1,239); 183.9 ps at the lockup latches | sign-off, runs/11 | open |
-| top slew | 0.32 ns at SS | 0.688 ns on one net (20 pins) | sign-off, runs/11 | open |
-| top routing and DRC | no marker | 5 and 6 M4 markers, all at the clock pin | sign-off, runs/11 | open; floorplan fixed, not routed again |
-| top IR drop | 2.1% | VDD 3.99%, VSS 2.26% | sign-off, runs/11 | open |
-| top LVS, gate simulation, mutants, coverage | pass | pass (gatesim 24 of 24, mutants 27/30 and 19/20, lines and branches 100%) | sign-off, runs/11 | met |
-| flat skew across the hierarchy | at most 100 ps | 198.9 ps at SS, latest at a top lockup latch | flat timing, runs/11 | open |
-| throughput at K = 1,024 | 510 MACs per cycle (8 rows) | 382.5 at 6 rows, no engine stall | sign-off bench, runs/11 | pending: the goal assumes 8 rows |
+| top sign-off | SIGNOFF PASS | FAIL: 22 pass; clock-pin slew open, the rest stale pending rows (removed) | runs/12, layout of 462bbdc | open |
+| top setup and hold | slack at least 0 | setup +23.5 ps, hold +3.1 ps | sign-off, runs/12 | met |
+| top port registers | within 53.3 ps of the mean | 22.8 ps at SS, 19.8 ps at FF | sign-off, runs/12 | met |
+| top clock-pin slew | at most 60 ps at TT | 87.1 ps on 13 of 6,043 pins (activation and weight buffer entries) | sign-off, runs/12 | open |
+| top slew and capacitance | 0.32 ns at SS | no pin over | sign-off, runs/12 | met |
+| top routing and DRC | no marker | none (DRC on 157 of 784 windows) | sign-off, runs/12 | met |
+| top IR drop | 2.1% | VDD 0.94%, VSS 1.19%, VDD_SW 0.51% | sign-off, runs/12 | met |
+| top LVS, gate simulation, mutants, coverage | pass | pass (gatesim 24 of 24, mutants 27/30 and 19/20, lines and branches 100%) | sign-off, runs/12 | met |
+| flat skew across the hierarchy | at most 100 ps | 61.3 ps at SS, 47.1 ps at FF; flat setup +29.4 ps, hold +3.1 ps | flat timing, runs/12 | met |
+| throughput at K = 1,024 | 510 MACs per cycle (8 rows) | 382.5 at 6 rows, no engine stall | sign-off bench, runs/12 | pending: the goal assumes 8 rows |
 | slice instances as placed | nearest 22,000 with 6 to 12 rows | 30,759 at 6 rows | runs/01, runs/07 | PE_ROWS set to 6 |
-| top's own instances | planned 15,500, ceiling 31,000 cells | 37,450 synthesized, 52,562 routed (fill not counted) | runs/11 | above the plan |
+| top's own instances | planned 15,500, ceiling 31,000 cells | 37,450 synthesized, 47,261 routed (fill not counted) | runs/12 | above the plan |
 | slice utilization | 58% on the placed slice | 58.1% placed; 61.9% routed | floorplan check, runs/11 | met as the plan measures it |
-| channels between slices | at most 10 um | 8.208 um | floorplan check, runs/11 | met |
-| SLVT share | at most 32% of cells | slice 26.10%, top 32.77%, engine 27.14% | tests/vt, runs/11 | open at the top |
-| idle power (D5) | at most 15% of full load | 2.36% at TT, both trees built | tests/power, runs/11 | met |
-| scan shift, every chain | pass | 2 slice and 17 top chains pass on the final netlists | tests/scan, runs/11 | met |
-| no control output unknown after reset | pass | pass on the final netlists (scan_out gated by scan_en); tile after reset 48 of 48 rows | tests/gate, runs/11 | met |
-| isolation proof (D8) | no X past the clamps, tile matches | pass on the final netlists: top state and outputs known over 300 cycles asleep, 48 of 48 rows after the wake | tests/gate, runs/11 | met |
+| channels between slices | at most 10 um | 8.208 um, cells only within 20 um of the spine | floorplan check, runs/12 | met |
+| SLVT share | at most 32% of cells | slice 26.10%, top 2.45%, engine 22.50% | tests/vt, runs/12 | met |
+| idle power (D5) | at most 15% of full load | 2.03% at TT, both trees built | tests/power, runs/12 | met |
+| scan shift, every chain | pass | 2 slice and 17 top chains pass on the final netlists | tests/scan, runs/12 | met |
+| no control output unknown after reset | pass | pass on the final netlists; tile after reset 48 of 48 rows | tests/gate, runs/12 | met |
+| isolation proof (D8) | no X past the clamps, tile matches | pass on the final netlists, 48 of 48 rows after the wake | tests/gate, runs/12 | met |
+
+`make signoff` rebuilds every level and runs every check from a clean
+checkout; it has not been run end to end in one go. Each stage of runs 11
+and 12 was built through the Makefile.
 
 ## Tools
 
