@@ -42,10 +42,11 @@ SIGNOFF     := signoff run -j $(THREADS)
 
 test: model functional early check-floorplan
 
-# Testbench and mutants, slice first: it is tested where it stands in the top
+# Testbench, coverage and mutants, slice first: it is tested where it
+# stands in the top
 functional:
-	$(SIGNOFF) signoff/mme_slice.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_mme_slice
-	$(SIGNOFF) signoff/padang_mme.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_padang_mme
+	$(SIGNOFF) signoff/mme_slice.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci_mme_slice
+	$(SIGNOFF) signoff/padang_mme.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci_padang_mme
 
 # Constraints and taps: the placed slice and the synthesized top
 early: slice-views-placed top-synth
@@ -196,9 +197,9 @@ top-pdn: top-scan
 
 top-place: top-pdn
 	$(STAGE) --output $(TOP)/5_place.odb --log $(TOP)/logs/5_place.log \
-	  $(addprefix --input ,$(TOP)/4_pdn.odb $(SLICE_VIEW_FILES) flow/scripts/top_place.tcl flow/scripts/top_chains.tcl \
+	  $(addprefix --input ,$(TOP)/4_pdn.odb $(SLICE_VIEW_FILES) flow/scripts/place.tcl flow/scripts/top_chains.tcl \
 	    $(COMMON_TCL) constraints/padang_mme.sdc) -- \
-	  "$(TOP_ENV) $(OPENROAD) flow/scripts/top_place.tcl"
+	  "$(TOP_ENV) $(OPENROAD) flow/scripts/place.tcl"
 
 top-congestion: top-place
 	$(STAGE) --output $(TOP)/reports/5_congestion.rpt --log $(TOP)/logs/5_congestion.log \
@@ -208,20 +209,22 @@ top-congestion: top-place
 # Clock tree, routing, ECO and stream, as the slice's
 TOP_INPUTS = $(SLICE_VIEW_FILES) $(STAGE_TCL) flow/scripts/top_slice_clocks.tcl constraints/padang_mme.sdc
 
+# The tree's clock-pin slew is judged at TT, which the stage does not load
 top-cts: top-place
 	$(STAGE) --output $(TOP)/6_cts.odb --log $(TOP)/logs/6_cts.log \
-	  $(addprefix --input ,$(TOP)/5_place.odb flow/scripts/cts.tcl $(TOP_INPUTS)) -- \
-	  "$(TOP_ENV) $(OPENROAD) flow/scripts/cts.tcl"
+	  $(addprefix --input ,$(TOP)/5_place.odb flow/scripts/cts.tcl flow/scripts/report_clock_slew.tcl $(TOP_INPUTS)) -- \
+	  "$(TOP_ENV) $(OPENROAD) flow/scripts/cts.tcl && \
+	   $(TOP_ENV) STAGE_CORNERS=typical SLEW_STAGE=6_cts $(OPENROAD) flow/scripts/report_clock_slew.tcl"
 
 top-route: top-cts
 	$(STAGE) --output $(TOP)/7_route.odb --log $(TOP)/logs/7_route.log \
-	  $(addprefix --input ,$(TOP)/6_cts.odb flow/scripts/top_route.tcl $(TOP_INPUTS)) -- \
-	  "$(TOP_ENV) $(OPENROAD) flow/scripts/top_route.tcl"
+	  $(addprefix --input ,$(TOP)/6_cts.odb flow/scripts/route.tcl $(TOP_INPUTS)) -- \
+	  "$(TOP_ENV) $(OPENROAD) flow/scripts/route.tcl"
 
 top-eco: top-route
 	$(STAGE) --output $(TOP)/8_eco.odb --log $(TOP)/logs/8_eco.log \
-	  $(addprefix --input ,$(TOP)/7_route.odb flow/scripts/top_eco.tcl $(TOP_INPUTS)) -- \
-	  "$(TOP_ENV) $(OPENROAD) flow/scripts/top_eco.tcl"
+	  $(addprefix --input ,$(TOP)/7_route.odb flow/scripts/eco.tcl $(TOP_INPUTS)) -- \
+	  "$(TOP_ENV) $(OPENROAD) flow/scripts/eco.tcl"
 
 top-gds: top-eco slice-gds
 	$(STAGE) --output $(TOP)/padang_mme.gds --log $(TOP)/logs/9_gds.log \

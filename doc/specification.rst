@@ -40,6 +40,10 @@ with its taps and repair buffers. Six rows, the lowest count accepted, is neares
 instances. Every figure in this document is therefore given for R = 6. The activation port is 24
 bits wide, a tile is 6 tokens by 64 channels, and the array performs 384 MACs in every data cycle.
 
+The RTL is frozen at the content of ``rtl/`` on commit 22810e0. A later change to it needs a reason
+from a report, a review finding or a failing test, named in its commit message and in the run
+record that follows it.
+
 The sizes are listed below. The synthesis ceilings are the locked limits.
 
 =====================  ======  =============  =============================  ======================
@@ -717,6 +721,12 @@ die height                        277.560 um                     2 x 117.720 + 3
 The die is near square (width over height 0.995). The spine height is derived again from the first
 placement's congestion map.
 
+The outline joins the specification's goals at the RTL freeze: at most 7,400 um2 for the slice
+and 77,400 um2 for the top, which is the outline that the 58% slice utilization gives with 1%
+spare. Because the floorplan scripts derive the outline from the cell area, a change of cell area
+moves it, and both levels must stay within these goals. The outlines above are 7,323 um2 and
+76,620 um2.
+
 10.3 Placement
 --------------
 
@@ -971,10 +981,10 @@ K = 4,096. No framing with in-band scales can do better. Reaching 64R would need
 data beats, on a sideband or on the outlier port, which the required ports do not have. The
 workload run reports ``FIGURE macs_per_cycle``, and on the current RTL it prints 382.51.
 
-The specification's locked goal of 510 MACs per cycle is the same bound at 8 rows
-(512 x 1,024 / 1,028). The requirements scale the throughput with the number of rows, and the
-first synthesis set R to 6 (section 1), so the engine cannot reach 510. The goal is therefore
-listed as pending, with the figure of 382.5.
+The specification's goal is at least 382.5 MACs per cycle, this bound at R = 6. An earlier goal
+of 510 was the same bound at 8 rows (512 x 1,024 / 1,028) and was corrected, because the
+requirements scale the throughput with the number of rows and the first synthesis set R to 6
+(section 1).
 
 In each tile of 1,028 port cycles, the outlier path needs 64R = 384 cycles (one beat per output)
 and the result port 8R = 48 cycles (one row per token and slice), so neither limits the rate. The

@@ -40,3 +40,8 @@ floorplan check              PASS                PASS
 The whole engine comes to 46,177 + 8 x 30,759 = 292,249 instances as placed.
 The slice's placement stage ran ``check_stage_integrity`` at its end: no
 unconstrained endpoint, and VDD and VSS reach every instance.
+
+The picture below is the placed slice of this run: the 6 x 8 PE grid above
+the strip along the spine edge.
+
+.. image:: mme_slice_place.png

@@ -3,7 +3,7 @@
 kind = "block"
 kit  = "asap7"
 
-# Planned 22,000 instances as placed; the ceiling is twice that
+# The requirements plan about 22,000 instances as placed; the ceiling is twice that
 cells = 44000
 
 [limits]
@@ -27,3 +27,8 @@ name           = "*"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.032]
+
+# Outline at 58% utilization of the placed slice (62.208 x 117.720 um), with 1% spare
+[[goal]]
+figure = "die_area_um2"
+max    = 7400

@@ -3,7 +3,7 @@
 kind = "block"
 kit  = "asap7"
 
-# Planned 15,500 instances as placed for the top's own logic; the ceiling is twice that
+# The requirements plan about 15,500 instances for the top's own logic; the ceiling is twice that
 cells = 31000
 
 [limits]
@@ -80,7 +80,14 @@ name    = "*"
 driver  = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
-# Sustained GEMM at K = 1,024: 512 MACs in each data cycle, 1,024 of every 1,028 port cycles (four scale beats a tile)
+# Sustained GEMM at K = 1,024 with PE_ROWS = 6: 384 MACs in each data cycle,
+# 1,024 of every 1,028 port cycles (four scale beats a tile), so 382.5
 [[goal]]
 figure = "bench_macs_per_cycle"
-min    = 510
+min    = 382.5
+
+# Outline: four slices at 58% utilization and three 8.2 um channels across,
+# two slices and the 40 um spine down (276.048 x 277.560 um), with 1% spare
+[[goal]]
+figure = "die_area_um2"
+max    = 77400

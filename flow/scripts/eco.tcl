@@ -22,6 +22,24 @@ read_spef $build/7_route.spef
 
 set block [ord::get_db_block]
 
+# ----------------------------------------------------------------------------
+# Names
+# ----------------------------------------------------------------------------
+
+# The top's clock tree stage named each delay buffer ahead of its tree and
+# its output net alike (top_clock_delay_N), which a Verilog netlist cannot
+# hold: sign-off's netlist reader stopped at the first. Such a net takes a
+# suffix; a rename moves no wire.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename "${name}_net"
+    incr renamed
+  }
+}
+puts "eco: $renamed nets that shared an instance's name renamed"
+
 puts "eco: before, setup [picoseconds [sta::worst_slack_cmd max]] ps, hold [picoseconds [sta::worst_slack_cmd min]] ps"
 
 # ----------------------------------------------------------------------------
@@ -109,15 +127,99 @@ proc flavour_recovery {margin batch} {
       break
     }
     incr swapped [llength $done]
+    foreach pair $done {
+      lassign $pair inst master
+      dict set ::recovered_cells [$inst getName] $master
+    }
   }
   puts "eco: $swapped SLVT cells became LVT"
   return $swapped
 }
 
 set recovered 0
+set recovered_cells [dict create]
 if {[info exists ::env(STAGE_RECOVER_POWER)]} {
   set recovered [flavour_recovery 15.0 250]
 }
+
+# An LVT driver is weaker than the SLVT one it replaced: on the top, four pins
+# of two enable nets went over the slew limit (358 ps against 320). The
+# driver of each pin over its limit, and the drivers of its inputs, go back
+# to SLVT if the recovery changed them, and the driver itself becomes SLVT
+# in any case; in rounds until none is left or no cell can change.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+set restored 0
+set library [ord::get_db]
+for {set round 1} {$round <= 3} {incr round} {
+  set changed 0
+  foreach name [slew_violators] {
+    set pin [get_pins $name]
+    if {[get_property $pin direction] eq "output"} {
+      set drivers [list $pin]
+    } else {
+      set drivers [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    }
+    # The driver and the drivers of its inputs, whose slew it passes on
+    set cells {}
+    foreach driver $drivers {
+      if {[catch {get_cells -of_objects $driver} cell]} {
+        continue
+      }
+      lappend cells $cell
+      foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+        set net [get_nets -quiet -of_objects $input]
+        if {$net eq ""} {
+          continue
+        }
+        foreach upstream [get_pins -quiet -of_objects $net -filter "direction == output"] {
+          lappend cells [get_cells -of_objects $upstream]
+        }
+      }
+    }
+    foreach cell $cells {
+      set inst [sta::sta_to_db_inst $cell]
+      if {![dict exists $::recovered_cells [$inst getName]]} {
+        continue
+      }
+      $inst swapMaster [$library findMaster [dict get $::recovered_cells [$inst getName]]]
+      dict unset ::recovered_cells [$inst getName]
+      incr changed
+    }
+
+    # A driver that the recovery left alone, if RVT or LVT, becomes SLVT,
+    # which has the same pins and a stronger output
+    foreach driver $drivers {
+      if {[catch {sta::sta_to_db_inst [get_cells -of_objects $driver]} inst]} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(.*)_(R|L)$} $master -> stem]} {
+        set faster [$library findMaster ${stem}_SL]
+        if {$faster ne "NULL"} {
+          $inst swapMaster $faster
+          incr changed
+        }
+      }
+    }
+  }
+  incr restored $changed
+  if {$changed == 0} {
+    break
+  }
+}
+puts "eco: $restored drivers back to SLVT for slew, [llength [slew_violators]] pins still over"
 
 # ----------------------------------------------------------------------------
 # Fill
@@ -147,6 +249,8 @@ read_spef $build/8_eco.spef
 report_stage 8_eco $build
 set handle [open $build/reports/8_eco.summary a]
 puts $handle [format "%-24s %d" swept_cells $swept]
+puts $handle [format "%-24s %d" renamed_nets $renamed]
 puts $handle [format "%-24s %d" flavour_swaps $recovered]
+puts $handle [format "%-24s %d" slew_restored $restored]
 puts $handle [format "%-24s %s" parasitics extracted]
 close $handle

@@ -10,6 +10,14 @@ set build   $::env(STAGE_BUILD)
 set design  $::env(STAGE_DESIGN)
 set density $::env(PLACE_DENSITY)
 
+# The top's south pins' buffers start at their pins, at the channel mouths,
+# and the nearest rows lie at the end of the channel's band, about 100 um
+# away: beyond the placer's default reach. A slice keeps the default.
+set reach {}
+if {[info exists ::env(SLICE_VIEWS)]} {
+  set reach {-max_displacement {150 150}}
+}
+
 read_db $build/4_pdn.odb
 read_sdc $project/constraints/$design.sdc
 set_parasitic_estimates
@@ -53,11 +61,11 @@ estimate_parasitics -placement
 # Slew, capacitance and fanout first, then setup on the placed wires
 repair_design -slew_margin 10 -cap_margin 10
 
-detailed_placement
+detailed_placement {*}$reach
 estimate_parasitics -placement
 
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap
-detailed_placement
+detailed_placement {*}$reach
 check_placement -verbose
 
 # The slice's flow stops on an unconstrained endpoint or a broken supply

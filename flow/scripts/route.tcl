@@ -31,7 +31,15 @@ set tech      [[ord::get_db] getTech]
 set top_layer [[$tech findRoutingLayer [[ord::get_db_block] getMaxRoutingLayer]] getName]
 puts "route: signals M2-$top_layer, clock M4-$top_layer"
 
-set_global_routing_layer_adjustment M2-$top_layer 0.25
+# A slice keeps a quarter of each layer back. At the top, the four hundred
+# operand pins on M4 and M6 at the spine's west end, with their port
+# buffers, overflowed 55 global-route cells there at 0.25 (every other
+# region below 40% use), so the top keeps back 0.15.
+set adjustment 0.25
+if {[info exists ::env(SLICE_VIEWS)]} {
+  set adjustment 0.15
+}
+set_global_routing_layer_adjustment M2-$top_layer $adjustment
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
 # ----------------------------------------------------------------------------
@@ -53,7 +61,15 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap
 repair_timing -hold -hold_margin 10.0 -max_buffer_percent 40
 join_fences
-detailed_placement
+
+# Repair buffers on long nets at the top can land over a slice, where no row
+# lies within the placer's default reach of 500 sites: six did at the first
+# try
+set reach {}
+if {[info exists ::env(SLICE_VIEWS)]} {
+  set reach {-max_displacement {100 100}}
+}
+detailed_placement {*}$reach
 global_route -end_incremental -congestion_report_file $build/reports/7_congestion_repair.rpt
 
 estimate_parasitics -global_routing

@@ -309,6 +309,145 @@ proc hang_lockup_latches {} {
   puts "slice clocks: $count lockup latches on their nearest leaf clock nets"
 }
 
+# The tree builder splits a gated net's sinks by its H-tree's halves, not by
+# where they stand: on the second routed top, one leaf of an activation
+# buffer entry's tree drove six registers 80 um west of it at 87 ps of clock
+# slew, while another leaf of the same tree stood beside them. On every
+# top-level gate's tree, a register more than this far from its leaf's
+# registers joins the leaf whose registers are nearest it, and a leaf buffer
+# that stands away from its registers moves to their median. Both stay at
+# their tree level, so the registers' latency changes little.
+set leaf_reach    20.0
+set leaf_fanout   24
+
+proc median {values} {
+  set sorted [lsort -integer $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+proc manhattan {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Leaf nets of a gate's tree: each buffer-driven net with register sinks
+proc gated_leaves {gate} {
+  set leaves [dict create]
+  set queue [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend queue $output
+        }
+      } elseif {![[$inst getMaster] isBlock]} {
+        lappend sinks $iterm
+      }
+    }
+    set driver [net_driver $net]
+    if {[llength $sinks] > 0 && $driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      dict set leaves [$net getName] $sinks
+    }
+  }
+  return $leaves
+}
+
+proc leaf_centre {sinks} {
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [inst_centre [$iterm getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [median $xs] [median $ys]]
+}
+
+proc bound_gated_leaves {} {
+  set block  [ord::get_db_block]
+  set dbu    [$block getDbUnitsPerMicron]
+  set reach  [expr {round($::leaf_reach * $dbu)}]
+  set slices [slice_gates]
+  set moved_sinks   0
+  set moved_leaves  0
+  set removed       0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]] || [lsearch -exact $slices $gate] >= 0} {
+      continue
+    }
+    set leaves [gated_leaves $gate]
+    if {[dict size $leaves] < 2} {
+      continue
+    }
+
+    # Registers far from their leaf's median join the nearest leaf
+    set centres [dict create]
+    dict for {name sinks} $leaves {
+      dict set centres $name [leaf_centre $sinks]
+    }
+    dict for {name sinks} $leaves {
+      set own [dict get $centres $name]
+      foreach iterm $sinks {
+        set at [inst_centre [$iterm getInst]]
+        set distance [manhattan $at $own]
+        if {$distance <= $reach} {
+          continue
+        }
+        set best {}
+        set best_distance $distance
+        dict for {other centre} $centres {
+          set load [llength [[$block findNet $other] getITerms]]
+          if {$other eq $name || $load > $::leaf_fanout} {
+            continue
+          }
+          set to_other [manhattan $at $centre]
+          if {$to_other < $best_distance / 2} {
+            set best $other
+            set best_distance $to_other
+          }
+        }
+        if {$best ne {}} {
+          $iterm disconnect
+          $iterm connect [$block findNet $best]
+          incr moved_sinks
+        }
+      }
+    }
+
+    # Each leaf buffer to its registers' median, or out if it has none
+    foreach name [dict keys $leaves] {
+      set net    [$block findNet $name]
+      set driver [[net_driver $net] getInst]
+      set sinks  {}
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          lappend sinks $iterm
+        }
+      }
+      if {[llength $sinks] == 0} {
+        incr removed [remove_cone $net]
+        continue
+      }
+      set centre [leaf_centre $sinks]
+      if {[manhattan [inst_centre $driver] $centre] > $reach} {
+        set box [$driver getBBox]
+        $driver setLocation [expr {[lindex $centre 0] - ([$box xMax] - [$box xMin]) / 2}] \
+          [expr {[lindex $centre 1] - ([$box yMax] - [$box yMin]) / 2}]
+        $driver setPlacementStatus PLACED
+        incr moved_leaves
+      }
+    }
+  }
+  puts "slice clocks: on the top's gated trees, $moved_sinks registers joined a nearer leaf, $moved_leaves leaf buffers moved to their registers, $removed left empty removed"
+}
+
 proc slice_clock_buffer {x y input} {
   set block [ord::get_db_block]
   set inst  [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] \
@@ -444,6 +583,7 @@ proc slice_gates_on {} {
   clock_port_buffer reg_clk
 
   hang_lockup_latches
+  bound_gated_leaves
 
   set block     [ord::get_db_block]
   set slices    [slice_gates]

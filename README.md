@@ -14,7 +14,7 @@ lane, sit on a switched rail.
 The specification is `doc/specification.rst`, the port and register behaviour
 is `doc/interface.rst`, and the review of the plan is `doc/design_review.rst`.
 
-![Placed slice: the 6 x 8 PE grid above the strip along the spine edge](runs/mme_slice_place.png)
+![Routed top: eight slices, the spine and the channels' bands](runs/padang_mme_routed.png)
 
 ## Status
 
@@ -31,8 +31,6 @@ The open miss is clock-pin slew at 13 of 6,043 pins (87.1 ps at TT against
 throughput goal that assumes 8 rows. Timing is at SS (0.63 V, 100 C) for
 setup and FF (0.77 V, 25 C) for hold, with 5% OCV and 32 ps and 8 ps of
 uncertainty.
-
-![Routed top: eight slices, the spine and the channels' bands](runs/padang_mme_routed.png)
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
