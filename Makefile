@@ -165,12 +165,16 @@ slice-views-placed: slice-place
 
 TOP := $(BUILD)/padang_mme
 
+# The two steps run one after the other: named together to a parallel make,
+# the second started before the first had written its output
 top-synth:
 	@mkdir -p $(TOP)
 	$(STAGE) --output $(TOP)/1_synth.v --log $(TOP)/logs/1_synth.log \
 	  $(addprefix --input ,$(RTL) flow/padang_mme/config.mk) -- \
 	  "$(ORFS) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/padang_mme/config.mk \
-	   WORK_HOME=$(PROJECT_ROOT)/$(TOP)/orfs do-yosys-canonicalize do-yosys && \
+	   WORK_HOME=$(PROJECT_ROOT)/$(TOP)/orfs do-yosys-canonicalize && \
+	   $(ORFS) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/padang_mme/config.mk \
+	   WORK_HOME=$(PROJECT_ROOT)/$(TOP)/orfs do-yosys && \
 	   cp $(TOP)/orfs/results/asap7/padang_mme/base/1_2_yosys.v $(TOP)/1_synth.v && \
 	   cp $(TOP)/orfs/reports/asap7/padang_mme/base/synth_stat.txt $(TOP)/synth_stat.txt"
 
