@@ -29,7 +29,7 @@ OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
         slice-synth slice-floorplan slice-scan slice-pdn slice-place slice-cts slice-route slice-eco slice-gds slice-views slice-views-placed \
         top-synth top-floorplan top-scan top-pdn top-place top-congestion top-cts top-route top-eco top-gds \
         slice-signoff top-signoff idle-power vt-share check-floorplan-top \
-        scan-shift gate-sim flat-timing signoff clean
+        scan-shift gate-sim flat-timing hold-buffers signoff clean
 
 all: slice-place top-place
 
@@ -268,6 +268,15 @@ VT_TOP_DB   ?= $(TOP)/8_eco.odb
 vt-share: slice-eco top-eco
 	VT_SLICE=$(VT_SLICE_DB) VT_TOP=$(VT_TOP_DB) $(OPENROAD) tests/vt/check_vt_share.tcl
 
+# Hold buffers of both routed levels by cause, at FF alone (a report)
+hold-buffers: slice-eco top-eco
+	PROJECT_ROOT=$(PROJECT_ROOT) STAGE_DESIGN=mme_slice STAGE_CORNERS=fast \
+	  REPORT_DB=$(SLICE)/8_eco.odb REPORT_SPEF=$(SLICE)/8_eco.spef \
+	  $(OPENROAD) flow/scripts/report_hold_buffers.tcl > $(SLICE)/reports/8_eco_hold_buffers.rpt
+	PROJECT_ROOT=$(PROJECT_ROOT) STAGE_DESIGN=padang_mme STAGE_CORNERS=fast SLICE_VIEWS=$(PROJECT_ROOT)/$(SLICE)/views \
+	  REPORT_DB=$(TOP)/8_eco.odb REPORT_SPEF=$(TOP)/8_eco.spef \
+	  $(OPENROAD) flow/scripts/report_hold_buffers.tcl > $(TOP)/reports/8_eco_hold_buffers.rpt
+
 # ----------------------------------------------------------------------------
 # Project checks on the final netlists, after both sign-off runs
 # ----------------------------------------------------------------------------
@@ -292,6 +301,111 @@ flat-timing:
 signoff: top-signoff
 	$(MAKE) --no-print-directory -k check-floorplan check-floorplan-top vt-share idle-power \
 	  scan-shift gate-sim flat-timing
+
+# ----------------------------------------------------------------------------
+# Hand-off views, after make signoff
+# ----------------------------------------------------------------------------
+
+.PHONY: handoff integration-check integration-check-bad
+
+# The hand-off reads the final databases and sign-off's extraction and
+# rebuilds neither. No flow stage is a prerequisite, so a missing input stops
+# it with a message instead of starting the flow.
+HANDOFF     ?= $(BUILD)/handoff
+HANDOFF_LOG  = $(HANDOFF)/logs
+MANIFEST     = $(PYTHON) flow/handoff_manifest.py --signoff $(SIGNOFF_OUT) --build $(BUILD)
+HANDOFF_TCL  = flow/scripts/load.tcl flow/scripts/handoff_common.tcl /opt/signoff/sdc.tcl
+SLICE_SPEF   = $(SIGNOFF_OUT)/mme_slice/parasitics
+TOP_SPEF     = $(SIGNOFF_OUT)/padang_mme/parasitics
+
+HANDOFF_SOURCES = $(TOP)/8_eco.odb $(TOP)/padang_mme.gds $(SLICE)/8_eco.odb $(SLICE)/mme_slice.gds \
+                  $(SLICE)/views/mme_slice.lef $(SLICE)/views/mme_slice_slow.lib \
+                  $(SLICE)/views/mme_slice_typical.lib $(SLICE)/views/mme_slice_fast.lib \
+                  constraints/mme_slice.sdc constraints/padang_mme.sdc
+HANDOFF_INPUTS  = $(HANDOFF_SOURCES) upf/padang_mme.upf \
+                  $(foreach corner,SS TT FF,$(SLICE_SPEF)/$(corner).spef $(TOP_SPEF)/$(corner).spef) \
+                  $(SIGNOFF_OUT)/mme_slice/report.json $(SIGNOFF_OUT)/padang_mme/report.json
+
+# Copy of a finished file: source, hand-off name
+define handoff_copy
+	$(STAGE) --output $(HANDOFF)/$(2) --log $(HANDOFF_LOG)/$(notdir $(2)).log --input $(1) -- \
+	  "cp $(1) $(HANDOFF)/$(2)"
+endef
+
+# Netlist of a level: level, database
+define handoff_netlist
+	$(STAGE) --output $(HANDOFF)/netlist/$(1).v --log $(HANDOFF_LOG)/$(1)_netlist.log \
+	  $(addprefix --input ,$(2) flow/scripts/handoff_netlist.tcl flow/scripts/handoff_common.tcl) -- \
+	  "PROJECT_ROOT=$(PROJECT_ROOT) HANDOFF_DATABASE=$(2) HANDOFF_NETLIST=$(HANDOFF)/netlist/$(1).v \
+	   $(OPENROAD) flow/scripts/handoff_netlist.tcl"
+endef
+
+# Constraints of one mode on the final database with its clock tree built:
+# level, mode, database, parasitics, slice views where the level has them
+define handoff_sdc
+	$(STAGE) --output $(HANDOFF)/sdc/$(1)_$(2).sdc --log $(HANDOFF_LOG)/$(1)_$(2)_sdc.log \
+	  $(addprefix --input ,$(3) $(4)/SS.spef $(4)/FF.spef constraints/$(1).sdc \
+	    flow/scripts/handoff_sdc.tcl $(HANDOFF_TCL) $(if $(5),$(SLICE_VIEW_FILES))) -- \
+	  "PROJECT_ROOT=$(PROJECT_ROOT) STAGE_DESIGN=$(1) SIGNOFF_MODE=$(2) $(if $(5),SLICE_VIEWS=$(5)) \
+	   HANDOFF_DATABASE=$(3) HANDOFF_PARASITICS=$(4) HANDOFF_SDC=$(HANDOFF)/sdc/$(1)_$(2).sdc \
+	   $(OPENROAD) flow/scripts/handoff_sdc.tcl"
+endef
+
+# Top timing view, one corner a session: hand-off corner, extraction corner,
+# kit corner
+define handoff_model
+	$(STAGE) --output $(HANDOFF)/lib/padang_mme_$(1).lib --log $(HANDOFF_LOG)/padang_mme_$(1)_lib.log \
+	  $(addprefix --input ,$(TOP)/8_eco.odb $(TOP_SPEF)/$(2).spef $(SLICE)/views/mme_slice.lef \
+	    $(SLICE)/views/mme_slice_$(3).lib constraints/padang_mme.sdc flow/scripts/handoff_model.tcl $(HANDOFF_TCL)) -- \
+	  "PROJECT_ROOT=$(PROJECT_ROOT) STAGE_CORNERS=$(3) SLICE_VIEWS=$(SLICE)/views \
+	   HANDOFF_DATABASE=$(TOP)/8_eco.odb HANDOFF_SPEF=$(TOP_SPEF)/$(2).spef \
+	   HANDOFF_LIBERTY=$(HANDOFF)/lib/padang_mme_$(1).lib HANDOFF_ARRIVAL=$(HANDOFF)/lib/padang_mme_$(1)_arrival.csv \
+	   $(OPENROAD) flow/scripts/handoff_model.tcl"
+endef
+
+handoff:
+	$(MANIFEST) check $(addprefix --input ,$(HANDOFF_INPUTS)) $(addprefix --source ,$(HANDOFF_SOURCES))
+	@mkdir -p $(addprefix $(HANDOFF)/,gds netlist upf spef sdc lef lib logs)
+	$(call handoff_copy,$(TOP)/padang_mme.gds,gds/padang_mme.gds)
+	$(call handoff_copy,$(SLICE)/mme_slice.gds,gds/mme_slice.gds)
+	$(call handoff_copy,upf/padang_mme.upf,upf/padang_mme.upf)
+	$(call handoff_copy,$(SLICE_SPEF)/SS.spef,spef/mme_slice_ss.spef)
+	$(call handoff_copy,$(SLICE_SPEF)/TT.spef,spef/mme_slice_tt.spef)
+	$(call handoff_copy,$(SLICE_SPEF)/FF.spef,spef/mme_slice_ff.spef)
+	$(call handoff_copy,$(TOP_SPEF)/SS.spef,spef/padang_mme_ss.spef)
+	$(call handoff_copy,$(TOP_SPEF)/TT.spef,spef/padang_mme_tt.spef)
+	$(call handoff_copy,$(TOP_SPEF)/FF.spef,spef/padang_mme_ff.spef)
+	$(call handoff_copy,$(SLICE)/views/mme_slice.lef,lef/mme_slice.lef)
+	$(call handoff_copy,$(SLICE)/views/mme_slice_slow.lib,lib/mme_slice_ss.lib)
+	$(call handoff_copy,$(SLICE)/views/mme_slice_typical.lib,lib/mme_slice_tt.lib)
+	$(call handoff_copy,$(SLICE)/views/mme_slice_fast.lib,lib/mme_slice_ff.lib)
+	$(call handoff_netlist,mme_slice,$(SLICE)/8_eco.odb)
+	$(call handoff_netlist,padang_mme,$(TOP)/8_eco.odb)
+	$(call handoff_sdc,mme_slice,func,$(SLICE)/8_eco.odb,$(SLICE_SPEF))
+	$(call handoff_sdc,mme_slice,shift,$(SLICE)/8_eco.odb,$(SLICE_SPEF))
+	$(call handoff_sdc,padang_mme,func,$(TOP)/8_eco.odb,$(TOP_SPEF),$(SLICE)/views)
+	$(call handoff_sdc,padang_mme,shift,$(TOP)/8_eco.odb,$(TOP_SPEF),$(SLICE)/views)
+	$(call handoff_sdc,padang_mme,slices_off,$(TOP)/8_eco.odb,$(TOP_SPEF),$(SLICE)/views)
+	$(STAGE) --output $(HANDOFF)/lef/padang_mme.lef --log $(HANDOFF_LOG)/padang_mme_lef.log \
+	  $(addprefix --input ,$(TOP)/8_eco.odb flow/scripts/handoff_lef.tcl) -- \
+	  "HANDOFF_DATABASE=$(TOP)/8_eco.odb HANDOFF_LEF=$(HANDOFF)/lef/padang_mme.lef \
+	   $(OPENROAD) flow/scripts/handoff_lef.tcl"
+	$(call handoff_model,ss,SS,slow)
+	$(call handoff_model,tt,TT,typical)
+	$(call handoff_model,ff,FF,fast)
+	$(MANIFEST) write --handoff $(HANDOFF)
+
+# The top's LEF and Liberty read back into a chip shell and timed against the
+# port budgets at SS and FF. The bad-input target takes one port out of
+# copies of those views, and must end in a failure.
+INTEGRATION ?= $(BUILD)/integration
+
+integration-check:
+	$(PYTHON) tests/integration/check_integration.py --handoff $(HANDOFF) --out $(INTEGRATION)/views --threads 4
+
+integration-check-bad:
+	$(PYTHON) tests/integration/remove_port.py --handoff $(HANDOFF) --out $(INTEGRATION)/bad_views --port result_valid
+	$(PYTHON) tests/integration/check_integration.py --handoff $(INTEGRATION)/bad_views --out $(INTEGRATION)/bad --threads 4
 
 clean:
 	rm -rf $(BUILD)/mme_slice $(BUILD)/padang_mme

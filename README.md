@@ -88,6 +88,8 @@ counts as signed off.
 | `make idle-power`, `vt-share` | idle power against the workload's, and the SLVT share, from the final databases |
 | `make scan-shift`, `gate-sim`, `flat-timing` | the scan shift, four-state reset and isolation, and flat timing runs on the final netlists |
 | `make signoff` | every level from its sources, both sign-off runs, then every project check |
+| `make handoff` | after `make signoff`, the hand-off views under `build/handoff/` (GDS, netlists, UPF, SPEF, SDC for each mode, LEF and Liberty for each corner) with `MANIFEST.csv`. It rebuilds no stage and stops if a final file is missing |
+| `make integration-check` | the top's LEF and Liberty read back into a chip shell, with its ports timed against their budgets at SS and FF. `make integration-check-bad` runs it on copies with one port taken out, and fails |
 
 Each flow stage writes a database under `build/` and is redone only when the
 content of its inputs changes. The thread count is pinned in the Makefile.
