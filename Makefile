@@ -29,7 +29,7 @@ OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
         slice-synth slice-floorplan slice-scan slice-pdn slice-place slice-cts slice-route slice-eco slice-gds slice-views slice-views-placed \
         top-synth top-floorplan top-scan top-pdn top-place top-congestion top-cts top-route top-eco top-gds \
         slice-signoff top-signoff idle-power vt-share check-floorplan-top \
-        scan-shift gate-sim flat-timing hold-buffers signoff clean
+        scan-shift gate-sim flat-timing hold-buffers picture signoff clean
 
 all: slice-place top-place
 
@@ -268,6 +268,11 @@ VT_TOP_DB   ?= $(TOP)/8_eco.odb
 vt-share: slice-eco top-eco
 	VT_SLICE=$(VT_SLICE_DB) VT_TOP=$(VT_TOP_DB) $(OPENROAD) tests/vt/check_vt_share.tcl
 
+# The README's picture of the routed top, committed as runs/padang_mme_routed.png
+picture: top-eco
+	PICTURE_DB=$(TOP)/8_eco.odb PICTURE_WIDTH=800 PICTURE_FILE=runs/padang_mme_routed.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/scripts/save_picture.tcl
+
 # Hold buffers of both routed levels by cause, at FF alone (a report)
 hold-buffers: slice-eco top-eco
 	PROJECT_ROOT=$(PROJECT_ROOT) STAGE_DESIGN=mme_slice STAGE_CORNERS=fast \
@@ -296,11 +301,15 @@ gate-sim: $(CELL_MODELS)
 flat-timing:
 	THREADS=4 tests/timing/run_flat_timing.sh
 
-# Every level from its sources, both sign-off runs, then every project check;
-# -k lets each check report even when one before it failed
-signoff: top-signoff
+# Every level from its sources, both sign-off runs, then every project check.
+# The checks run even when a sign-off run fails, since they read its
+# extraction and netlists, and -k lets each report when one before it failed.
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory top-signoff || status=1; \
 	$(MAKE) --no-print-directory -k check-floorplan check-floorplan-top vt-share idle-power \
-	  scan-shift gate-sim flat-timing
+	  scan-shift gate-sim flat-timing || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Hand-off views, after make signoff

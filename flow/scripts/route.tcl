@@ -55,9 +55,15 @@ estimate_parasitics -global_routing
 puts "route: global route, setup [picoseconds [sta::worst_slack_cmd max]] ps, hold [picoseconds [sta::worst_slack_cmd min]] ps"
 
 # Repair on the routed estimates; only the nets the repair touched are routed
-# again
+# again. At the top, the detailed route of the signing run took the rst_n
+# net's 155 um from its port buffer to 323 ps at SS, over the 320 ps limit,
+# after this repair had left it within 10% of it, so the top keeps 20%.
+set slew_margin 10
+if {[info exists ::env(SLICE_VIEWS)]} {
+  set slew_margin 20
+}
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $slew_margin -cap_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap
 repair_timing -hold -hold_margin 10.0 -max_buffer_percent 40
 join_fences

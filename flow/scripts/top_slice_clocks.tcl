@@ -377,6 +377,7 @@ proc bound_gated_leaves {} {
   set slices [slice_gates]
   set moved_sinks   0
   set moved_leaves  0
+  set ::leaf_clones 0
   set removed       0
   foreach gate [$block getInsts] {
     if {![string match ICG* [[$gate getMaster] getName]] || [lsearch -exact $slices $gate] >= 0} {
@@ -421,6 +422,36 @@ proc bound_gated_leaves {} {
       }
     }
 
+    # A register that found no nearer leaf gets a leaf of its own beside it,
+    # a copy of its leaf's buffer on the same input net: on the signing run,
+    # one weight-buffer entry register stood 60 um east of its leaf's other
+    # 15 sinks, with no other leaf of its gate within reach, at 62.2 ps
+    dict for {name sinks} $leaves {
+      set net    [$block findNet $name]
+      set driver [[net_driver $net] getInst]
+      set input  [[$driver findITerm A] getNet]
+      set own    [leaf_centre $sinks]
+      foreach iterm $sinks {
+        if {[$iterm getNet] ne $net} {
+          continue
+        }
+        set at [inst_centre [$iterm getInst]]
+        if {[manhattan $at $own] <= 2 * $reach} {
+          continue
+        }
+        set clone [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_near_$::leaf_clones"]
+        $clone setLocation [lindex $at 0] [lindex $at 1]
+        $clone setPlacementStatus PLACED
+        set output [odb::dbNet_create $block "${name}_near_$::leaf_clones"]
+        $output setSigType CLOCK
+        [$clone findITerm A] connect $input
+        [$clone findITerm Y] connect $output
+        $iterm disconnect
+        $iterm connect $output
+        incr ::leaf_clones
+      }
+    }
+
     # Each leaf buffer to its registers' median, or out if it has none
     foreach name [dict keys $leaves] {
       set net    [$block findNet $name]
@@ -445,7 +476,7 @@ proc bound_gated_leaves {} {
       }
     }
   }
-  puts "slice clocks: on the top's gated trees, $moved_sinks registers joined a nearer leaf, $moved_leaves leaf buffers moved to their registers, $removed left empty removed"
+  puts "slice clocks: on the top's gated trees, $moved_sinks registers joined a nearer leaf, $::leaf_clones got a leaf of their own, $moved_leaves leaf buffers moved to their registers, $removed left empty removed"
 }
 
 proc slice_clock_buffer {x y input} {
