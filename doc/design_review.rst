@@ -11,14 +11,15 @@ case. The plan was then changed for every finding except D2. A second review of 
 S1 to S3, and the plan was changed for each. Later work that changes the architecture is reviewed
 in the same way, and section 4 lists the change made after the first synthesis.
 
-The last column names the run or report that covers each finding. The bench runs are the twelve
-runs of the top-level testbench (``tb/padang_mme_tb.sv``): ``test=workload``, ``test=idle``,
-``test=depth``, ``test=outliers``, ``test=stalls`` with seeds 1 and 2, ``test=core_reset``,
-``test=reg_reset``, ``test=sleep``, ``test=rail_drop``, ``test=credit`` and ``test=precision``. All
-twelve pass on the current RTL in ``signoff run signoff/padang_mme.toml --only
-lock,design,bench,mutants``, which also catches 27 of 30 drawn mutants and 19 of 20 in control
-logic. The flow runs and
-reports marked planned have not been run yet.
+The last column names the run or test that covers each finding. Every item named there ran in
+the signing run, the one ``make signoff`` from a clean checkout of commit 200f265 with an empty
+``build/`` (``runs/14_signing_run.rst``). The bench runs are the twelve runs of the top-level
+testbench (``tb/padang_mme_tb.sv``): ``test=workload``, ``test=idle``, ``test=depth``,
+``test=outliers``, ``test=stalls`` with seeds 1 and 2, ``test=core_reset``, ``test=reg_reset``,
+``test=sleep``, ``test=rail_drop``, ``test=credit`` and ``test=precision``. In the signing run all
+twelve pass in the top's sign-off (``bench``) on the RTL, and the gate-level runs (``gatesim``)
+pass on the final netlists of both levels. The same run's ``mutants`` check catches 27 of 30 drawn mutants and 19 of 20 in control logic at the top, and 29 of 30 and 18 of 20 in the slice.
+Earlier runs that first covered a finding are named where they add to it.
 
 
 2 Findings
@@ -58,11 +59,11 @@ The findings of the first review are listed below.
      - No change. The required activation port carries the scales ahead of each tile, and a data
        beat of R INT4 tokens has no spare bit, so every design with this port is bound at
        64R x K / (K + 4). The engine adds no stall of its own at K of 1,024 and above. At the
-       design's 6 rows (A1) the bound is 382.5 at K = 1,024 and 383.6 at K = 4,096. The locked
-       goal of 510 is the bound at 8 rows and stays pending. The specification states the
-       derivation (section 12).
-     - Bench run ``test=workload``, which prints ``FIGURE macs_per_cycle`` (382.51) and checks
-       that the engine never stalls the operand ports in a sustained run at K = 1,024.
+       design's 6 rows (A1) the bound is 382.5 at K = 1,024 and 383.6 at K = 4,096, which is the
+       specification's goal. The specification states the derivation (section 12).
+     - Bench run ``test=workload``, which prints ``FIGURE macs_per_cycle`` and checks that the
+       engine never stalls the operand ports in a sustained run at K = 1,024. The signing run's
+       top sign-off reads 382.51 against the goal of 382.5 (``goals``).
    * - D3
      - With outlier beats sent token-major, one slice receives eight partials in a row against
        four credits. With a six-cycle credit loop each run of eight takes ten cycles, and with the
@@ -93,9 +94,8 @@ The findings of the first review are listed below.
      - Bench run ``test=idle`` for the activity, and the idle-power estimate from the first
        placement against the workload's power (``runs/05_idle_power.rst``): 2.54% of full load at
        TT with the clock tree estimated; again with the slice's built tree and the top's tree
-       estimated (``tests/power``, commit ac88132): 1.60%; with both levels' trees built, on the
-       routed databases: 2.36% (``runs/11_both_levels_routed.rst``), and 2.03% on run 12's
-       (``runs/12_top_routed_again.rst``).
+       estimated (``tests/power``, commit ac88132): 1.60%. In the signing run, with both levels'
+       trees built, on the final databases (``make idle-power``): 2.03% of full load at TT.
    * - D6
      - A PE row gated by its entering valid stops while the row's later PEs still hold the tile's
        last beats, so channels 1 to 7 lose their last beat in every tile. If the skew registers
@@ -114,9 +114,10 @@ The findings of the first review are listed below.
      - Every gate enable is ORed with the local reset, and each reset is held for its re-timing
        depth plus two cycles.
      - Bench run ``test=core_reset`` (``rst_n`` with a row half built, then a tile checked against
-       the model), and the sign-off gate-level runs from random starts and all ones on the routed slice's
-       final netlist (``gatesim``, 24 of 24 items, ``runs/09_slice_routed.rst``), and on the routed
-       top's (24 of 24, ``runs/11_both_levels_routed.rst`` and ``runs/12_top_routed_again.rst``).
+       the model), and the sign-off gate-level runs from random starts and all ones on the final
+       netlists of both levels in the signing run (``gatesim``, 24 of 24 items at each level), and the project's
+       four-state run, in which no control output is unknown after reset (``make gate-sim``,
+       pass).
    * - D8
      - A sleep request while ``result_ready`` is held low never turns isolation on. If the rail
        then drops, the fall of ``pwr_rail_ok`` is ignored and unpowered slice outputs reach the
@@ -130,9 +131,8 @@ The findings of the first review are listed below.
        ``pwr_rail_ok`` to stay high for 16 cycles. Every slice output, the scan outputs included,
        has a clamp.
      - Bench run ``test=rail_drop`` (rail drop in mid-tile with the result port stalled, cold start
-       with the rail down), and the four-state isolation simulation (``tests/gate``), which passes on
-       the final netlists of both levels (``runs/11_both_levels_routed.rst``, and again on run 12's,
-       ``runs/12_top_routed_again.rst``).
+       with the rail down), and the four-state isolation simulation (``make gate-sim``) on the
+       final netlists of both levels in the signing run: pass, with 48 of 48 rows matching the model after the cold start and after the wake.
    * - D9
      - ``cfg_req`` is high when ``rst_n`` alone is asserted. If the ``clk`` side ignores the
        still-high request after its reset, ``cfg_ack`` never rises, ``cfg_req`` never falls, and the
@@ -155,12 +155,11 @@ The findings of the first review are listed below.
        carry only ``VDD_SW`` and ``VSS``, and M7 lands on every slice M6 power pin. The straps are
        sized by a per-rail calculation (specification, section 10.6). The drop limit is split as
        0.3% for the slice grid and 2.1% for the top grid.
-     - Sign-off IR on the routed slice: 0.254% against its 0.3% share
-       (``runs/11_both_levels_routed.rst``). The top's grid is joined into one piece per supply and
-       feeds sign-off at every M9 strap under each bump (``signoff/padang_mme.power.toml``). Run
-       11's top read 3.99% on VDD and 2.26% on VSS against the top's 2.1%. With the channels'
-       cells kept within 20 um of the spine and VSS crossing the spine on M9, run 12's sign-off
-       reads 0.94% on VDD, 1.19% on VSS and 0.51% on VDD_SW (``runs/12_top_routed_again.rst``).
+     - Sign-off ``ir`` at both levels in the signing run: the slice reads 0.254% on VSS and 0.236% on VDD_SW against its 0.3%
+       share, the top 0.994% on VDD, 1.228% on VSS and 0.508% on VDD_SW against 2.1%. The top's grid is one piece per supply and feeds
+       sign-off at every M9 strap under each bump (``signoff/padang_mme.power.toml``). Run 11's
+       top had read 3.99% on VDD and 2.26% on VSS, which the channel rows within 20 um of the
+       spine and the VSS crossings of the spine on M9 cured (``runs/12_top_routed_again.rst``).
    * - D11
      - A central 8:1 row multiplexer draws 512 to 768 row wires through one cut of the spine, which
        with the weight, activation, partial and control nets fills 70 to 95% of M4 and M6 in a
@@ -171,8 +170,9 @@ The findings of the first review are listed below.
        spine height is derived again from the first placement's congestion map and, since run 12,
        from the top's cell area (39.96 um).
      - The top's global route at the first placement (``runs/03_both_levels_placed.rst``): no
-       overflow on M2 to M7, 26.8% of the tracks used, so the 36.18 um spine stood. Run 12's
-       global route with the 39.96 um spine: no overflow, 23.1% of the tracks used.
+       overflow on M2 to M7, 26.8% of the tracks used, so the 36.18 um spine stood. The signing
+       run's global route with the 39.96 um spine: no overflow, 23.0% of the resources used, and sign-off's ``routing`` and
+       ``drc`` find no open, short or violation.
    * - D12
      - The result path, distribution, port registers, clamps, register file and port buffers come
        to about 10,900 cells before the outlier units, so the top's own logic would reach 17,000
@@ -182,10 +182,10 @@ The findings of the first review are listed below.
        synthesis, without padding or cutting function.
      - The first synthesis's cell count by unit, recorded in ``runs/01_first_synthesis.rst``, and
        the placed count in ``runs/03_both_levels_placed.rst``. After the outlier and lane units
-       were pipelined for the clock, the top synthesizes to 37,433 cells and places at 40,024
-       instances without taps, mostly the two exact dot-product units. That is above the plan's
-       15,500 and the specification's ceiling of 31,000 cells, within the 1.5 times that the
-       synthesized netlist may hold, and is listed as open.
+       were pipelined for the clock, the top synthesizes to 37,433 cells, mostly the two exact
+       dot-product units. That is above the plan's 15,500 and the specification's ceiling of
+       31,000 cells, within the 1.5 times that the synthesized netlist may hold (sign-off's
+       ``size`` in the signing run: 35,673 cells without buffers and ties, against at most 46,500), and is listed as open.
 
 
 3 Second review
@@ -251,9 +251,8 @@ The change of the architecture made after the first synthesis is listed below.
      - ``act_data`` is 24 bits, a tile is 6 tokens by 64 channels with 384 outlier beats and 48
        result rows, and the array performs 384 MACs in every data cycle, which bounds the rate at
        382.5 MACs per cycle at K = 1,024. The requirements scale the throughput with the rows, and
-       the locked goal of 510, which assumes 8 rows, is listed as pending. The four activation
+       the specification's goal is 382.5 at R = 6. The four activation
        scale beats hold the token scales concatenated, so a scale can straddle two beats. The top
        instantiates the slice without a parameter override.
-     - Bench run ``test=workload``, which printed ``FIGURE macs_per_cycle`` 382.51 in
-       ``signoff run signoff/padang_mme.toml --only lock,design,bench`` on the current RTL, with
-       all eleven runs passing.
+     - Bench run ``test=workload`` in the signing run's top sign-off, which prints
+       ``FIGURE macs_per_cycle`` 382.51 against the goal of 382.5.

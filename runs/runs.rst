@@ -41,12 +41,18 @@ run    commit       level       stage       WNS (ps)   TNS (ps)  hold    overflo
 12     4a90dc8      padang_mme  route       +23.5      0         +2.6    0         0      6,225.7     17 passes
 12     462bbdc      padang_mme  ECO         +24.1      0         +2.0    --        0      6,225.7     14,000 SLVT to LVT; 4 for slew
 12     462bbdc      padang_mme  sign-off    +23.5      0         +3.1    --        0      6,225.7     FAIL: 22 pass; clock slew open
+14     200f265      mme_slice   sign-off    +38.8      0         +2.1    --        0      4,488.2     PASS: 27 checks; clean checkout
+14     200f265      padang_mme  placement   +71.4      0         --      --        --     5,714.0     clean checkout; as run 12
+14     200f265      padang_mme  clock tree  +1.9       0         +8.8    --        --     6,187.4     leaves bounded; 3,048 hold
+14     200f265      padang_mme  route       +34.1      0         +3.3    0         0      6,221.2     27 passes; 440 hold
+14     200f265      padang_mme  ECO         +12.2      0         -1.1    --        0      6,221.2     2 pins left over slew limit
+14     200f265      padang_mme  sign-off    +12.0      0         +1.2    --        0      6,221.2     FAIL: 27 pass; slew 2, clock 1
 =====  ===========  ==========  ==========  =========  ========  ======  ========  =====  ==========  ===============================
 
 The stage groute is the global route with its repair, and its DRC column
 counts the detailed router's violations after its last pass; in a sign-off row it counts the routing and drc markers (18 and 12). The top's
 overflow column is its global route's (run 03); the slice's placement rows
 give the global placer's final overflow figure. Runs 04 (testbench, mutants and
-early sign-off) and 05 (idle power) have no stage figures and are recorded
-in their own files. A commit of (tree) marks a run on a working tree that was
+early sign-off), 05 (idle power), 13 (hold buffers) and 15 (hand-off views)
+have no stage figures and are recorded in their own files. A commit of (tree) marks a run on a working tree that was
 changed before the next commit; its record says what changed.

@@ -1,0 +1,421 @@
+==========================
+Padang-MME integration
+==========================
+
+1 Views
+=======
+
+Padang-MME reaches the chip as one hard block, ``padang_mme``, with its eight ``mme_slice``
+partitions placed inside it. The chip instantiates the top level only, and the slice views travel
+with it so that the top can be timed or rebuilt from its parts. The design is described in the
+Padang-MME Specification and the ports and registers in the Padang-MME Interface.
+
+Every measured figure below is from the signing run (``runs/14_signing_run.rst``), one
+``make signoff`` from a clean checkout of commit 200f265. The slice is signed off there and the
+top is not: its sign-off fails on two slew misses (section 6.3).
+
+``make handoff`` runs after ``make signoff`` and writes the views under ``build/handoff/``, as
+listed below. They were built from the signing run's databases (``runs/15_handoff.rst``).
+
+==================  ==========================================================================
+folder or file      contents
+==================  ==========================================================================
+``gds/``            ``padang_mme.gds`` with the slice layout merged in, ``mme_slice.gds``
+``netlist/``        ``padang_mme.v``, with the slices as instances of ``mme_slice``, and
+                    ``mme_slice.v``
+``upf/``            ``padang_mme.upf``, the power intent of both domains (section 3)
+``spef/``           ``padang_mme_{ss,tt,ff}.spef`` and ``mme_slice_{ss,tt,ff}.spef``, the
+                    corners that sign-off extracted
+``sdc/``            ``padang_mme_{func,shift,slices_off}.sdc`` and ``mme_slice_{func,shift}.sdc``,
+                    written by the timer with propagated clocks
+``lef/``            ``padang_mme.lef``, ``mme_slice.lef``
+``lib/``            ``padang_mme_{ss,tt,ff}.lib``, ``mme_slice_{ss,tt,ff}.lib``
+``MANIFEST.csv``    size, SHA-256, commit and run of every file
+==================  ==========================================================================
+
+ASAP7 has one set of extraction rules, so the three SPEF files of a level hold one extraction.
+The signing run's sign-off wrote byte-identical SS, TT and FF files at both levels, and the corners differ
+only in their Liberty and the derates of section 6.1.
+
+``make integration-check`` reads ``lef/padang_mme.lef`` and the top's Liberty back into a small
+wrapper that instantiates the block, and times the block's ports against the budgets of section
+4.2 at SS and FF. ``lib/padang_mme_{ss,tt,ff}_arrival.csv`` beside each Liberty view gives the
+mean clock arrival at the top's registers behind each clock pin, which the budgets count from
+(section 4.1).
+
+
+2 Physical
+==========
+
+2.1 Outline
+-----------
+
+The outlines are given below and derived in the Padang-MME Specification, section 10.
+
+===============  ======================  ===========  ======================
+level            outline                 area         goal of the outline
+===============  ======================  ===========  ======================
+``padang_mme``   276.048 x 277.560 um    76,620 um2   at most 77,400 um2
+``mme_slice``    62.208 x 117.720 um     7,323 um2    at most 7,400 um2
+===============  ======================  ===========  ======================
+
+Coordinates are in the block's frame, with the origin at the die's lower left corner. The north
+row of slices (``u_slice_0`` to ``u_slice_3``, R0) stands at y = 158.760 um and the south row
+(``u_slice_4`` to ``u_slice_7``, MX) at y = 1.080 um, both at x = 1.296, 71.712, 142.128 and
+212.544 um. The spine runs from y = 118.800 to 158.760 um.
+
+2.2 Pins
+--------
+
+The block has 797 signal pins, all on the die edge, and none on the north edge. They were read
+from the routed top of run 12 with an OpenROAD session. The signing run rebuilt the same floorplan
+and pins, and sign-off's LVS found every port's label on its pin and are summarized below by edge, layer
+and bus. Positions are pin centres, along the edge.
+
+=======  =====  ======  ====================  ============================================================
+edge     layer  pitch   span (um)             ports
+=======  =====  ======  ====================  ============================================================
+west     M4     0.096   y 124.908 to 157.740  ``weight_data`` (256) with ``weight_ready``,
+                                              ``weight_valid`` and ``clk`` among them, then from 149.676
+                                              ``rst_n``, ``outlier_valid``, ``outlier_ready`` and 82 bits
+                                              of ``outlier_data``
+west     M6     0.128   y 132.240 to 157.712  174 bits of ``outlier_data`` up to 154.384, then
+                                              ``act_valid``, ``act_ready`` and ``act_data`` (24)
+east     M6     0.128   y 128.784 to 145.296  ``result_data`` (128), with ``result_valid`` and
+                                              ``result_ready`` at its south end
+south    M5     0.096   x 63.756 to 71.436    ``scan_en``, ``scan_in`` (16), ``scan_out`` (16),
+                                              ``pwr_rail_ok``, ``pwr_sleep_req``, ``pwr_sleep_ack``
+south    M5     0.096   x 134.124 to 139.404  ``cfg_req``, ``cfg_write``, ``cfg_addr`` (16), ``cfg_wdata``
+                                              (32)
+south    M5     0.096   x 204.588 to 208.044  ``cfg_ack``, ``cfg_rdata`` (32), ``reg_clk``, ``reg_rst_n``,
+                                              ``reg_scan_in``, ``reg_scan_out``
+=======  =====  ======  ====================  ============================================================
+
+This gives 544 pins on the west edge (344 on M4 and 200 on M6), 130 on the east edge and 123 on
+the south edge, where the three groups stand at the mouths of the south row's three channels.
+The pin shapes are 0.084 x 0.024 um on M4, 0.069 x 0.032 um on M6 and 0.024 x 0.084 um on M5.
+The pin placer chose the order of the bits within each bus, which is not monotonic (for example,
+``weight_data[203]`` is the lowest weight pin and ``weight_data[0]`` the highest), so the chip
+takes each bit's position from the LEF.
+
+2.3 Bumps and supplies
+----------------------
+
+The block expects a full-area array of 25 bumps at a 45 um pitch, centred on the die's vertical
+centre line and on the spine's centre line. The grid script writes the map to
+``build/padang_mme/bumps.csv``, and the map is given below by bump centre.
+
+===========  ==========  ==========  ==========  ==========  ==========
+y \\ x (um)  48.024      93.024      138.024     183.024     228.024
+===========  ==========  ==========  ==========  ==========  ==========
+228.780      VDD_SW      VSS         VDD_SW      VSS         VDD_SW
+183.780      VSS         VDD_SW      VSS         VDD_SW      VSS
+138.780      VDD         VSS         VDD         VSS         VDD
+93.780       VSS         VDD_SW      VSS         VDD_SW      VSS
+48.780       VDD_SW      VSS         VDD_SW      VSS         VDD_SW
+===========  ==========  ==========  ==========  ==========  ==========
+
+Each bump is taken as a 20 um pad over three or four M9 straps of its own net. The block draws no
+V9 or Pad shape, so the chip's bump structure lands on those straps. The IR analysis feeds each
+net at the straps under its pads (``signoff/padang_mme.power.toml``, generated by the grid
+script). The supply nets are listed below with the power of the signing run's workload at TT.
+The currents are that power divided by 0.70 V.
+
+============  ============  =====  ===========  ========  ========  ===============================
+net           domain        bumps  feed points  power     current   static drop       
+============  ============  =====  ===========  ========  ========  ===============================
+``VDD``       ``PD_TOP``    3      11           14.3 mW   20.4 mA   0.994% in the top's grid
+``VDD_SW``    ``PD_SLICE``  10     38           74.5 mW   106.4 mA  0.508% in the top's grid,
+                                                                    0.236% in the slice's
+``VSS``       shared        12     46                     126.8 mA  1.228% in the top's grid,
+                                                                    0.254% in the slice's
+============  ============  =====  ===========  ========  ========  ===============================
+
+The top's power of 88.77 mW counts each slice at the 9.31 mW of the slice's own run. The limits are
+2.1% for the top's grid and 0.3% for the slice's, the shares of 3% at 1.25 times the peak
+workload's power (Padang-MME Specification, section 10.6). The drops count from the M9 feed
+points, so the bumps, the package and the board are the chip's to budget.
+
+2.4 Routing layers
+------------------
+
+The block uses the layers below. The slice abstract obstructs M1 to M6 over its outline, with
+its signal pins on M5 and its power pins on M1, M2 and M6.
+
+==========  ======================================================================================
+layer       use
+==========  ======================================================================================
+M1          cell rails, no signal wire
+M2 to M6    signals of both levels (the top's clock from M4), and the power grid on M5 and M6
+M7          top signals in the spine, in the channels and over the slices (1,446 um of signal wire), and power straps landing on every slice M6 power pin
+M8, M9      the power mesh over the whole area, 1.6 um straps, ``VDD_SW`` and ``VSS`` over the
+            slices and ``VDD`` and ``VSS`` over the spine
+V9, Pad     not used
+==========  ======================================================================================
+
+The block thus covers M1 to M9 over its whole outline, and the chip routes no wire over it. It
+reaches the block's signals at the pins and its supplies through the bumps alone.
+
+
+3 Power domains and sequencing
+==============================
+
+3.1 Domains and isolation
+-------------------------
+
+The UPF defines the two domains below. ``VDD`` and ``VDD_SW`` have the same nominal voltage, and
+both take 0.63, 0.70 and 0.77 V at the three corners.
+
+============  =======================================  =================  =====================
+domain        supply set                               contents           states
+============  =======================================  =================  =====================
+``PD_TOP``    ``SS_ALWAYS_ON``, ``VDD`` and ``VSS``    top logic, clamps  SLICES_ON, SLICES_OFF
+``PD_SLICE``  ``SS_SWITCHED``, ``VDD_SW`` and ``VSS``  the eight slices   RUN, OFF
+============  =======================================  =================  =====================
+
+The isolation strategy ``ISO_SLICE_OUTPUTS`` names 1,064 clamp cells, 133 per slice, one for each
+slice output bit (``row_valid``, ``partial_credit``, ``busy``, ``row_data`` and ``scan_out``). They
+are AND2x2_ASAP7_75t_R instances of the RTL in ``PD_TOP``, which clamp to 0 under the active-high
+``iso_enable``. The strategy names them with ``-instance``, so a tool that reads the UPF finds them
+in place. The UPF has no level shifter, no power switch and no retention. ``VDD_SW`` is switched on
+the board, not on the die.
+
+The slice inputs are driven from ``PD_TOP`` without clamps. While the slices are off, the top holds
+their clocks stopped and their reset asserted. Behaviour and leakage with ``VDD_SW`` off were not
+analysed, because sign-off does not judge them. The project's four-state isolation simulation of
+the signing run's final netlists passed, with 48 of 48 rows matching the model after the cold
+start and after the wake.
+
+3.2 Board sequence
+------------------
+
+The sequencer's states are given in the Padang-MME Specification, section 8.2, and the board's
+rules in the Padang-MME Interface, section 4. ``VDD`` and ``clk`` must stay up through every step,
+because the sequencer counts ``clk`` cycles. The register port is served in every state.
+
+To power the slices down:
+
+1. The board raises ``pwr_sleep_req`` and holds it high until ``pwr_sleep_ack`` rises.
+2. Two or three ``clk`` cycles later the sequencer enters DRAIN. No new tile is accepted, and
+   every tile in flight completes. This needs the outlier beats of those tiles and
+   ``result_ready`` to take their rows.
+3. After four idle cycles in a row the sequencer enters SLEEP. Isolation is turned on, the slice
+   clocks are stopped and the slice reset is asserted. ``pwr_sleep_ack`` rises one cycle later.
+4. The board may then switch ``VDD_SW`` off. It drops ``pwr_rail_ok`` at least three ``clk``
+   cycles before ``VDD_SW`` leaves its range.
+
+To power the slices up:
+
+1. The board brings ``VDD_SW`` into range, raises ``pwr_rail_ok`` and drops ``pwr_sleep_req``.
+2. Once both synchronized inputs have held these levels for 16 cycles, the sequencer restarts the
+   slice clocks with the slice reset held (CLOCK_ON, 8 cycles).
+3. It releases the slice reset (RESET_OFF, 8 cycles).
+4. It turns isolation off and enters ON. ``pwr_sleep_ack`` falls in the second cycle of ON, about
+   17 cycles after the settle count, and the data ports open.
+
+After ``rst_n`` with the rail up and ``pwr_sleep_req`` low, the same power-up opens the data ports
+37 ``clk`` edges after ``rst_n`` rises. A fall of ``pwr_rail_ok`` outside SLEEP and OFF is a rail
+loss. The slices are isolated in the same cycle, every tile in flight is lost, ``ERROR[0]`` is set,
+and the data ports stay closed until software clears it and the sequencer is back in ON
+(Padang-MME Interface, section 5.5).
+
+
+4 Clocks, port budgets and resets
+=================================
+
+4.1 Clocks
+----------
+
+The two clocks are asynchronous to each other, and their periods in each mode are given below.
+Each clock pin drives one BUFx12f_ASAP7_75t_SL inside the block. Uncertainty is 32 ps for setup
+and 8 ps for hold on both clocks in every mode, and it must cover the chip's clock jitter.
+
+===========  ====================  =========  =====  ===============================
+clock        pin                   func       shift  slices_off
+===========  ====================  =========  =====  ===============================
+``clk``      west, M4, y 138.780   1066.7 ps  10 ns  1066.7 ps, slice clocks stopped
+``reg_clk``  south, M5, x 206.124  5 ns       10 ns  5 ns
+===========  ====================  =========  =====  ===============================
+
+Case analysis holds ``scan_en`` at 0 in func and slices_off and at 1 in shift. In slices_off it
+also holds the clamps closed. The mean clock arrival at the top's registers, the reference of every
+port budget, is listed below as sign-off measured it, from the clock source through the BUFx2
+that the specification puts at every input port. The hand-off's arrival files count from the
+clock pin itself, without that driver, as the chip sees the block (``runs/15_handoff.rst``).
+
+===========  ========  ========  ========
+clock        SS        TT        FF
+===========  ========  ========  ========
+``clk``      400.5 ps  305.0 ps  253.6 ps
+``reg_clk``  245.5 ps  183.0 ps  151.8 ps
+===========  ========  ========  ========
+
+A chip clock tree that brings its own port registers to the same arrival sees the budgets of
+section 4.2 unchanged. The top's port registers lay within 30.6 ps of the mean at SS and 19.8 ps
+at FF. Against the 100 ps skew limit across the hierarchy, flat timing of both final netlists
+found a clock spread of 72.8 ps at SS and 53.7 ps at FF (signing run).
+
+4.2 Port budgets
+----------------
+
+The budgets below are the maximum input and output delays of ``constraints/padang_mme.sdc``,
+counted from the mean clock arrival. Every minimum is 0. In every mode each input is driven by a
+BUFx2_ASAP7_75t_R, and each output drives 4.0 fF. The derivation is in the Padang-MME
+Specification, section 11.2.
+
+=================================================  ===========  ==========  ========
+ports                                              clock        func,       shift
+                                                                slices_off
+=================================================  ===========  ==========  ========
+``act_*``, ``weight_*``, in and out                ``clk``      480 ps      480 ps
+``outlier_*``, in and out                          ``clk``      430 ps      430 ps
+``result_*``, in and out                           ``clk``      530 ps      530 ps
+``pwr_sleep_ack`` out                              ``clk``      530 ps      530 ps
+``scan_en``, ``scan_in`` in, ``scan_out`` out      ``clk``      266.7 ps    2.5 ns
+``reg_scan_in`` in, ``reg_scan_out`` out           ``reg_clk``  1.25 ns     2.5 ns
+``cfg_*``, in and out                              ``reg_clk``  2.0 ns      2.0 ns
+=================================================  ===========  ==========  ========
+
+The scan ports' delays are a quarter of the clock period, since the tester drives the inputs a
+quarter period after the edge and samples the outputs a quarter period before the next one. In
+func and slices_off, ``scan_en`` is held at 0 and the scan gates hold ``scan_out`` at 0.
+``rst_n``, ``reg_rst_n``, ``pwr_sleep_req`` and ``pwr_rail_ok`` are asynchronous. Each has a
+maximum delay of 1.0 ns from its pin to its synchronizer and no hold check, so it may change at any
+point of the clock cycle.
+
+4.3 Resets
+----------
+
+The two reset inputs are listed below. Each is asserted asynchronously and released through a
+two-stage synchronizer, and its clock must run while it is held. What each resets is given in the
+Padang-MME Specification, section 6.
+
+=============  ===========  ===========================  ================================================
+reset          clock        shortest assertion           after release
+=============  ===========  ===========================  ================================================
+``rst_n``      ``clk``      4 ``clk`` cycles             data ports open 37 edges later, with the rail up
+``reg_rst_n``  ``reg_clk``  4 ``reg_clk`` cycles, 20 ns  register port served from the first cycle
+=============  ===========  ===========================  ================================================
+
+Either reset may be asserted alone or with the other. The outcome at the register port and the
+data ports is given in the Padang-MME Interface, sections 5.6 to 5.8. The slice reset is internal.
+
+
+5 Scan
+======
+
+The chains were traced from their ports through the routed databases of run 12, whose chains the
+signing run rebuilt unchanged (its scan simulation shifted the same lengths), hold buffers
+included, and are listed below with their flops in the top segment and in the slice. Core chain i
+runs from ``scan_in[i]`` through a segment of top flops, a lockup latch, chain i mod 2 of slice i/2
+and that slice's clamp and scan gate to ``scan_out[i]``.
+
+================  ===================================  =====  =====  =====  ==================
+chain             ports                                top    slice  total  ``scan_out`` gives
+================  ===================================  =====  =====  =====  ==================
+core 0            ``scan_in[0]``, ``scan_out[0]``      372    2,382  2,754  the bits shifted in
+core 1            ``scan_in[1]``, ``scan_out[1]``      372    2,314  2,686  the bits shifted in
+core 2, 4 to 14   ``scan_in[2k]``, k = 1 to 7          371    2,382  2,753  their complement
+core 3, 5 to 15   ``scan_in[2k+1]``, k = 1 to 7        371    2,314  2,685  their complement
+register          ``reg_scan_in``, ``reg_scan_out``    64     none   64     the bits shifted in
+================  ===================================  =====  =====  =====  ==================
+
+The kit's scan flop (SDFH) has only an inverted output, so a chain with an odd number of flops
+shifts out the complement of what it shifted in. Slice chain 0 holds the flops of the slice's west
+half and chain 1 those of its east half. The top holds 6,002 scan flops and each slice 4,696, so
+the engine has 43,570. The reset synchronizers, the clock-crossing synchronizers and the power
+sequencer's flops are on no chain (Padang-MME Specification, section 9).
+
+Each core chain has two DLLx1 lockup latches, transparent while the clock is low. The top's
+``scan_lockup_i`` ends the top segment on a leaf net of the top's ``clk`` tree, and the slice's
+``scan_lockup_0`` or ``scan_lockup_1`` ends its chain on the slice clock. The register chain has
+one clock and no lockup latch.
+
+Shift runs at 100 MHz on both clocks with ``scan_en`` high, which also opens every clock gate,
+the slices' included. The slices must be powered. The longest chain, core 0, needs 2,754 shift
+cycles, or 27.54 us a load. In the signing run the top's shift mode met setup by 353.8 ps at SS and hold by
+1.2 ps at FF, and the project's shift simulation passed through all 17 top chains and both slice
+chains.
+
+Sign-off times no change of ``scan_en``, because every signed mode holds it constant. The flow's
+own mode repairs hold from it and leaves its setup untimed. The delay of the ``scan_en`` tree from
+its pin to the farthest scan flop and clock gate is not reported, so the time that the
+tester must leave between a change of ``scan_en`` and the next clock edge is not yet known.
+
+
+6 Corners, estimates and open items
+===================================
+
+6.1 Corners
+-----------
+
+The views are made at the kit's three corners below, which ``flow/scripts/load.tcl`` loads. The
+conditions are those that the kit's Liberty files and the slice's views state.
+
+======  ================  ==============  ===============================================
+corner  Liberty           conditions      use
+======  ================  ==============  ===============================================
+SS      PVT_0P63V_100C    0.63 V, 100 C   setup, with hold also checked
+TT      PVT_0P7V_25C      0.70 V, 25 C    power, IR drop and clock-pin slew
+FF      PVT_0P77V_0C      0.77 V, 0 C     hold, with setup also checked
+======  ================  ==============  ===============================================
+
+Both levels' constraints derate every cell and net delay by 5%, early and late, for OCV, on top of
+the uncertainty of section 4.1. Sign-off timed every mode at every corner. The worst slacks of the
+signing run are given below in ps.
+
+=====================  ========  =======  ========  =======  ========  =======
+level and mode         SS setup  SS hold  TT setup  TT hold  FF setup  FF hold
+=====================  ========  =======  ========  =======  ========  =======
+top, func              12.0      30.5     159.7     15.6     231.2     1.2
+top, shift             353.8     30.5     560.5     15.6     671.9     1.2
+top, slices_off        11.8      30.5     159.3     15.6     231.2     1.2
+slice, func            38.8      30.4     79.5      15.3     103.1     2.1
+slice, shift           4,505.4   30.4     4,546.2   15.3     4,569.8   2.1
+=====================  ========  =======  ========  =======  ========  =======
+
+Flat timing of both final netlists with their sign-off parasitics gave +20.3 ps of setup at SS and +1.2 ps of hold at FF in func.
+
+6.2 Estimates and omissions
+---------------------------
+
+These figures rest on estimates or leave something out:
+
+* The parasitics are one extraction with the kit's single rule set, so no corner has its own RC.
+* Sign-off times the top with the slices as their Liberty models, which the flow wrote from the
+  slice's own extraction. Sign-off does not compare those models with the slice layout. Flat
+  timing (section 6.1) is the project's cross-check.
+* Power comes from the workload run's simulated activity at TT, and every slice copy counts at
+  the power of ``u_slice_0``.
+* The IR drop is static, at the workload's power, fed at modelled pads. It leaves out the bumps,
+  the package and dynamic drop. Current density (electromigration) was not checked.
+
+6.3 Pending
+-----------
+
+``signoff/pending`` holds two rows for the top and none for the slice. Both are slew misses of the
+signing run, and the flow's fixes for them have not yet been through a routed run.
+
+=================  ==================================  =========  ====================================
+item               where                               limit      figure
+=================  ==================================  =========  ====================================
+clock-pin slew     ``u_operand_input/u_weight_buffer/  60 ps, TT  62.2 ps on 1 of 6,043 clock pins
+                   entry_1[254]``
+signal slew        the two far loads of ``rst_n``      320 ps,    323.1 and 322.2 ps
+                   (``u_power_sequencer/place5846``,   SS
+                   ``u_core_reset_sync/place5845``)
+=================  ==================================  =========  ====================================
+
+The clock-pin miss slows one weight-buffer entry register's clock edge, and the signal miss slows
+the release of the core reset into its synchronizer, whose recovery check passes by 811 ps at SS.
+Sign-off timed both paths with the slow edges and found every setup and hold check met.
+
+6.4 Not run
+-----------
+
+The following has not been run:
+
+* A top sign-off run that ends SIGNOFF PASS. The signing run's top ended SIGNOFF FAIL with 27
+  checks passed, one failed and one open (section 6.3).
+* Shift-mode timing from the views. The Liberty views are written in func mode only.
+* Dynamic IR drop, electromigration and the block's behaviour with ``VDD_SW`` off.
