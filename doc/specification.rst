@@ -901,6 +901,14 @@ before it reaches the top's own registers, and it is built in three parts.
    gates is then moved, within 30 um, to the ungated net whose arrival puts its registers nearest
    the top's mean, and each lockup latch to the nearest leaf net that clocks flops.
 
+Before step 3, the leaves of each of the top's gated trees are bounded by distance, because the
+tree builder splits a gated net's registers by the halves of its H-tree and not by where they
+stand. A register more than 20 um from the median of its leaf's registers joins the leaf of the
+same gate whose registers are nearest, if that is less than half as far. A register more than
+40 um from its leaf's median that finds no such leaf gets a copy of its leaf buffer beside it, on
+the same input net. Each leaf buffer then moves to the median of its registers. The stage
+reports the estimated clock-pin slew at TT against the 60 ps that sign-off allows.
+
 The figures of each run are in its record.
 
 11 Timing budgets

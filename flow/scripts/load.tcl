@@ -19,8 +19,8 @@ foreach flavor {R L SL} {
 # Corners
 # ----------------------------------------------------------------------------
 
-# slow: SS, 0.63 V, 100 C, for setup; fast: FF, 0.77 V, 25 C, for hold;
-# typical: TT, 0.70 V, 0 C, for the typical view and power. A
+# slow: SS, 0.63 V, 100 C, for setup; fast: FF, 0.77 V, 0 C, for hold;
+# typical: TT, 0.70 V, 25 C, for the typical view and power. A
 # session that writes a timing view loads one corner only, so that the view
 # takes no delay from the other.
 set corners {slow fast}
