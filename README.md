@@ -74,8 +74,8 @@ project's own checkout.
 Known weaknesses, listed with their runs:
 
 - Hold is thin: +1.2 ps on the top and +2.1 ps on the slice at FF, inside
-  the 8 ps of uncertainty (runs/14). Flat timing reads hold inside a slice
-  a few picoseconds worse than the slice alone.
+  the 8 ps of uncertainty (runs/14). The top had +3.1 ps on run 12, and
+  the bounded gated leaves of this run cost 1.9 ps of it.
 - The ECO round reads the route's SPEF into both corners, so its hold figure
   (-1.1 ps on runs/14) is not sign-off's.
 - Most hold buffers are needed by the port budgets' 0 ps minimum delay and
