@@ -182,7 +182,7 @@ The findings of the first review are listed below.
        synthesis, without padding or cutting function.
      - The first synthesis's cell count by unit, recorded in ``runs/01_first_synthesis.rst``, and
        the placed count in ``runs/03_both_levels_placed.rst``. After the outlier and lane units
-       were pipelined for the clock, the top synthesizes to 37,433 cells, mostly the two exact
+       were pipelined for the clock, the top synthesizes to 37,450 cells in the signing run, mostly the two exact
        dot-product units. That is above the plan's 15,500 and the specification's ceiling of
        31,000 cells, within the 1.5 times that the synthesized netlist may hold (sign-off's
        ``size`` in the signing run: 35,673 cells without buffers and ties, against at most 46,500), and is listed as open.
