@@ -183,6 +183,11 @@ Not run
 
 - ``make signoff`` did not run in one go to its end: the project checks
   came from the second command above.
-- The two fixes of 262bd03 have not been through a routed run or sign-off.
+- The two fixes of 262bd03 have not been through sign-off. A trial outside
+  make ran the top's tree, route and ECO round with them on this run's
+  placement (scratch folder, ``THREADS`` = 6): 17 detailed passes to 0
+  violations, and the ECO round left 0 pins over the slew limit (2 on this
+  run), with setup +18.4 ps on its own extraction. Its clock-pin slew at TT
+  was not measured, and no GDS or sign-off was made from it.
 - Dynamic IR drop, electromigration and the slices' behaviour with
   ``VDD_SW`` off are not judged by sign-off and were not analysed.
