@@ -29,7 +29,7 @@ OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
         slice-synth slice-floorplan slice-scan slice-pdn slice-place slice-cts slice-route slice-eco slice-gds slice-views slice-views-placed \
         top-synth top-floorplan top-scan top-pdn top-place top-congestion top-cts top-route top-eco top-gds \
         slice-signoff top-signoff idle-power vt-share check-floorplan-top \
-        scan-shift gate-sim flat-timing hold-buffers picture signoff clean
+        scan-shift gate-sim flat-timing hold-buffers scan-enable picture signoff clean
 
 all: slice-place top-place
 
@@ -281,6 +281,17 @@ hold-buffers: slice-eco top-eco
 	PROJECT_ROOT=$(PROJECT_ROOT) STAGE_DESIGN=padang_mme STAGE_CORNERS=fast SLICE_VIEWS=$(PROJECT_ROOT)/$(SLICE)/views \
 	  REPORT_DB=$(TOP)/8_eco.odb REPORT_SPEF=$(TOP)/8_eco.spef \
 	  $(OPENROAD) flow/scripts/report_hold_buffers.tcl > $(TOP)/reports/8_eco_hold_buffers.rpt
+
+# Settle time of the scan_en tree at both levels, on the SS extraction of
+# the last sign-off runs, after make signoff (a report)
+scan-enable: slice-eco top-eco
+	PROJECT_ROOT=$(PROJECT_ROOT) STAGE_DESIGN=mme_slice STAGE_CORNERS=slow \
+	  REPORT_DB=$(SLICE)/8_eco.odb REPORT_SPEF=$(SIGNOFF_OUT)/mme_slice/parasitics/SS.spef \
+	  $(OPENROAD) flow/scripts/report_scan_enable.tcl > $(SLICE)/reports/scan_enable.rpt
+	PROJECT_ROOT=$(PROJECT_ROOT) STAGE_DESIGN=padang_mme STAGE_CORNERS=slow SLICE_VIEWS=$(PROJECT_ROOT)/$(SLICE)/views \
+	  REPORT_DB=$(TOP)/8_eco.odb REPORT_SPEF=$(SIGNOFF_OUT)/padang_mme/parasitics/SS.spef \
+	  $(OPENROAD) flow/scripts/report_scan_enable.tcl > $(TOP)/reports/scan_enable.rpt
+	grep "^scan enable: [a-z]" $(SLICE)/reports/scan_enable.rpt $(TOP)/reports/scan_enable.rpt
 
 # ----------------------------------------------------------------------------
 # Project checks on the final netlists, after both sign-off runs
