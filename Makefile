@@ -225,10 +225,12 @@ top-route: top-cts
 	  $(addprefix --input ,$(TOP)/6_cts.odb flow/scripts/route.tcl $(TOP_INPUTS)) -- \
 	  "$(TOP_ENV) $(OPENROAD) flow/scripts/route.tcl"
 
+# The top's hold round runs in a session of its own (eco_hold.tcl)
 top-eco: top-route
 	$(STAGE) --output $(TOP)/8_eco.odb --log $(TOP)/logs/8_eco.log \
-	  $(addprefix --input ,$(TOP)/7_route.odb flow/scripts/eco.tcl $(TOP_INPUTS)) -- \
-	  "$(TOP_ENV) $(OPENROAD) flow/scripts/eco.tcl"
+	  $(addprefix --input ,$(TOP)/7_route.odb flow/scripts/eco.tcl flow/scripts/eco_hold.tcl $(TOP_INPUTS)) -- \
+	  "$(TOP_ENV) $(OPENROAD) flow/scripts/eco.tcl && \
+	   $(TOP_ENV) $(OPENROAD) flow/scripts/eco_hold.tcl"
 
 top-gds: top-eco slice-gds
 	$(STAGE) --output $(TOP)/padang_mme.gds --log $(TOP)/logs/9_gds.log \
