@@ -12,8 +12,10 @@ S1 to S3, and the plan was changed for each. Later work that changes the archite
 in the same way, and section 4 lists the change made after the first synthesis.
 
 The last column names the run or test that covers each finding. Every item named there ran in
-the signing run, the one ``make signoff`` from a clean checkout of commit 200f265 with an empty
-``build/`` (``runs/14_signing_run.rst``). The bench runs are the twelve runs of the top-level
+the signing run on commit 9cac833 (``runs/16_signing_run.rst``), in which both levels end SIGNOFF
+PASS. That run started from a clean checkout of commit 935e827 with an empty ``build/``, and its
+top's ECO round, GDS, both sign-off runs and every project check were redone at 9cac833 in the same
+build. The bench runs are the twelve runs of the top-level
 testbench (``tb/padang_mme_tb.sv``): ``test=workload``, ``test=idle``, ``test=depth``,
 ``test=outliers``, ``test=stalls`` with seeds 1 and 2, ``test=core_reset``, ``test=reg_reset``,
 ``test=sleep``, ``test=rail_drop``, ``test=credit`` and ``test=precision``. In the signing run all

@@ -10,12 +10,11 @@ partitions placed inside it. The chip instantiates the top level only, and the s
 with it so that the top can be timed or rebuilt from its parts. The design is described in the
 Padang-MME Specification and the ports and registers in the Padang-MME Interface.
 
-Every measured figure below is from the signing run (``runs/14_signing_run.rst``), one
-``make signoff`` from a clean checkout of commit 200f265. The slice is signed off there and the
-top is not: its sign-off fails on two slew misses (section 6.3).
+Every measured figure below is from the signing run on commit 9cac833
+(``runs/16_signing_run.rst``), in which both levels end SIGNOFF PASS.
 
 ``make handoff`` runs after ``make signoff`` and writes the views under ``build/handoff/``, as
-listed below. They were built from the signing run's databases (``runs/15_handoff.rst``).
+listed below. They were built from the signing run's databases (``runs/17_handoff.rst``).
 
 ==================  ==========================================================================
 folder or file      contents
@@ -127,14 +126,14 @@ The currents are that power divided by 0.70 V.
 ============  ============  =====  ===========  ========  ========  ===============================
 net           domain        bumps  feed points  power     current   static drop       
 ============  ============  =====  ===========  ========  ========  ===============================
-``VDD``       ``PD_TOP``    3      11           14.3 mW   20.4 mA   0.994% in the top's grid
+``VDD``       ``PD_TOP``    3      11           14.3 mW   20.4 mA   1.02% in the top's grid 
 ``VDD_SW``    ``PD_SLICE``  10     38           74.5 mW   106.4 mA  0.508% in the top's grid,
                                                                     0.236% in the slice's
-``VSS``       shared        12     46                     126.8 mA  1.228% in the top's grid,
+``VSS``       shared        12     46                     126.8 mA  1.253% in the top's grid,
                                                                     0.254% in the slice's
 ============  ============  =====  ===========  ========  ========  ===============================
 
-The top's power of 88.77 mW counts each slice at the 9.31 mW of the slice's own run. The limits are
+The top's power of 88.81 mW counts each slice at the 9.31 mW of the slice's own run. The limits are
 2.1% for the top's grid and 0.3% for the slice's, the shares of 3% at 1.25 times the peak
 workload's power (Padang-MME Specification, section 10.6). The drops count from the M9 feed
 points, so the bumps, the package and the board are the chip's to budget.
@@ -244,19 +243,19 @@ Case analysis holds ``scan_en`` at 0 in func and slices_off and at 1 in shift. I
 also holds the clamps closed. The mean clock arrival at the top's registers, the reference of every
 port budget, is listed below as sign-off measured it, from the clock source through the BUFx2
 that the specification puts at every input port. The hand-off's arrival files count from the
-clock pin itself, without that driver, as the chip sees the block (``runs/15_handoff.rst``).
+clock pin itself, without that driver, as the chip sees the block (``runs/17_handoff.rst``).
 
 ===========  ========  ========  ========
 clock        SS        TT        FF
 ===========  ========  ========  ========
-``clk``      400.5 ps  305.0 ps  253.6 ps
-``reg_clk``  245.5 ps  183.0 ps  151.8 ps
+``clk``      403.2 ps  307.3 ps  255.7 ps
+``reg_clk``  245.0 ps  182.5 ps  151.4 ps
 ===========  ========  ========  ========
 
 A chip clock tree that brings its own port registers to the same arrival sees the budgets of
-section 4.2 unchanged. The top's port registers lay within 30.6 ps of the mean at SS and 19.8 ps
+section 4.2 unchanged. The top's port registers lay within 34.7 ps of the mean at SS and 24.9 ps
 at FF. Against the 100 ps skew limit across the hierarchy, flat timing of both final netlists
-found a clock spread of 72.8 ps at SS and 53.7 ps at FF (signing run).
+found a clock spread of 75.2 ps at SS and 59.9 ps at FF (signing run).
 
 4.2 Port budgets
 ----------------
@@ -336,14 +335,16 @@ one clock and no lockup latch.
 
 Shift runs at 100 MHz on both clocks with ``scan_en`` high, which also opens every clock gate,
 the slices' included. The slices must be powered. The longest chain, core 0, needs 2,754 shift
-cycles, or 27.54 us a load. In the signing run the top's shift mode met setup by 353.8 ps at SS and hold by
-1.2 ps at FF, and the project's shift simulation passed through all 17 top chains and both slice
+cycles, or 27.54 us a load. In the signing run the top's shift mode met setup by 352.1 ps at SS and hold by
+3.9 ps at FF, and the project's shift simulation passed through all 17 top chains and both slice
 chains.
 
 Sign-off times no change of ``scan_en``, because every signed mode holds it constant. The flow's
-own mode repairs hold from it and leaves its setup untimed. The delay of the ``scan_en`` tree from
-its pin to the farthest scan flop and clock gate is not reported, so the time that the
-tester must leave between a change of ``scan_en`` and the next clock edge is not yet known.
+own mode repairs hold from it and leaves its setup untimed. ``make scan-enable`` reports the tree
+at SS on sign-off's extraction (``runs/17_handoff.rst``). From the top's pin, ``scan_en`` reaches the
+last scan flop 4.1 ns later, through a chain of fanout buffers, and must change at least 3.84 ns
+before the ``clk`` edge that is to see it, setup and clock latency counted. A tester that drives it
+2.5 ns after a shift edge at 100 MHz leaves 7.5 ns. In the slice alone the tree takes 734 ps.
 
 
 6 Corners, estimates and open items
@@ -370,14 +371,17 @@ signing run are given below in ps.
 =====================  ========  =======  ========  =======  ========  =======
 level and mode         SS setup  SS hold  TT setup  TT hold  FF setup  FF hold
 =====================  ========  =======  ========  =======  ========  =======
-top, func              12.0      30.5     159.7     15.6     231.2     1.2
-top, shift             353.8     30.5     560.5     15.6     671.9     1.2
-top, slices_off        11.8      30.5     159.3     15.6     231.2     1.2
+top, func              9.9       16.8     160.6     10.7     231.3     3.9
+top, shift             352.1     16.8     559.2     10.7     671.1     3.9
+top, slices_off        10.4      16.6     160.1     9.8      231.8     3.9
 slice, func            38.8      30.4     79.5      15.3     103.1     2.1
 slice, shift           4,505.4   30.4     4,546.2   15.3     4,569.8   2.1
 =====================  ========  =======  ========  =======  ========  =======
 
-Flat timing of both final netlists with their sign-off parasitics gave +20.3 ps of setup at SS and +1.2 ps of hold at FF in func.
+Flat timing of both final netlists with their sign-off parasitics gave +22.6 ps of setup at SS. It
+misses hold by 2.3 ps at FF in func, 3.6 ps in shift and 0.1 ps at SS, on ten entry registers of
+``u_operand_input/u_weight_buffer`` behind ``weight_data``, which sign-off passes with at least
+3.9 ps (section 6.3).
 
 6.2 Estimates and omissions
 ---------------------------
@@ -396,29 +400,16 @@ These figures rest on estimates or leave something out:
 6.3 Pending
 -----------
 
-``signoff/pending`` holds two rows for the top and none for the slice. Both are slew misses of the
-signing run, and the flow's fixes for them have not yet been through a routed run.
-
-=================  ==================================  =========  ====================================
-item               where                               limit      figure
-=================  ==================================  =========  ====================================
-clock-pin slew     ``u_operand_input/u_weight_buffer/  60 ps, TT  62.2 ps on 1 of 6,043 clock pins
-                   entry_1[254]``
-signal slew        the two far loads of ``rst_n``      320 ps,    323.1 and 322.2 ps
-                   (``u_power_sequencer/place5846``,   SS
-                   ``u_core_reset_sync/place5845``)
-=================  ==================================  =========  ====================================
-
-The clock-pin miss slows one weight-buffer entry register's clock edge, and the signal miss slows
-the release of the core reset into its synchronizer, whose recovery check passes by 811 ps at SS.
-Sign-off timed both paths with the slow edges and found every setup and hold check met.
+No sign-off item is pending: both levels end SIGNOFF PASS in the signing run. The project's flat
+timing of both final netlists still misses hold on the ``weight_data`` entry registers named in
+section 6.1, by at most 3.6 ps, and the release waits for it.
 
 6.4 Not run
 -----------
 
 The following has not been run:
 
-* A top sign-off run that ends SIGNOFF PASS. The signing run's top ended SIGNOFF FAIL with 27
-  checks passed, one failed and one open (section 6.3).
+* A whole ``make signoff`` of commit 9cac833 from an empty ``build/``. The signing run's stages up
+  to the top's route came from a clean checkout of 935e827, whose stage inputs are the same.
 * Shift-mode timing from the views. The Liberty views are written in func mode only.
 * Dynamic IR drop, electromigration and the block's behaviour with ``VDD_SW`` off.

@@ -47,12 +47,19 @@ run    commit       level       stage       WNS (ps)   TNS (ps)  hold    overflo
 14     200f265      padang_mme  route       +34.1      0         +3.3    0         0      6,221.2     27 passes; 440 hold
 14     200f265      padang_mme  ECO         +12.2      0         -1.1    --        0      6,221.2     2 pins left over slew limit
 14     200f265      padang_mme  sign-off    +12.0      0         +1.2    --        0      6,221.2     FAIL: 27 pass; slew 2, clock 1
+16     935e827      mme_slice   sign-off    +38.8      0         +2.1    --        0      4,488.2     PASS: 28 checks; clean checkout
+16     935e827      padang_mme  clock tree  +1.0       0         +9.2    --        --     6,203.5     outlier leaves; 3,260 hold
+16     935e827      padang_mme  route       +32.8      0         +4.4    0         0      6,238.5     17 passes; 444 hold
+16     935e827      padang_mme  sign-off    +9.9       0         +3.9    --        59065  6,238.5     FAIL: 27 pass; patches lost
+16     9cac833      padang_mme  ECO         +18.4      0         +1.8    --        0      6,238.5     26 launch clock swaps
+16     9cac833      mme_slice   sign-off    +38.8      0         +2.1    --        0      4,488.2     PASS: 28 checks
+16     9cac833      padang_mme  sign-off    +9.9       0         +3.9    --        0      6,238.5     PASS: 30 checks
 =====  ===========  ==========  ==========  =========  ========  ======  ========  =====  ==========  ===============================
 
 The stage groute is the global route with its repair, and its DRC column
 counts the detailed router's violations after its last pass; in a sign-off row it counts the routing and drc markers (18 and 12). The top's
 overflow column is its global route's (run 03); the slice's placement rows
 give the global placer's final overflow figure. Runs 04 (testbench, mutants and
-early sign-off), 05 (idle power), 13 (hold buffers) and 15 (hand-off views)
+early sign-off), 05 (idle power), 13 (hold buffers), 15 and 17 (hand-off views)
 have no stage figures and are recorded in their own files. A commit of (tree) marks a run on a working tree that was
 changed before the next commit; its record says what changed.

@@ -19,86 +19,106 @@ the notes for chip integration are `doc/integration.rst`.
 
 ## Status
 
-The design is not signed off. In the signing run (runs/14), one
-`make signoff` from a clean checkout of commit 200f265 with an empty
-`build/`, the slice ends SIGNOFF PASS with 27 checks passed. The top ends
-SIGNOFF FAIL with 27 checks passed and two misses, both listed in
-`signoff/pending` with their causes:
+Both levels end **SIGNOFF PASS** in the signing run (runs/16): the slice
+with 28 checks passed and the top with 30, the lock check among them at
+both, and no sign-off item is pending. The design is not yet closed: the
+project's flat timing of both final netlists misses hold by 2.3 ps at FF
+(3.6 ps in shift, 0.1 ps at SS) on ten weight-buffer registers fed
+straight from `weight_data`, a path that sign-off, timing the slices by
+their Liberty models, passes. Every other project check passes.
 
-- slew of 323.1 and 322.2 ps at SS against the 320 ps limit on the two far
-  loads of the `rst_n` net, 155 um from its port buffer;
-- clock-pin slew of 62.2 ps at TT against 60 ps on one weight-buffer entry
-  register, 60 um from the other sinks of its leaf.
+The run began as one `make signoff` from a clean checkout of commit
+935e827 with an empty `build/`. Its top failed routing, DRC and LVS on
+router patches that the new hold step's extraction had dropped from the
+database. That step now runs in a session of its own (commit 9cac833), and
+`make signoff` was run again in the same build. Make redid the slice's ECO
+round and views, whose content came out unchanged, then the top's ECO
+round, its GDS, both sign-off runs and every project check. No fully clean
+run of 9cac833 has been made.
 
-Run 12's class of 13 clock pins up to 87.1 ps is gone. The fixes for both
-misses are in the flow (commit 262bd03) and have been checked at the clock
-tree stage only, not through a routed run. Every project check passes on
-the signing run's final netlists. Timing is at SS (0.63 V, 100 C) for setup
-and FF (0.77 V, 0 C) for hold, with 5% OCV and 32 ps and 8 ps of
-uncertainty. The RTL is frozen at the content of `rtl/` on commit 22810e0.
+Timing is at SS (0.63 V, 100 C) for setup and FF (0.77 V, 0 C) for hold,
+with 5% OCV and 32 ps and 8 ps of uncertainty. The RTL is frozen at the
+content of `rtl/` on commit 22810e0.
 
-Every figure below comes from the signing run on commit 200f265 (runs/14).
+Every figure below comes from the signing run on commit 9cac833 (runs/16).
 
 | target | limit | measured | check | state |
 |---|---|---|---|---|
-| slice sign-off | SIGNOFF PASS | PASS, 27 checks | `signoff` | met |
+| slice sign-off | SIGNOFF PASS | PASS, 28 checks | `signoff` | met |
 | slice setup and hold | slack at least 0 | setup +38.8 ps, hold +2.1 ps | `slack` | met |
 | slice clock-pin slew, port registers | 60 ps at TT; within 53.3 ps | 39.6 ps; within 23.9 ps | `clocks` | met |
-| slice IR drop | 0.3% | 0.254% (VSS), 0.236% (VDD_SW) | `ir` | met |
+| slice IR drop | 0.3% | 0.254% (VSS), 0.236% (VDD) | `ir` | met |
 | slice outline | at most 7,400 um2 | 7,323.1 um2 (62.208 x 117.720 um) | `goals` | met |
-| top sign-off | SIGNOFF PASS | FAIL: 27 pass, electrical fails, clocks open | `signoff` | open |
-| top setup and hold | slack at least 0 | setup +12.0 ps, hold +1.2 ps, every mode | `slack` | met |
-| top port registers | within 53.3 ps of the mean | 30.6 ps at SS, 19.8 ps at FF | `clocks` | met |
-| top clock-pin slew | at most 60 ps at TT | 62.2 ps on 1 of 6,043 pins | `clocks` | open |
-| top slew and capacitance | 320 ps, 23.04 fF | 323.1 ps on 2 pins at SS; capacitance 17.8 fF | `electrical` | open |
+| top sign-off | SIGNOFF PASS | PASS, 30 checks | `signoff` | met |
+| top setup and hold | slack at least 0 | setup +9.9 ps, hold +3.9 ps, every mode | `slack` | met |
+| top port registers | within 53.3 ps of the mean | 34.7 ps at SS, 24.9 ps at FF | `clocks` | met |
+| top clock-pin slew | at most 60 ps at TT | 56.5 ps, 0 of 6,043 pins over | `clocks` | met |
+| top slew and capacitance | 320 ps, 23.04 fF | 318.1 ps at SS; 16.9 fF | `electrical` | met |
 | top routing, DRC and LVS | no marker, no open or short | none | `routing`, `drc`, `lvs` | met |
-| top IR drop | 2.1% | VDD 0.994%, VSS 1.228%, VDD_SW 0.508% | `ir` | met |
+| top IR drop | 2.1% | VDD 1.02%, VSS 1.253%, VDD_SW 0.508% | `ir` | met |
 | throughput at K = 1,024 | at least 382.5 MACs per cycle | 382.51 | `goals` | met |
 | top outline | at most 77,400 um2 | 76,620 um2 (276.048 x 277.560 um) | `goals` | met |
 | top cells | at most 46,500 as synthesized | 35,673 without buffers and ties (37,450 synthesized) | `size` | met; above the plan's 15,500 |
 | gate simulation, mutants, coverage | pass | gatesim 24 of 24 at each level; mutants 27/30 and 19/20 (top), 29/30 and 18/20 (slice); lines and branches 100% | `gatesim`, `mutants`, `coverage` | met |
-| flat skew across the hierarchy | at most 100 ps | 72.8 ps at SS, 53.7 ps at FF; flat setup +20.3 ps, hold +1.2 ps | tests/timing | met |
-| SLVT share | at most 32% of cells | slice 26.10%, top 2.46%, engine 22.51% | tests/vt | met |
-| idle power (D5) | at most 15% of full load | 2.03% at TT, both trees built | tests/power | met |
+| flat skew across the hierarchy | at most 100 ps | 75.2 ps at SS, 59.9 ps at FF | tests/timing | met |
+| flat timing across the hierarchy | slack at least 0 | setup +22.6 ps; hold -2.3 ps at FF in func, -3.6 ps in shift, -0.1 ps at SS | tests/timing | open |
+| SLVT share | at most 32% of cells | slice 26.10%, top 2.42%, engine 22.48% | tests/vt | met |
+| idle power (D5) | at most 15% of full load | 2.04% at TT, both trees built | tests/power | met |
 | scan shift, every chain | pass | 2 slice and 17 top chains | tests/scan | met |
 | no control output unknown after reset | pass | pass | tests/gate | met |
 | isolation proof (D8) | no X past the clamps, tile matches | pass, 48 of 48 rows after the cold start and the wake | tests/gate | met |
 | floorplan, both levels | utilization, keep-outs, pins, chains, layers | pass; slice 58.1% placed, channels 8.208 um | tests/check_floorplan.tcl | met |
 
-`make signoff` stopped after the top's failed sign-off, so the project checks
-were run by a second make command in the same build, which rebuilt nothing
-(runs/14); the target now runs them in any case. The lock check reads n/a in
-a clone that has no copy of the locked limits beside it, and passes in the
-project's own checkout.
-
 Known weaknesses, listed with their runs:
 
-- Hold is thin: +1.2 ps on the top and +2.1 ps on the slice at FF, inside
-  the 8 ps of uncertainty (runs/14). The top had +3.1 ps on run 12, and
-  the bounded gated leaves of this run cost 1.9 ps of it.
-- The ECO round reads the route's SPEF into both corners, so its hold figure
-  (-1.1 ps on runs/14) is not sign-off's.
+- Flat timing misses hold on ten `u_operand_input/u_weight_buffer` entry
+  registers at their `D` pins: -2.3 ps at FF in func, -3.6 ps in shift and
+  -0.1 ps at SS (runs/16). Sign-off's worst hold at FF is +3.9 ps elsewhere.
+  The cause of the 6 to 7 ps gap between the two on these paths has not
+  been analysed. The launch clock
+  round cannot reach them, since their paths start at ports.
+- Hold is thin: +3.9 ps on the top and +2.1 ps on the slice at FF,
+  inside the 8 ps of uncertainty (runs/16). The top's hold round by launch
+  clock flavour brought it from -1.2 ps (runs/16, trials); the worst path
+  is now `u_register_port/error_clear` to
+  `u_outlier_dot/u_unit_b/partial_save[34]/SI`.
+- The top's worst signal slew is 318.1 ps at SS against 320 ps
+  (`place5250/Y`, runs/16).
+- Run 16's top stages before the ECO round came from the clean checkout of
+  935e827; the round, the GDS and both sign-off runs were redone at 9cac833
+  in the same build.
 - Most hold buffers are needed by the port budgets' 0 ps minimum delay and
   by clock skew between neighbouring scan flops; a chain order that keeps
   each gate's registers together could remove part of the scan ones
   (runs/13).
-- Mutants that survive the testbench in the signing run: at the top, a
-  slice clock gate's activity term, a PE row gate's enable and one isolation
-  clamp, each held at 1, and the `~credit` term of a slice's busy flag held
-  at 0; in the slice, one FP32 adder input bit, a row-active OR and an
-  operand tile pin. The first three change only when a clock runs or a
-  clamp closes, which no check of the outputs sees in a powered run; no
-  test catches any of them yet.
-- The delay of the `scan_en` tree, and so the settle time that a tester
-  must leave, is not reported.
+- Mutants that survive the testbench: at the top, a slice clock gate's
+  activity term, a PE row gate's enable and one isolation clamp, each held
+  at 1, and the `~credit` term of a slice's busy flag held at 0; in the
+  slice, one FP32 adder input bit, a row-active OR and an operand tile pin.
+  No port-level test catches them, and the bench may not look inside the
+  design. Each is argued to leave every port unchanged: the three enables
+  only add clock edges to registers that load on their own valid; the
+  clamped bit feeds a register clocked only by the clamped valid; the
+  credit is outstanding only while the tile is still in flight; the adder's
+  short-distance path needs an FP32 subnormal, which products of FP16
+  values never give; and the inverted tile pin swaps the two scale sets
+  consistently. With each mutation applied by hand to a scratch copy of the
+  RTL, the twelve bench runs gave port traces equal to the original's in
+  every cycle. This is evidence, not a proof.
+- The top's `scan_en` tree is a chain of 35 fanout buffers that
+  `repair_design` built under the flow's fanout limit of 24, and takes
+  4.1 ns at SS (`make scan-enable`, runs/17). It fits the 100 MHz shift, but a
+  balanced tree would be far shorter.
+- The ECO round's flavour recovery still times the route's SPEF, which
+  loses the five root delay nets' wires; only its hold step times a fresh
+  extraction.
 
 ## Release
 
-No release is made. Release 1.0 waits for a run that ends SIGNOFF PASS at
-both levels. The hand-off views were built from the signing run's
+No release is made yet. Release 1.0 waits for the project's flat timing to
+pass as well. The hand-off views were built from the signing run's
 databases with `make handoff` and read back by `make integration-check`
-(runs/15), so that chip integration can start on them; they carry the two
-misses above.
+(runs/17), so that chip integration can start on them.
 
 ## Tools
 
@@ -118,7 +138,7 @@ counts as signed off.
 | `make cases` | regenerates the test vectors in `tests/cases/` from the model |
 | `make slice-place` | the slice from synthesis to placement, stage by stage |
 | `make top-place` | the slice's views, then the top from synthesis to placement |
-| `make slice-cts`, `slice-route`, `slice-eco` | the slice's clock tree, routing and the ECO round on the routed database |
+| `make slice-cts`, `slice-route`, `slice-eco` | the slice's clock tree, routing and the ECO round on the routed database (the top's `top-eco` adds its hold round) |
 | `make top-congestion` | the top's global route and congestion map |
 | `make slice-gds`, `slice-views` | the slice's GDS and its hand-off views (LEF, Liberty for each corner) |
 | `make top-cts`, `top-route`, `top-eco`, `top-gds` | the top's clock tree, route, ECO round and GDS |
@@ -127,6 +147,7 @@ counts as signed off.
 | `make scan-shift`, `gate-sim`, `flat-timing` | the scan shift, four-state reset and isolation, and flat timing runs on the final netlists |
 | `make signoff` | every level from its sources, both sign-off runs, then every project check |
 | `make hold-buffers` | the census of hold buffers by class and unit at FF, from the final databases |
+| `make scan-enable` | after `make signoff`, the `scan_en` tree's delay and the lead a tester must leave, at SS, for both levels |
 | `make picture` | the picture of the routed top above, `runs/padang_mme_routed.png` |
 | `make handoff` | after `make signoff`, the hand-off views under `build/handoff/` (GDS, netlists, UPF, SPEF, SDC for each mode, LEF and Liberty for each corner) with `MANIFEST.csv`. It rebuilds no stage and stops if a final file is missing |
 | `make integration-check` | the top's LEF and Liberty read back into a chip shell, with its ports timed against their budgets at SS and FF. `make integration-check-bad` runs it on copies with one port taken out, and fails |
@@ -145,6 +166,6 @@ content of its inputs changes. The thread count is pinned in the Makefile.
 | `constraints/` | SDC for each level, with every mode |
 | `upf/` | power intent |
 | `flow/` | ORFS synthesis settings and the project's own Tcl stages |
-| `signoff/` | sign-off configurations, the specification's locked limits and the pending list |
+| `signoff/` | sign-off configurations and the specification's locked limits |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | the table of runs and the record of each deciding run |
