@@ -90,13 +90,24 @@ foreach pin [get_pins -hierarchical */CLK] {
 }
 
 for {set round 1} {$round <= 4} {incr round} {
+  # Paths from input ports have no launch clock to slow; the flow's SDC
+  # times them 10 ps tighter than sign-off, so many may stand under the
+  # margin here. They are left out before the list is cut.
   set found {}
+  set from_ports 0
   foreach end [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin \
-                 -group_path_count 200 -endpoint_path_count 1] {
-    lappend found [list [get_full_name [get_property $end endpoint]] \
-                        [get_full_name [get_property $end startpoint]]]
+                 -group_path_count 2000 -endpoint_path_count 1] {
+    set startpoint [get_property $end startpoint]
+    # A port's name is the only start without a hierarchy separator
+    if {[string first / [get_full_name $startpoint]] < 0} {
+      incr from_ports
+      continue
+    }
+    if {[llength $found] < 200} {
+      lappend found [list [get_full_name [get_property $end endpoint]] [get_full_name $startpoint]]
+    }
   }
-  puts "eco hold: round $round, [llength $found] endpoints under $hold_margin ps of hold at FF"
+  puts "eco hold: round $round, [llength $found] endpoints under $hold_margin ps of hold at FF from registers, $from_ports from ports"
 
   set changed 0
   foreach item $found {

@@ -384,6 +384,24 @@ foreach mode $modes {
       failure "no register has an arrival of $clock in $mode"
       continue
     }
+    # The mean arrival over the top's registers and over the slices': the
+    # top's sign-off takes its port budgets from the first, this run from
+    # both together
+    foreach level {top slice} {
+      set sum 0.0
+      set count 0
+      foreach item $times {
+        lassign $item time name
+        if {[regexp {^u_slice_\d+/} $name] == ($level eq "slice")} {
+          set sum [expr {$sum + $time}]
+          incr count
+        }
+      }
+      if {$count} {
+        fact $mode ${clock}_${level}_registers $count
+        fact $mode ${clock}_${level}_mean_ps [picoseconds [expr {$sum / $count}]]
+      }
+    }
     set times [lsort -real -index 0 $times]
     lassign [lindex $times 0] earliest earliest_pin
     lassign [lindex $times end] latest latest_pin
