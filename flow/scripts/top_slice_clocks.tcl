@@ -511,14 +511,46 @@ proc slice_clock_tree {gates} {
   set port_buffer [[lindex $port_loads 0] getInst]
   set root [[$port_buffer findITerm Y] getNet]
 
-  set columns [dict create]
+  # The two gates of a slice column stand near their slices' clock pins,
+  # which share an x; legalisation can leave them a few sites apart, so a
+  # column takes every gate within 10 um of its neighbour to the west, and
+  # stands at their mean x.
+  set placed {}
   set spine_y 0
   foreach gate $gates {
     lassign [inst_centre $gate] x y
-    dict lappend columns $x $gate
+    lappend placed [list $x $gate]
     set spine_y [expr {$spine_y + $y}]
   }
   set spine_y [expr {$spine_y / [llength $gates]}]
+  set groups {}
+  set group {}
+  set last_x {}
+  foreach item [lsort -integer -index 0 $placed] {
+    lassign $item x gate
+    if {$last_x ne {} && $x - $last_x > 10 * $dbu} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $item
+    set last_x $x
+  }
+  lappend groups $group
+  set columns [dict create]
+  foreach group $groups {
+    set sum 0
+    set members {}
+    foreach item $group {
+      lassign $item x gate
+      incr sum $x
+      lappend members $gate
+    }
+    set column_x [expr {$sum / [llength $group]}]
+    puts [format "slice clocks: a column of %d slice gates at x %.3f um, %.3f um wide" \
+            [llength $group] [expr {double($column_x) / $dbu}] \
+            [expr {double([lindex $group end 0] - [lindex $group 0 0]) / $dbu}]]
+    dict set columns $column_x $members
+  }
   set xs [lsort -integer [dict keys $columns]]
   if {[llength $xs] != 4} {
     error "slice clocks: slice gates stand in [llength $xs] columns, 4 expected"
