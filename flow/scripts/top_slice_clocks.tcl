@@ -277,20 +277,33 @@ proc leaf_clock_nets {} {
 }
 
 # The tree builder left a lockup latch on a trunk net 60 um from its
-# driver, at 184 ps of clock slew. Each latch joins the nearest leaf net
-# that clocks flops; a leaf's arrival lies near the mean.
+# driver, at 184 ps of clock slew. Each latch joins the leaf net that clocks
+# flops whose driver stands nearest it; a leaf's arrival lies near the mean.
+# Chosen by the nearest sink instead, latches at the west edge joined a leaf
+# whose buffer stood 90 um east of them (143 ps of clock slew at TT on the
+# tree stage's estimates, in a clean run of commit 7755e30).
 proc hang_lockup_latches {} {
-  set leaves [leaf_clock_nets]
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set drivers {}
+  foreach net [leaf_clock_nets] {
+    set driver [net_driver $net]
+    if {$driver ne "NULL"} {
+      lappend drivers [list $net [inst_centre [$driver getInst]]]
+    }
+  }
   set count 0
-  foreach inst [[ord::get_db_block] getInsts] {
+  set worst 0.0
+  foreach inst [$block getInsts] {
     if {![string match scan_lockup_* [$inst getName]]} {
       continue
     }
-    lassign [inst_centre $inst] x y
+    set centre [inst_centre $inst]
     set best {}
     set best_distance 1e12
-    foreach net $leaves {
-      set distance [net_distance $net $x $y]
+    foreach item $drivers {
+      lassign $item net at
+      set distance [manhattan $centre $at]
       if {$distance < $best_distance} {
         set best_distance $distance
         set best $net
@@ -304,9 +317,10 @@ proc hang_lockup_latches {} {
       $pin disconnect
       $pin connect $best
     }
+    set worst [expr {max($worst, double($best_distance) / $dbu)}]
     incr count
   }
-  puts "slice clocks: $count lockup latches on their nearest leaf clock nets"
+  puts [format "slice clocks: %d lockup latches on the leaf clock nets whose drivers stand nearest, at most %.1f um away" $count $worst]
 }
 
 # The tree builder splits a gated net's sinks by its H-tree's halves, not by
