@@ -280,8 +280,30 @@ proc leaf_clock_nets {} {
 # driver, at 184 ps of clock slew. Each latch joins the leaf net that clocks
 # flops whose driver stands nearest it; a leaf's arrival lies near the mean.
 # Chosen by the nearest sink instead, latches at the west edge joined a leaf
-# whose buffer stood 90 um east of them (143 ps of clock slew at TT on the
-# tree stage's estimates, in a clean run of commit 7755e30).
+# whose buffer stood 90 um east of them (143.6 ps of clock slew at TT on the
+# tree stage's estimates, in a clean run of commit 7755e30). No leaf driver
+# stands within 75 um of those latches, and by the nearest driver two still
+# read 72.7 ps. A latch further than latch_reach from every leaf driver
+# therefore joins a group of such latches within latch_group of each other,
+# and each group gets a buffer of its own at its centre, fed from the leaf
+# net whose driver stands nearest that centre.
+set latch_reach 25.0
+set latch_group 30.0
+
+proc nearest_driver_net {drivers point} {
+  set best {}
+  set best_distance 1e12
+  foreach item $drivers {
+    lassign $item net at
+    set distance [manhattan $point $at]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $net
+    }
+  }
+  return [list $best $best_distance]
+}
+
 proc hang_lockup_latches {} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
@@ -294,23 +316,20 @@ proc hang_lockup_latches {} {
   }
   set count 0
   set worst 0.0
+  set far {}
   foreach inst [$block getInsts] {
     if {![string match scan_lockup_* [$inst getName]]} {
       continue
     }
+    incr count
     set centre [inst_centre $inst]
-    set best {}
-    set best_distance 1e12
-    foreach item $drivers {
-      lassign $item net at
-      set distance [manhattan $centre $at]
-      if {$distance < $best_distance} {
-        set best_distance $distance
-        set best $net
-      }
-    }
+    lassign [nearest_driver_net $drivers $centre] best best_distance
     if {$best eq {}} {
       error "slice clocks: no leaf clock net for [$inst getName]"
+    }
+    if {$best_distance > $::latch_reach * $dbu} {
+      lappend far [list $inst $centre]
+      continue
     }
     set pin [$inst findITerm CLK]
     if {[$pin getNet] ne $best} {
@@ -318,9 +337,57 @@ proc hang_lockup_latches {} {
       $pin connect $best
     }
     set worst [expr {max($worst, double($best_distance) / $dbu)}]
-    incr count
   }
-  puts [format "slice clocks: %d lockup latches on the leaf clock nets whose drivers stand nearest, at most %.1f um away" $count $worst]
+
+  # Groups of far latches, each at the mean of its members
+  set groups {}
+  foreach item $far {
+    lassign $item inst centre
+    set joined 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index] sum_x sum_y members
+      set n [llength $members]
+      set mean [list [expr {$sum_x / $n}] [expr {$sum_y / $n}]]
+      if {[manhattan $mean $centre] <= $::latch_group * $dbu} {
+        lset groups $index [list [expr {$sum_x + [lindex $centre 0]}] [expr {$sum_y + [lindex $centre 1]}] \
+                              [concat $members [list $inst]]]
+        set joined 1
+        break
+      }
+    }
+    if {!$joined} {
+      lappend groups [list [lindex $centre 0] [lindex $centre 1] [list $inst]]
+    }
+  }
+
+  set buffers 0
+  foreach group $groups {
+    lassign $group sum_x sum_y members
+    set n [llength $members]
+    set mean [list [expr {$sum_x / $n}] [expr {$sum_y / $n}]]
+    lassign [nearest_driver_net $drivers $mean] feed feed_distance
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL] \
+      "lockup_clock_buffer_$buffers"]
+    $buffer setLocation {*}$mean
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block "lockup_clock_$buffers"]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $output
+    set names {}
+    foreach inst $members {
+      set pin [$inst findITerm CLK]
+      $pin disconnect
+      $pin connect $output
+      lappend names [$inst getName]
+    }
+    puts [format "slice clocks: %s at %.1f, %.1f um drives %s, fed from %s %.1f um away" \
+            [$buffer getName] [expr {double([lindex $mean 0]) / $dbu}] [expr {double([lindex $mean 1]) / $dbu}] \
+            [join $names {, }] [$feed getName] [expr {double($feed_distance) / $dbu}]]
+    incr buffers
+  }
+  puts [format "slice clocks: %d lockup latches, %d on the leaf clock nets whose drivers stand nearest (at most %.1f um away), %d behind %d buffers of their own" \
+          $count [expr {$count - [llength $far]}] $worst [llength $far] $buffers]
 }
 
 # The tree builder splits a gated net's sinks by its H-tree's halves, not by
