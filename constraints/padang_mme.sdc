@@ -67,25 +67,12 @@ source /opt/signoff/sdc.tcl
 set core_outside     [at_mean_arrival clk]
 set register_outside [at_mean_arrival reg_clk]
 
-# Sign-off at this level takes the clk budgets from the mean arrival at the
-# top's own registers, since the slices are macros there. Flat timing of the
-# whole engine takes them from the mean over the slices' registers too, which
-# runs/16 put 6 to 7 ps further from the inputs' capture registers at FF:
-# ten weight buffer entries passed hold by at least +3.9 ps here and missed
-# by up to 3.6 ps flat. The flow therefore mends the hold of the clk inputs
-# against a budget 10 ps earlier than the specification's 0 ps minimum.
-# Sign-off and the hand-off views keep the specification's 0 ps.
-set core_input_min 0.0
-if {$mode eq "flow"} {
-  set core_input_min -10.0
-}
-
 # ----------------------------------------------------------------------------
 # Operand ports, clk
 # ----------------------------------------------------------------------------
 
 set_input_delay  {*}$core_outside -max 480.0 [get_ports {act_valid act_data* weight_valid weight_data*}]
-set_input_delay  {*}$core_outside -min $core_input_min [get_ports {act_valid act_data* weight_valid weight_data*}]
+set_input_delay  {*}$core_outside -min 0.0   [get_ports {act_valid act_data* weight_valid weight_data*}]
 set_output_delay {*}$core_outside -max 480.0 [get_ports {act_ready weight_ready}]
 set_output_delay {*}$core_outside -min 0.0   [get_ports {act_ready weight_ready}]
 
@@ -94,7 +81,7 @@ set_output_delay {*}$core_outside -min 0.0   [get_ports {act_ready weight_ready}
 # ----------------------------------------------------------------------------
 
 set_input_delay  {*}$core_outside -max 430.0 [get_ports {outlier_valid outlier_data*}]
-set_input_delay  {*}$core_outside -min $core_input_min [get_ports {outlier_valid outlier_data*}]
+set_input_delay  {*}$core_outside -min 0.0   [get_ports {outlier_valid outlier_data*}]
 set_output_delay {*}$core_outside -max 430.0 [get_ports outlier_ready]
 set_output_delay {*}$core_outside -min 0.0   [get_ports outlier_ready]
 
@@ -103,7 +90,7 @@ set_output_delay {*}$core_outside -min 0.0   [get_ports outlier_ready]
 # ----------------------------------------------------------------------------
 
 set_input_delay  {*}$core_outside -max 530.0 [get_ports result_ready]
-set_input_delay  {*}$core_outside -min $core_input_min [get_ports result_ready]
+set_input_delay  {*}$core_outside -min 0.0   [get_ports result_ready]
 set_output_delay {*}$core_outside -max 530.0 [get_ports {result_valid result_data*}]
 set_output_delay {*}$core_outside -min 0.0   [get_ports {result_valid result_data*}]
 
@@ -123,8 +110,7 @@ set_output_delay {*}$core_outside -min 0.0   [get_ports pwr_sleep_ack]
 # samples scan_out a quarter period before the next one.
 set scan_delay [expr {$clk_period / 4.0}]
 set_input_delay  {*}$core_outside -max $scan_delay [get_ports {scan_en scan_in*}]
-set_input_delay  {*}$core_outside -min 0.0             [get_ports scan_en]
-set_input_delay  {*}$core_outside -min $core_input_min [get_ports scan_in*]
+set_input_delay  {*}$core_outside -min 0.0         [get_ports {scan_en scan_in*}]
 set_output_delay {*}$core_outside -max $scan_delay [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0.0         [get_ports scan_out*]
 

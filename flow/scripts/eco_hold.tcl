@@ -90,9 +90,8 @@ foreach pin [get_pins -hierarchical */CLK] {
 }
 
 for {set round 1} {$round <= 4} {incr round} {
-  # Paths from input ports have no launch clock to slow; the flow's SDC
-  # times them 10 ps tighter than sign-off, so many may stand under the
-  # margin here. They are left out before the list is cut.
+  # Paths from input ports have no launch clock to slow: they are left out
+  # before the list is cut, so that they cannot crowd out register paths.
   set found {}
   set from_ports 0
   foreach end [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin \
