@@ -54,6 +54,13 @@ run    commit       level       stage       WNS (ps)   TNS (ps)  hold    overflo
 16     9cac833      padang_mme  ECO         +18.4      0         +1.8    --        0      6,238.5     26 launch clock swaps
 16     9cac833      mme_slice   sign-off    +38.8      0         +2.1    --        0      4,488.2     PASS: 28 checks
 16     9cac833      padang_mme  sign-off    +9.9       0         +3.9    --        0      6,238.5     PASS: 30 checks
+18     c720498      mme_slice   sign-off    +39.4      0         +2.2    --        0      4,488.2     PASS: 28 checks; clean checkout
+18     c720498      padang_mme  placement   +64.3      0         --      --        --     5,716.2     clean checkout
+18     c720498      padang_mme  clock tree  --         --        --      --        --     --          stopped: gates in 5 columns
+18     4d7a7df      padang_mme  clock tree  +2.7       0         +7.3    --        --     6,223.3     3,500 hold; 43.1 ps clk slew
+18     4d7a7df      padang_mme  groute      --         --        --      fail      --     --          GRT-0232 after repair
+18     adcf911      padang_mme  clock tree  +2.7       0         +3.6    --        --     6,189.0     3,030 hold; 43.1 ps clk slew
+18     adcf911      padang_mme  groute      +29.9      0         +8.6    0         --     6,224.9     420 hold buffers
 =====  ===========  ==========  ==========  =========  ========  ======  ========  =====  ==========  ===============================
 
 The stage groute is the global route with its repair, and its DRC column

@@ -36,11 +36,30 @@ round and views, whose content came out unchanged, then the top's ECO
 round, its GDS, both sign-off runs and every project check. No fully clean
 run of 9cac833 has been made.
 
+Run 18 tried to close the flat-timing miss with a 10 ps hold margin on
+the clk inputs in the flow's SDC, in clean runs of the whole flow on a
+replaced machine. The margin's extra hold buffers crowded the spine's west
+end, where the operand and outlier ports enter, and the top's incremental
+global route failed there (GRT-0232); the margin was taken out again
+(commit adcf911). On the way, the clean runs found two faults of the top's
+clock tree stage, both fixed: the slice gates' columns were grouped by
+equal x, which one legalised gate missed by 0.108 um, and four west-edge
+lockup latches hung 90 um from their leaf buffer (143.6 ps of clock slew
+at TT, estimated). With the fixes the stage's worst clock pin reads
+43.1 ps at TT.
+The changed flow was run again from the top's floorplan in the first
+clean attempt's build; its global route has no overflow, and the run had
+not finished routing when these figures were written (runs/18).
+
 Timing is at SS (0.63 V, 100 C) for setup and FF (0.77 V, 0 C) for hold,
 with 5% OCV and 32 ps and 8 ps of uncertainty. The RTL is frozen at the
 content of `rtl/` on commit 22810e0.
 
 Every figure below comes from the signing run on commit 9cac833 (runs/16).
+The flow has changed since in the top's clock tree stage and the hold
+round's list of endpoints (commits 7755e30, 4d7a7df, adcf911; runs/18), and
+no sign-off run of the changed flow has been made, so the table does not
+describe what `make signoff` builds now.
 
 | target | limit | measured | check | state |
 |---|---|---|---|---|
@@ -74,9 +93,16 @@ Known weaknesses, listed with their runs:
 - Flat timing misses hold on ten `u_operand_input/u_weight_buffer` entry
   registers at their `D` pins: -2.3 ps at FF in func, -3.6 ps in shift and
   -0.1 ps at SS (runs/16). Sign-off's worst hold at FF is +3.9 ps elsewhere.
-  The cause of the 6 to 7 ps gap between the two on these paths has not
-  been analysed. The launch clock
-  round cannot reach them, since their paths start at ports.
+  The cause of the 6 to 7 ps gap between the two on these paths is not
+  settled. The reference register differs: sign-off at the top counts the
+  port budgets from the mean over the top's registers, flat timing from
+  the mean over the slices' registers too. The top's tree stage puts the
+  slices' registers 6.2 to 7.2 ps after the top's mean at FF (runs/18),
+  which alone would make flat hold better, not worse; what else differs
+  (such as the common clock path that each reference shares with the
+  entry registers) has not been measured. A 10 ps flow margin on the
+  inputs' hold congested the west pins and was dropped (runs/18). The
+  launch clock round cannot reach these paths, since they start at ports.
 - Hold is thin: +3.9 ps on the top and +2.1 ps on the slice at FF,
   inside the 8 ps of uncertainty (runs/16). The top's hold round by launch
   clock flavour brought it from -1.2 ps (runs/16, trials); the worst path
@@ -87,6 +113,16 @@ Known weaknesses, listed with their runs:
 - Run 16's top stages before the ECO round came from the clean checkout of
   935e827; the round, the GDS and both sign-off runs were redone at 9cac833
   in the same build.
+- On the replaced machine, the same stage inputs gave slightly different
+  results from run 16's: slice sign-off setup +39.4 ps and hold +2.2 ps
+  (run 16: +38.8 and +2.1), and top placement setup +64.3 ps (+71.4 ps).
+  Results repeat at a fixed thread count on one machine, not across
+  machines; the cause was not traced (runs/18).
+- The top's west end, where the operand and outlier ports enter, has no
+  routing room to spare: with the 10 ps input margin, the tree stage added
+  3,500 hold buffers against 3,030 without it, and the incremental global
+  route then failed there with 188 tracks over capacity in 163 tiles
+  (runs/18).
 - Most hold buffers are needed by the port budgets' 0 ps minimum delay and
   by clock skew between neighbouring scan flops; a chain order that keeps
   each gate's registers together could remove part of the scan ones
