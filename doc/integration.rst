@@ -402,7 +402,9 @@ These figures rest on estimates or leave something out:
 
 No sign-off item is pending: both levels end SIGNOFF PASS in the signing run. The project's flat
 timing of both final netlists still misses hold on the ``weight_data`` entry registers named in
-section 6.1, by at most 3.6 ps, and the release waits for it.
+section 6.1, by at most 3.6 ps, and the release waits for it. The views describe the layout of
+commit 9cac833; the top's clock tree stage has changed since (lockup latch clocking and the slice
+gates' column grouping, ``runs/18_clean_attempts.rst``), and no views of the changed flow exist.
 
 6.4 Not run
 -----------
