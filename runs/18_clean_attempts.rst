@@ -133,11 +133,26 @@ record was written.
    0       20,145
    1       5,053
    2       4,490
+   3       1,616
+   4       1,162
+   5       952
+   6       889
+   7       738
+   8       564
+   9       480
+   10      360
+   11      272
+   12      272
+   13      228
+   14      227
+   15      215
    ======  ===========
 
-Run 16's route needed 17 passes to reach 0 violations. This run's ECO
-round, hold round, GDS, sign-off runs and project checks had not run when
-the record was written, so no figure of it is signed off.
+The count after pass 15 was 215, at 01:43 UTC, 112 minutes into detailed
+routing; run 16's route had reached 0 violations in 17 passes. Where the
+remaining violations lie was not read. The run was stopped there, so this
+run's ECO round, hold round, GDS, sign-off runs and project checks did not
+run, and no figure of it is signed off.
 
 Not run
 =======

@@ -61,6 +61,7 @@ run    commit       level       stage       WNS (ps)   TNS (ps)  hold    overflo
 18     4d7a7df      padang_mme  groute      --         --        --      fail      --     --          GRT-0232 after repair
 18     adcf911      padang_mme  clock tree  +2.7       0         +3.6    --        --     6,189.0     3,030 hold; 43.1 ps clk slew
 18     adcf911      padang_mme  groute      +29.9      0         +8.6    0         --     6,224.9     420 hold buffers
+18     adcf911      padang_mme  route       --         --        --      --        215    --          stopped after 15 passes
 =====  ===========  ==========  ==========  =========  ========  ======  ========  =====  ==========  ===============================
 
 The stage groute is the global route with its repair, and its DRC column

@@ -48,8 +48,9 @@ lockup latches hung 90 um from their leaf buffer (143.6 ps of clock slew
 at TT, estimated). With the fixes the stage's worst clock pin reads
 43.1 ps at TT.
 The changed flow was run again from the top's floorplan in the first
-clean attempt's build; its global route has no overflow, and the run had
-not finished routing when these figures were written (runs/18).
+clean attempt's build; its global route has no overflow, and detailed
+routing still had 215 violations after 15 passes (run 16 reached 0 in 17)
+when it was stopped, so it has no sign-off (runs/18).
 
 Timing is at SS (0.63 V, 100 C) for setup and FF (0.77 V, 0 C) for hold,
 with 5% OCV and 32 ps and 8 ps of uncertainty. The RTL is frozen at the
