@@ -67,12 +67,27 @@ source /opt/signoff/sdc.tcl
 set core_outside     [at_mean_arrival clk]
 set register_outside [at_mean_arrival reg_clk]
 
+# Flat timing of the whole engine (runs/16) timed ten weight buffer entries
+# from weight_data 6 to 7 ps worse at FF than sign-off at this level, which
+# reads the slices as macros: -3.6 ps flat against at least +3.9 ps here. The
+# cause is not traced; the later mean arrival over the slices' registers
+# that flat timing counts the budgets from would move hold the other way
+# (runs/18). The flow therefore mends the hold of the clk inputs against a
+# budget 10 ps earlier than the specification's 0 ps minimum. Sign-off, flat
+# timing and the hand-off views keep the specification's 0 ps. The hold
+# repair at this level uses the kit's delay cells (stage_common.tcl), so the
+# margin costs about 200 hold cells at the spine's west end, not 470.
+set core_input_min 0.0
+if {$mode eq "flow"} {
+  set core_input_min -10.0
+}
+
 # ----------------------------------------------------------------------------
 # Operand ports, clk
 # ----------------------------------------------------------------------------
 
 set_input_delay  {*}$core_outside -max 480.0 [get_ports {act_valid act_data* weight_valid weight_data*}]
-set_input_delay  {*}$core_outside -min 0.0   [get_ports {act_valid act_data* weight_valid weight_data*}]
+set_input_delay  {*}$core_outside -min $core_input_min [get_ports {act_valid act_data* weight_valid weight_data*}]
 set_output_delay {*}$core_outside -max 480.0 [get_ports {act_ready weight_ready}]
 set_output_delay {*}$core_outside -min 0.0   [get_ports {act_ready weight_ready}]
 
@@ -81,7 +96,7 @@ set_output_delay {*}$core_outside -min 0.0   [get_ports {act_ready weight_ready}
 # ----------------------------------------------------------------------------
 
 set_input_delay  {*}$core_outside -max 430.0 [get_ports {outlier_valid outlier_data*}]
-set_input_delay  {*}$core_outside -min 0.0   [get_ports {outlier_valid outlier_data*}]
+set_input_delay  {*}$core_outside -min $core_input_min [get_ports {outlier_valid outlier_data*}]
 set_output_delay {*}$core_outside -max 430.0 [get_ports outlier_ready]
 set_output_delay {*}$core_outside -min 0.0   [get_ports outlier_ready]
 
@@ -90,7 +105,7 @@ set_output_delay {*}$core_outside -min 0.0   [get_ports outlier_ready]
 # ----------------------------------------------------------------------------
 
 set_input_delay  {*}$core_outside -max 530.0 [get_ports result_ready]
-set_input_delay  {*}$core_outside -min 0.0   [get_ports result_ready]
+set_input_delay  {*}$core_outside -min $core_input_min [get_ports result_ready]
 set_output_delay {*}$core_outside -max 530.0 [get_ports {result_valid result_data*}]
 set_output_delay {*}$core_outside -min 0.0   [get_ports {result_valid result_data*}]
 
@@ -110,7 +125,8 @@ set_output_delay {*}$core_outside -min 0.0   [get_ports pwr_sleep_ack]
 # samples scan_out a quarter period before the next one.
 set scan_delay [expr {$clk_period / 4.0}]
 set_input_delay  {*}$core_outside -max $scan_delay [get_ports {scan_en scan_in*}]
-set_input_delay  {*}$core_outside -min 0.0         [get_ports {scan_en scan_in*}]
+set_input_delay  {*}$core_outside -min 0.0             [get_ports scan_en]
+set_input_delay  {*}$core_outside -min $core_input_min [get_ports scan_in*]
 set_output_delay {*}$core_outside -max $scan_delay [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0.0         [get_ports scan_out*]
 

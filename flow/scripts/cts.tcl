@@ -81,7 +81,7 @@ set hold_margin 10.0
 
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+repair_hold $hold_margin
 
 join_fences
 detailed_placement

@@ -65,7 +65,7 @@ if {[info exists ::env(SLICE_VIEWS)]} {
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap
-repair_timing -hold -hold_margin 10.0 -max_buffer_percent 40
+repair_hold 10.0
 join_fences
 
 # Repair buffers on long nets at the top can land over a slice, where no row

@@ -136,3 +136,31 @@ proc report_stage {stage build} {
   }
   report_check_types -max_slew -max_capacitance -max_fanout -violators > ${prefix}_electrical.rpt
 }
+
+# ----------------------------------------------------------------------------
+# Hold repair
+# ----------------------------------------------------------------------------
+
+# At the top, the hold repair may use the kit's delay cells HB1xp67 to
+# HB4xp67, which the stages' *xp* pattern bars for every other use. The
+# operand and outlier ports need 25 to 30 ps each at FF, since their entry
+# registers sit on gated leaves some 16 ps after the mean arrival that their
+# budgets count from. In BUFx2 cells the tree stage added 3,030 hold buffers,
+# 1,710 of them within 18 um of the west edge, where the top's cells then
+# filled 95% of the rows, and detailed routing there stalled at 215
+# violations after 15 passes (runs/18). An HB4xp67 gives about 37 ps at FF in
+# 0.102 um2, a BUFx2 about 15 ps in 0.073 um2, and the repair picks its cell
+# by delay per area: 1,497 hold cells, 714 of them there, 87% of the rows
+# (runs/19). The slice keeps BUFx2 cells: its hold buffers are spread out
+# and its layout routes clean with them.
+proc repair_hold {margin} {
+  set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
+  set top_level [info exists ::env(SLICE_VIEWS)]
+  if {$top_level} {
+    unset_dont_use $delay_cells
+  }
+  repair_timing -hold -hold_margin $margin -max_buffer_percent 40
+  if {$top_level} {
+    set_dont_use $delay_cells
+  }
+}
