@@ -1,6 +1,7 @@
 # ============================================================================
 # eco_hold.tcl
-# Top's hold round by launch clock flavour
+# Top's rounds on a fresh extraction: hold by launch clock flavour, setup by
+# data path flavour
 # ============================================================================
 
 source $::env(PROJECT_ROOT)/flow/scripts/load.tcl
@@ -154,6 +155,95 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 puts "eco hold: $launch_swaps launch clock buffers slowed, setup [picoseconds [sta::worst_slack_cmd max]] ps, hold [picoseconds [sta::worst_slack_cmd min]] ps"
 
+# ----------------------------------------------------------------------------
+# Data path swaps for setup
+# ----------------------------------------------------------------------------
+
+# The route stage's repair works on global-route estimates too, and a hold
+# buffer it placed can drive a long wire. In the first clean run with the
+# kit's delay cells (runs/19), u_result_path/hold8759, an HB4xp67 in RVT on
+# the result_ready path, drove 8.95 fF at 165 ps of slew, and the fresh
+# extraction read that path 9.7 ps short of setup at SS, where the route's
+# estimates had kept it within its margin. This round mends such misses
+# without moving a cell or a wire: for each endpoint under 0 ps of setup at
+# SS, the cells of its worst path take the next faster flavour of the same
+# size (RVT to LVT, LVT to SLVT), slowest stage first. A swap stays only if
+# the endpoint gains, the worst setup does not fall and the worst hold
+# does not fall.
+proc faster_flavour {master} {
+  if {[regexp {^(.*)_R$} $master -> stem]} {
+    return ${stem}_L
+  }
+  if {[regexp {^(.*)_L$} $master -> stem]} {
+    return ${stem}_SL
+  }
+  return ""
+}
+
+set setup_swaps 0
+set setup_goal  0.0
+for {set round 1} {$round <= 4} {incr round} {
+  set found {}
+  foreach end [find_timing_paths -path_delay max -corner slow -slack_max $setup_goal \
+                 -group_path_count 200 -endpoint_path_count 1] {
+    # The path's driving pins, slowest stage first
+    set stages {}
+    set previous ""
+    foreach point [get_property $end points] {
+      set pin     [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {$previous ne "" && [llength [get_pins -quiet [get_full_name $pin]]]} {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $pin direction] eq "output"} {
+          lappend stages [list [get_full_name $cell] [expr {$arrival - $previous}]]
+        }
+      }
+      set previous $arrival
+    }
+    lappend found [list [get_full_name [get_property $end endpoint]] [lsort -real -decreasing -index 1 $stages]]
+  }
+  puts "eco setup: round $round, [llength $found] endpoints under $setup_goal ps of setup at SS"
+
+  set changed 0
+  foreach item $found {
+    lassign $item endpoint stages
+    foreach stage $stages {
+      set name [lindex $stage 0]
+      set cell [$block findInst $name]
+      if {$cell eq "NULL"} {
+        continue
+      }
+      set master [[$cell getMaster] getName]
+      set faster [faster_flavour $master]
+      if {$faster eq "" || [$library findMaster $faster] eq "NULL"} {
+        continue
+      }
+      set setup_before    [sta::worst_slack_cmd max]
+      set hold_before     [sta::worst_slack_cmd min]
+      set endpoint_before [get_property [get_pins $endpoint] slack_max]
+      $cell swapMaster [$library findMaster $faster]
+      set setup_after    [sta::worst_slack_cmd max]
+      set hold_after     [sta::worst_slack_cmd min]
+      set endpoint_after [get_property [get_pins $endpoint] slack_max]
+      if {$endpoint_after > $endpoint_before && $setup_after >= $setup_before && $hold_after >= $hold_before} {
+        puts [format "eco setup: %s %s to %s, %s %.1f to %.1f ps" $name $master $faster \
+                $endpoint $endpoint_before $endpoint_after]
+        incr setup_swaps
+        incr changed
+        if {$endpoint_after >= $setup_goal} {
+          break
+        }
+      } else {
+        $cell swapMaster [$library findMaster $master]
+      }
+    }
+  }
+  if {$changed == 0} {
+    break
+  }
+}
+puts "eco setup: $setup_swaps data path cells made faster, setup [picoseconds [sta::worst_slack_cmd max]] ps, hold [picoseconds [sta::worst_slack_cmd min]] ps"
+
 write_db $build/8_eco.odb
 
 # ----------------------------------------------------------------------------
@@ -180,5 +270,6 @@ foreach line $kept {
   puts $handle $line
 }
 puts $handle [format "%-24s %d" launch_swaps $launch_swaps]
+puts $handle [format "%-24s %d" setup_swaps $setup_swaps]
 puts $handle [format "%-24s %s" parasitics extracted]
 close $handle
