@@ -12,10 +12,9 @@ S1 to S3, and the plan was changed for each. Later work that changes the archite
 in the same way, and section 4 lists the change made after the first synthesis.
 
 The last column names the run or test that covers each finding. Every item named there ran in
-the signing run on commit 9cac833 (``runs/16_signing_run.rst``), in which both levels end SIGNOFF
-PASS. That run started from a clean checkout of commit 935e827 with an empty ``build/``, and its
-top's ECO round, GDS, both sign-off runs and every project check were redone at 9cac833 in the same
-build. The bench runs are the twelve runs of the top-level
+the signing run (``runs/19_signing_run.rst``), in which both levels end SIGNOFF PASS. That run
+started from a clean checkout of commit ed870d1 with an empty ``build/``, and its top's ECO round,
+GDS, both sign-off runs and the project checks were redone at 8be5f87 in the same build. The bench runs are the twelve runs of the top-level
 testbench (``tb/padang_mme_tb.sv``): ``test=workload``, ``test=idle``, ``test=depth``,
 ``test=outliers``, ``test=stalls`` with seeds 1 and 2, ``test=core_reset``, ``test=reg_reset``,
 ``test=sleep``, ``test=rail_drop``, ``test=credit`` and ``test=precision``. In the signing run all

@@ -10,11 +10,18 @@ partitions placed inside it. The chip instantiates the top level only, and the s
 with it so that the top can be timed or rebuilt from its parts. The design is described in the
 Padang-MME Specification and the ports and registers in the Padang-MME Interface.
 
-Every measured figure below is from the signing run on commit 9cac833
-(``runs/16_signing_run.rst``), in which both levels end SIGNOFF PASS.
+The views were last built by ``make handoff`` from the databases of the signing run
+(``runs/19_signing_run.rst``: a clean checkout of commit ed870d1, with the top's ECO round, GDS
+and sign-off redone at 8be5f87), in which both levels end SIGNOFF PASS, and read back by
+``make integration-check``: 758 of 797 port bits timed, worst setup +61.1 ps at SS, worst hold
++51.3 ps at FF. The other measured figures below are from the earlier signing run on commit
+9cac833 (``runs/16_signing_run.rst``, views in ``runs/17_handoff.rst``) and were not measured
+again on the new views, except where a figure names run 19. The outline, pins, bumps, supplies,
+domains, clocks, budgets and scan chains are unchanged between the two runs; the top's clock
+tree and hold cells have changed.
 
 ``make handoff`` runs after ``make signoff`` and writes the views under ``build/handoff/``, as
-listed below. They were built from the signing run's databases (``runs/17_handoff.rst``).
+listed below.
 
 ==================  ==========================================================================
 folder or file      contents
@@ -400,18 +407,19 @@ These figures rest on estimates or leave something out:
 6.3 Pending
 -----------
 
-No sign-off item is pending: both levels end SIGNOFF PASS in the signing run. The project's flat
-timing of both final netlists still misses hold on the ``weight_data`` entry registers named in
-section 6.1, by at most 3.6 ps, and the release waits for it. The views describe the layout of
-commit 9cac833; the top's clock tree stage has changed since (lockup latch clocking and the slice
-gates' column grouping, ``runs/18_clean_attempts.rst``), and no views of the changed flow exist.
+No sign-off item is pending: both levels end SIGNOFF PASS in the signing run (run 19). The
+project's flat timing of both final netlists fails in that run: hold misses by up to 2.2 ps at FF on
+seven ``u_result_path/g_row[3].row`` registers fed from slice 3, and its shift-mode setup figure at
+SS reads -3311.5 ps against +350.6 ps on its own path report (``runs/19_signing_run.rst``). The
+release waits for it.
 
 6.4 Not run
 -----------
 
 The following has not been run:
 
-* A whole ``make signoff`` of commit 9cac833 from an empty ``build/``. The signing run's stages up
-  to the top's route came from a clean checkout of 935e827, whose stage inputs are the same.
+* A whole ``make signoff`` of commit 8be5f87 in one go from an empty ``build/``. The signing
+  run's stages up to the top's route came from a clean checkout of ed870d1, whose stage inputs
+  are the same.
 * Shift-mode timing from the views. The Liberty views are written in func mode only.
 * Dynamic IR drop, electromigration and the block's behaviour with ``VDD_SW`` off.

@@ -62,6 +62,15 @@ run    commit       level       stage       WNS (ps)   TNS (ps)  hold    overflo
 18     adcf911      padang_mme  clock tree  +2.7       0         +3.6    --        --     6,189.0     3,030 hold; 43.1 ps clk slew
 18     adcf911      padang_mme  groute      +29.9      0         +8.6    0         --     6,224.9     420 hold buffers
 18     adcf911      padang_mme  route       --         --        --      --        215    --          stopped after 15 passes
+19     ed870d1      mme_slice   sign-off    +39.4      0         +2.2    --        0      4,488.2     PASS: 28 checks; clean checkout
+19     ed870d1      padang_mme  placement   +64.3      0         --      --        --     5,716.2     clean checkout
+19     ed870d1      padang_mme  clock tree  +2.8       0         +8.0    --        --     6,141.9     delay cells; 1,703 hold
+19     ed870d1      padang_mme  route       +30.1      0         +9.6    0         0      6,166.0     7 passes; 189 hold
+19     ed870d1      padang_mme  ECO         -9.7       -9.7      +1.1    --        0      6,166.0     fresh extraction
+19     ed870d1      padang_mme  sign-off    -8.1       -8.1      --      --        --     6,166.0     FAIL: slack; stopped
+19     8be5f87      padang_mme  ECO         +18.2      0         +1.1    --        0      6,166.0     setup round: 1 swap
+19     8be5f87      padang_mme  sign-off    +19.8      0         +2.0    --        0      6,166.0     FAIL: record (wire length)
+19     8be5f87      padang_mme  sign-off    +19.8      0         +2.0    --        0      6,166.0     PASS: 29 checks; --record
 =====  ===========  ==========  ==========  =========  ========  ======  ========  =====  ==========  ===============================
 
 The stage groute is the global route with its repair, and its DRC column
