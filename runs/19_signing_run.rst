@@ -139,8 +139,10 @@ tree stage and 444 at the route), and its wires are 4.9% shorter than run
    SIGNOFF PASS padang_mme: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 and once more without it, into a folder of its own, so that the record is
-compared with the renewed file. That run had not ended when this record
-was written.
+compared with the renewed file (06:47 to 07:28 UTC)::
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS padang_mme: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 The slice's sign-off of the same make command::
 

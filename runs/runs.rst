@@ -71,6 +71,7 @@ run    commit       level       stage       WNS (ps)   TNS (ps)  hold    overflo
 19     8be5f87      padang_mme  ECO         +18.2      0         +1.1    --        0      6,166.0     setup round: 1 swap
 19     8be5f87      padang_mme  sign-off    +19.8      0         +2.0    --        0      6,166.0     FAIL: record (wire length)
 19     8be5f87      padang_mme  sign-off    +19.8      0         +2.0    --        0      6,166.0     PASS: 29 checks; --record
+19     8be5f87      padang_mme  sign-off    +19.8      0         +2.0    --        0      6,166.0     PASS: 30 checks; record
 =====  ===========  ==========  ==========  =========  ========  ======  ========  =====  ==========  ===============================
 
 The stage groute is the global route with its repair, and its DRC column

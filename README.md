@@ -20,8 +20,8 @@ the notes for chip integration are `doc/integration.rst`.
 ## Status
 
 Both levels end **SIGNOFF PASS** in the signing run (runs/19): the slice
-with 28 checks passed and the top with 29, the lock check among them at
-both, and no sign-off item is pending. The design is not yet closed: the
+with 28 checks passed and the top with 30, the lock and record checks
+among them at both, and no sign-off item is pending. The design is not yet closed: the
 project's flat timing of both final netlists misses hold by up to 2.2 ps
 at FF on seven `u_result_path/g_row[3].row` registers fed from slice 3,
 paths that sign-off, timing the slices by their Liberty views, passes;
@@ -56,7 +56,7 @@ build at commit 8be5f87. The flow has not changed since 8be5f87.
 | slice clock-pin slew, port registers | 60 ps at TT; within 53.3 ps | 39.6 ps; within 23.9 ps | `clocks` | met |
 | slice IR drop | 0.3% | 0.254% (VSS), 0.236% (VDD) | `ir` | met |
 | slice outline | at most 7,400 um2 | 7,323.1 um2 (62.208 x 117.720 um) | `goals` | met |
-| top sign-off | SIGNOFF PASS | PASS, 29 checks; record renewed (`--record`) | `signoff` | met |
+| top sign-off | SIGNOFF PASS | PASS, 30 checks, the record renewed and then compared | `signoff` | met |
 | top setup and hold | slack at least 0 | setup +19.8 ps, hold +2.0 ps, every mode | `slack` | met |
 | top port registers | within 53.3 ps of the mean | 24.5 ps at SS, 19.1 ps at FF | `clocks` | met |
 | top clock-pin slew | at most 60 ps at TT | 50.1 ps, 0 of 6,043 pins over | `clocks` | met |
