@@ -62,10 +62,11 @@ Clean run of ed870d1
 ====================
 
 ``make -j3 signoff`` (``THREADS`` = 6) ran on a clean clone of ed870d1 with
-an empty ``build/``, beside the locked limits, from 02:21 UTC. Two trial
-stages ran beside it from run 18's placement (the tree stage with and
-without the margin, and their route stages, stopped once the clean run
-reached the same stage with the same inputs).
+an empty ``build/``, beside the locked limits, from 02:21 UTC. Two trials ran
+beside it from run 18's placement: the tree stage with and without the
+margin, then their route stages. The route without the margin was stopped
+after pass 1 (2,111 violations) to free memory, and the one with it once
+the clean run, whose tree stage came out the same, reached its route.
 
 The slice ended SIGNOFF PASS at 03:20 with the same figures as run 18
 (setup +39.4 ps, hold +2.2 ps, 4,488.2 um2)::
