@@ -12,7 +12,13 @@ set top_spef     $::env(FLAT_TOP_SPEF)
 set liberty_dir  $::env(FLAT_LIBERTY)
 set slice_count  8
 
-set facts [open $out/$corner.tsv w]
+# Files of one session: the corner, or the corner and mode
+set session $corner
+if {[info exists ::env(FLAT_SESSION)]} {
+  set session $::env(FLAT_SESSION)
+}
+
+set facts [open $out/$session.tsv w]
 fconfigure $facts -buffering line
 
 proc fact {mode key value} {
@@ -131,10 +137,10 @@ step "parasitics read"
 # A driver counts as missed when its net reaches a load. Outputs left open
 # (the tree builder's dummy loads, unused cell outputs) and unread inputs have
 # no net to annotate.
-report_to $out/$corner.annotation.rpt {
+report_to $out/$session.annotation.rpt {
   report_parasitic_annotation -name flat -report_unannotated
 }
-set handle [open $out/$corner.annotation.rpt]
+set handle [open $out/$session.annotation.rpt]
 set lines [split [read $handle] \n]
 close $handle
 
@@ -145,7 +151,7 @@ foreach line $lines {
   }
 }
 if {[dict size $counts] != 2} {
-  failure "report_parasitic_annotation gave no counts, see $out/$corner.annotation.rpt"
+  failure "report_parasitic_annotation gave no counts, see $out/$session.annotation.rpt"
 }
 
 set missed {}
@@ -177,7 +183,7 @@ foreach line $lines {
   }
 }
 
-set handle [open $out/$corner.missed.txt w]
+set handle [open $out/$session.missed.txt w]
 puts $handle [join [concat $missed $partial] \n]
 close $handle
 fact all unannotated_drivers [dict get $counts unannotated]
@@ -194,7 +200,7 @@ dict for {level count} $by_level {
   fact all missed_nets_$level $count
 }
 if {[llength $missed] || [llength $partial]} {
-  failure "parasitics miss [llength $missed] loaded nets and [llength $partial] partly ([join [lmap {level count} $by_level {string cat $level: $count}] {, }]), see $out/$corner.annotation.rpt"
+  failure "parasitics miss [llength $missed] loaded nets and [llength $partial] partly ([join [lmap {level count} $by_level {string cat $level: $count}] {, }]), see $out/$session.annotation.rpt"
 }
 
 stop_on_failure

@@ -11,6 +11,7 @@ cd "$project"
 
 out=${FLAT_BUILD:-build/flat/run}
 threads=${THREADS:-4}
+jobs=${FLAT_JOBS:-3}
 corners=${FLAT_CORNERS:-"slow fast"}
 modes=${FLAT_MODES:-"func shift slices_off"}
 skew_limit_ps=${FLAT_SKEW_LIMIT_PS:-100}
@@ -31,6 +32,7 @@ fail() {
 
 command -v sta > /dev/null || fail "no sta on the path"
 (( threads <= 4 )) || fail "THREADS=$threads, at most 4 allowed"
+(( jobs >= 1 && jobs <= 3 )) || fail "FLAT_JOBS=$jobs, 1 to 3 allowed"
 rm -rf "$out"
 mkdir -p "$out/liberty"
 
@@ -96,27 +98,46 @@ for corner in $corners; do
 done
 
 # ----------------------------------------------------------------------------
-# Sessions, one a corner
+# Sessions, one a corner and mode
 # ----------------------------------------------------------------------------
 
-for corner in $corners; do
+# Sign-off times one mode a session, and so does this run. OpenSTA 3.1 with
+# all three modes in one session gave the shift mode a worst setup slack of
+# -3311.5 ps at SS, where its own path report and a session with func and
+# shift alone gave +350.6 ps (runs/20); one such session also crashed.
+run_session() {
+  local corner=$1 mode=$2
+  local upper=${corner^^} start slice variable status
+  local export_slices=()
   start=$(date +%s)
-  export_slices=()
-  upper=${corner^^}
   for slice in 0 1 2 3 4 5 6 7; do
     variable=FLAT_SLICE_SPEF_${upper}_$slice
     [[ -n ${!variable:-} ]] && export_slices+=("FLAT_SLICE_SPEF_$slice=${!variable}")
   done
-  env PROJECT_ROOT="$project" FLAT_CORNER="$corner" FLAT_MODES="$modes" FLAT_OUT="$out" \
-      FLAT_TOP_NETLIST="$top_netlist" FLAT_SLICE_NETLIST="$slice_netlist" FLAT_SDC="$sdc" \
+  env PROJECT_ROOT="$project" FLAT_CORNER="$corner" FLAT_MODES="$mode" FLAT_SESSION="$corner.$mode" \
+      FLAT_OUT="$out" FLAT_TOP_NETLIST="$top_netlist" FLAT_SLICE_NETLIST="$slice_netlist" FLAT_SDC="$sdc" \
       FLAT_TOP_SPEF="${top_spef[$corner]}" FLAT_SLICE_SPEF="${slice_spef[$corner]}" \
       FLAT_LIBERTY="$out/liberty" FLAT_SKEW_LIMIT_PS="$skew_limit_ps" "${export_slices[@]}" \
       timeout "$session_limit_s" sta -no_init -no_splash -threads "$threads" -exit \
-      tests/timing/flat_timing.tcl > "$out/$corner.log" 2>&1
+      tests/timing/flat_timing.tcl > "$out/$corner.$mode.log" 2>&1
   status=$?
-  echo "flat_timing: $corner session ended with status $status after $(( $(date +%s) - start )) s, log $out/$corner.log"
-  (( status == 124 )) && echo "FAIL flat_timing: $corner session timed out after $session_limit_s s" >> "$out/verdicts.txt"
+  echo "flat_timing: $corner $mode session ended with status $status after $(( $(date +%s) - start )) s, log $out/$corner.$mode.log"
+  (( status == 124 )) && echo "FAIL flat_timing: $corner $mode session timed out after $session_limit_s s" >> "$out/verdicts.txt"
+  return 0
+}
+
+running=0
+for corner in $corners; do
+  for mode in $modes; do
+    if (( running >= jobs )); then
+      wait -n
+      running=$(( running - 1 ))
+    fi
+    run_session "$corner" "$mode" &
+    running=$(( running + 1 ))
+  done
 done
+wait
 
 # ----------------------------------------------------------------------------
 # Summary and verdict
@@ -133,25 +154,31 @@ if verdicts.exists():
     failures += [line.split(": ", 1)[1] for line in verdicts.read_text().splitlines() if line.strip()]
 
 for corner in corners:
-    table = out / f"{corner}.tsv"
-    if not table.exists():
-        failures.append(f"{corner}: no results, see {out}/{corner}.log")
-        continue
-    lines = table.read_text().splitlines()
-    for line in lines:
-        fields = line.split("\t")
-        if fields[0] == "FACT" and len(fields) == 5:
-            facts.setdefault((fields[1], fields[2]), {})[fields[3]] = fields[4]
-        elif fields[0] == "FAIL" and len(fields) == 3:
-            failures.append(f"{fields[1]}: {fields[2]}")
-        else:
-            failures.append(f"{corner}: unparsed line '{line}'")
-    if facts.get(("all", corner), {}).get("session") != "done":
-        log = out / f"{corner}.log"
-        errors = [line for line in log.read_text(errors="replace").splitlines() if line.startswith("Error")] if log.exists() else []
-        stopped = any(failure.startswith(f"{corner}: ") for failure in failures)
-        reason = "stopped after the failures above" if stopped else (errors[-1] if errors else "no error line")
-        failures.append(f"{corner}: the session did not finish ({reason}), see {log}")
+    for mode in modes:
+        session = f"{corner}.{mode}"
+        table = out / f"{session}.tsv"
+        if not table.exists():
+            failures.append(f"{session}: no results, see {out}/{session}.log")
+            continue
+        done = False
+        for line in table.read_text().splitlines():
+            fields = line.split("\t")
+            if fields[0] == "FACT" and len(fields) == 5:
+                if fields[1] == "all":
+                    facts.setdefault(("all", corner), {})[fields[3]] = fields[4]
+                    done = done or (fields[3] == "session" and fields[4] == "done")
+                else:
+                    facts.setdefault((fields[1], fields[2]), {})[fields[3]] = fields[4]
+            elif fields[0] == "FAIL" and len(fields) == 3:
+                failures.append(f"{fields[1]} {mode}: {fields[2]}")
+            else:
+                failures.append(f"{session}: unparsed line '{line}'")
+        if not done:
+            log = out / f"{session}.log"
+            errors = [line for line in log.read_text(errors="replace").splitlines() if line.startswith("Error")] if log.exists() else []
+            stopped = any(failure.startswith(f"{corner} {mode}: ") for failure in failures)
+            reason = "stopped after the failures above" if stopped else (errors[-1] if errors else "no error line")
+            failures.append(f"{session}: the session did not finish ({reason}), see {log}")
 
 def value(mode, corner, key):
     return facts.get((mode, corner), {}).get(key, "-")
