@@ -38,6 +38,31 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
+# The slices' timing views come from OpenSTA's write_timing_model, which gives
+# each output one clock-to-output arc: the late (max) arrival of the slice
+# alone. Hold at this level needs the early one. Timed alone without derates
+# (runs/20), the early arrival at the slices' outputs is at least 0.945 of the
+# late one at FF, 0.935 at TT and 0.918 at SS; the early derate on the slices'
+# arcs is 0.95 times that, rounded down. Without it, this level timed the
+# slice 3 row paths 8.4 ps better than flat timing did (+6.2 against -2.2 ps
+# at FF). A session without a corner name (the flow's, which holds several
+# corners and mends hold at FF; the hand-off's) takes the FF figure. Flat
+# timing reads the slices' own cells, so there is no macro to derate.
+set slice_early_derates {FF 0.895 TT 0.885 SS 0.870}
+set slice_corner FF
+if {[info exists ::env(SIGNOFF_CORNER)]} {
+  set slice_corner $::env(SIGNOFF_CORNER)
+}
+set slice_macros {}
+foreach cell [get_cells -quiet [lmap slice {0 1 2 3 4 5 6 7} {string cat u_slice_$slice}]] {
+  if {![string is true [get_property $cell is_hierarchical]]} {
+    lappend slice_macros $cell
+  }
+}
+if {[llength $slice_macros]} {
+  set_timing_derate -early [dict get $slice_early_derates $slice_corner] -cell_delay $slice_macros
+}
+
 # ----------------------------------------------------------------------------
 # Case analysis
 # ----------------------------------------------------------------------------
