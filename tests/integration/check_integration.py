@@ -181,7 +181,8 @@ def number(text):
 
 
 def run_timer(corner, liberty, kit, arrivals, out, threads, limit):
-    environment = dict(os.environ, PROJECT_ROOT=str(PROJECT), INTEGRATION_LIBERTY=str(liberty),
+    environment = dict(os.environ, PROJECT_ROOT=str(PROJECT), INTEGRATION_CORNER=corner,
+                       INTEGRATION_LIBERTY=str(liberty),
                        INTEGRATION_KIT_LIBERTY=str(kit), INTEGRATION_ARRIVAL_CLK=arrivals["clk"],
                        INTEGRATION_ARRIVAL_REG_CLK=arrivals["reg_clk"])
     command = ["sta", "-no_init", "-no_splash", "-threads", str(threads), "-exit",
