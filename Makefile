@@ -29,7 +29,7 @@ OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
         slice-synth slice-floorplan slice-scan slice-pdn slice-place slice-cts slice-route slice-eco slice-gds slice-views slice-views-placed \
         top-synth top-floorplan top-scan top-pdn top-place top-congestion top-cts top-route top-eco top-gds \
         slice-signoff top-signoff idle-power vt-share check-floorplan-top \
-        scan-shift gate-sim flat-timing hold-buffers scan-enable picture signoff clean
+        scan-shift gate-sim flat-timing hold-buffers scan-enable view-arcs view-arcs-bad picture signoff clean
 
 all: slice-place top-place
 
@@ -286,6 +286,27 @@ hold-buffers: slice-eco top-eco
 
 # Settle time of the scan_en tree at both levels, on the SS extraction of
 # the last sign-off runs, after make signoff (a report)
+# The top's early derate on the slices' late-only clock-to-output arcs
+# against the slice timed alone without derates, one corner a session, on the
+# database and extraction that the views are written from; the bad run
+# claims a derate of 0.95 and must fail
+define view_arcs
+	mkdir -p $(SLICE)/reports/$(3); \
+	  PROJECT_ROOT=$(PROJECT_ROOT) STAGE_CORNERS=$(1) VIEW_ARCS_OUT=$(SLICE)/reports/$(3) $(2) \
+	  VIEW_ARCS_DB=$(SLICE)/8_eco.odb VIEW_ARCS_SPEF=$(SLICE)/8_eco.spef \
+	  $(OPENROAD) tests/timing/view_arcs.tcl > $(SLICE)/reports/$(3)/$(1).log 2>&1; \
+	  status=$$?; grep '^view_arcs' $(SLICE)/reports/$(3)/$(1).log || echo "view_arcs $(1): FAIL: no verdict"; \
+	  [ $$status -eq 0 ] && grep -q '^view_arcs .*: PASS' $(SLICE)/reports/$(3)/$(1).log
+endef
+
+view-arcs: slice-eco
+	$(call view_arcs,slow,,view_arcs)
+	$(call view_arcs,typical,,view_arcs)
+	$(call view_arcs,fast,,view_arcs)
+
+view-arcs-bad: slice-eco
+	! { $(call view_arcs,fast,VIEW_ARCS_DERATES="FF 0.95 TT 0.95 SS 0.95",view_arcs_bad); }
+
 scan-enable: slice-eco top-eco
 	PROJECT_ROOT=$(PROJECT_ROOT) STAGE_DESIGN=mme_slice STAGE_CORNERS=slow \
 	  REPORT_DB=$(SLICE)/8_eco.odb REPORT_SPEF=$(SIGNOFF_OUT)/mme_slice/parasitics/SS.spef \
