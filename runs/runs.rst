@@ -72,12 +72,18 @@ run    commit       level       stage       WNS (ps)   TNS (ps)  hold    overflo
 19     8be5f87      padang_mme  sign-off    +19.8      0         +2.0    --        0      6,166.0     FAIL: record (wire length)
 19     8be5f87      padang_mme  sign-off    +19.8      0         +2.0    --        0      6,166.0     PASS: 29 checks; --record
 19     8be5f87      padang_mme  sign-off    +19.8      0         +2.0    --        0      6,166.0     PASS: 30 checks; record
+20     3aaf3de      mme_slice   sign-off    +39.4      0         +2.2    --        0      4,488.2     PASS: 28 checks; clean checkout
+20     3aaf3de      padang_mme  placement   +64.3      0         --      --        --     5,716.2     clean checkout; slice derate
+20     3aaf3de      padang_mme  clock tree  +2.8       0         +8.0    --        --     6,141.9     1,703 hold cells
+20     3aaf3de      padang_mme  route       +30.1      0         +9.6    0         0      6,173.1     11 passes; 258 hold
+20     3aaf3de      padang_mme  ECO         +18.9      0         +0.8    --        0      6,173.1     setup round: 1 swap
+20     3aaf3de      padang_mme  sign-off    +21.6      0         +3.0    --        0      6,173.1     PASS: 30 checks; one make
 =====  ===========  ==========  ==========  =========  ========  ======  ========  =====  ==========  ===============================
 
 The stage groute is the global route with its repair, and its DRC column
 counts the detailed router's violations after its last pass; in a sign-off row it counts the routing and drc markers (18 and 12). The top's
 overflow column is its global route's (run 03); the slice's placement rows
 give the global placer's final overflow figure. Runs 04 (testbench, mutants and
-early sign-off), 05 (idle power), 13 (hold buffers), 15 and 17 (hand-off views)
+early sign-off), 05 (idle power), 13 (hold buffers), 15, 17 and 21 (hand-off views)
 have no stage figures and are recorded in their own files. A commit of (tree) marks a run on a working tree that was
 changed before the next commit; its record says what changed.
