@@ -12,9 +12,9 @@ S1 to S3, and the plan was changed for each. Later work that changes the archite
 in the same way, and section 4 lists the change made after the first synthesis.
 
 The last column names the run or test that covers each finding. Every item named there ran in
-the signing run (``runs/19_signing_run.rst``), in which both levels end SIGNOFF PASS. That run
-started from a clean checkout of commit ed870d1 with an empty ``build/``, and its top's ECO round,
-GDS, both sign-off runs and the project checks were redone at 8be5f87 in the same build. The bench runs are the twelve runs of the top-level
+the signing run (``runs/20_signing_run.rst``), in which both levels end SIGNOFF PASS and every
+project check passes. That run is one ``make signoff`` from a clean checkout of commit 3aaf3de
+with an empty ``build/``. The bench runs are the twelve runs of the top-level
 testbench (``tb/padang_mme_tb.sv``): ``test=workload``, ``test=idle``, ``test=depth``,
 ``test=outliers``, ``test=stalls`` with seeds 1 and 2, ``test=core_reset``, ``test=reg_reset``,
 ``test=sleep``, ``test=rail_drop``, ``test=credit`` and ``test=precision``. In the signing run all
@@ -96,7 +96,7 @@ The findings of the first review are listed below.
        placement against the workload's power (``runs/05_idle_power.rst``): 2.54% of full load at
        TT with the clock tree estimated; again with the slice's built tree and the top's tree
        estimated (``tests/power``, commit ac88132): 1.60%. In the signing run, with both levels'
-       trees built, on the final databases (``make idle-power``): 2.03% of full load at TT.
+       trees built, on the final databases (``make idle-power``): 2.02% of full load at TT.
    * - D6
      - A PE row gated by its entering valid stops while the row's later PEs still hold the tile's
        last beats, so channels 1 to 7 lose their last beat in every tile. If the skew registers
@@ -157,7 +157,7 @@ The findings of the first review are listed below.
        sized by a per-rail calculation (specification, section 10.6). The drop limit is split as
        0.3% for the slice grid and 2.1% for the top grid.
      - Sign-off ``ir`` at both levels in the signing run: the slice reads 0.254% on VSS and 0.236% on VDD_SW against its 0.3%
-       share, the top 0.994% on VDD, 1.228% on VSS and 0.508% on VDD_SW against 2.1%. The top's grid is one piece per supply and feeds
+       share, the top 0.950% on VDD, 1.158% on VSS and 0.508% on VDD_SW against 2.1%. The top's grid is one piece per supply and feeds
        sign-off at every M9 strap under each bump (``signoff/padang_mme.power.toml``). Run 11's
        top had read 3.99% on VDD and 2.26% on VSS, which the channel rows within 20 um of the
        spine and the VSS crossings of the spine on M9 cured (``runs/12_top_routed_again.rst``).
@@ -172,7 +172,7 @@ The findings of the first review are listed below.
        from the top's cell area (39.96 um).
      - The top's global route at the first placement (``runs/03_both_levels_placed.rst``): no
        overflow on M2 to M7, 26.8% of the tracks used, so the 36.18 um spine stood. The signing
-       run's global route with the 39.96 um spine: no overflow, 23.0% of the resources used, and sign-off's ``routing`` and
+       run's global route with the 39.96 um spine: no overflow, 22.2% of the resources used, and sign-off's ``routing`` and
        ``drc`` find no open, short or violation.
    * - D12
      - The result path, distribution, port registers, clamps, register file and port buffers come

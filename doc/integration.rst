@@ -10,15 +10,10 @@ partitions placed inside it. The chip instantiates the top level only, and the s
 with it so that the top can be timed or rebuilt from its parts. The design is described in the
 Padang-MME Specification and the ports and registers in the Padang-MME Interface.
 
-The views were last built by ``make handoff`` from the databases of the signing run
-(``runs/19_signing_run.rst``: a clean checkout of commit ed870d1, with the top's ECO round, GDS
-and sign-off redone at 8be5f87), in which both levels end SIGNOFF PASS, and read back by
-``make integration-check``: 758 of 797 port bits timed, worst setup +61.1 ps at SS, worst hold
-+51.3 ps at FF. The other measured figures below are from the earlier signing run on commit
-9cac833 (``runs/16_signing_run.rst``, views in ``runs/17_handoff.rst``) and were not measured
-again on the new views, except where a figure names run 19. The outline, pins, bumps, supplies,
-domains, clocks, budgets and scan chains are unchanged between the two runs; the top's clock
-tree and hold cells have changed.
+The views of release 1.0 were built by ``make handoff`` (``runs/21_handoff.rst``) from the
+databases of the signing run (``runs/20_signing_run.rst``: one ``make signoff`` from a clean
+checkout of commit 3aaf3de), in which both levels end SIGNOFF PASS and every project check
+passes. Every measured figure below comes from those two runs unless it names another.
 
 ``make handoff`` runs after ``make signoff`` and writes the views under ``build/handoff/``, as
 listed below.
@@ -45,10 +40,10 @@ only in their Liberty and the derates of section 6.1.
 
 ``make integration-check`` reads ``lef/padang_mme.lef`` and the top's Liberty back into a small
 wrapper that instantiates the block, and times the block's ports against the budgets of section
-4.2 at SS and FF. On the signing run's views it timed 758 of the 797 port bits, with the worst
-setup slack +18.2 ps at SS (``act_ready``) and the worst hold slack +44.5 ps at FF
-(``cfg_addr[1]``). The 37 others have no timed path in func mode, for the reasons that the check
-lists. ``lib/padang_mme_{ss,tt,ff}_arrival.csv`` beside each Liberty view gives the
+4.2 at SS and FF. On the release views it timed 758 of the 797 port bits, with the worst
+setup slack +63.3 ps at SS (``outlier_valid``) and the worst hold slack +40.9 ps at FF
+(``result_data[45]``). The 37 others have no timed path in func mode, for the reasons that the check
+lists. The check's wrapper derates the block's arcs early (section 6.1), as a chip should. ``lib/padang_mme_{ss,tt,ff}_arrival.csv`` beside each Liberty view gives the
 mean clock arrival at the top's registers behind each clock pin, which the budgets count from
 (section 4.1).
 
@@ -78,8 +73,8 @@ row of slices (``u_slice_0`` to ``u_slice_3``, R0) stands at y = 158.760 um and 
 
 The block has 797 signal pins, all on the die edge, and none on the north edge. They were read
 from the routed top of run 12 with an OpenROAD session. The signing run rebuilt the same floorplan
-and pins, and sign-off's LVS found every port's label on its pin and are summarized below by edge, layer
-and bus. Positions are pin centres, along the edge.
+and pins (the project's floorplan check found 0 of 797 ports off their side), and sign-off's LVS
+found every port's label on its pin. They are summarized below by edge, layer and bus. Positions are pin centres, along the edge.
 
 =======  =====  ======  ====================  ============================================================
 edge     layer  pitch   span (um)             ports
@@ -133,14 +128,14 @@ The currents are that power divided by 0.70 V.
 ============  ============  =====  ===========  ========  ========  ===============================
 net           domain        bumps  feed points  power     current   static drop       
 ============  ============  =====  ===========  ========  ========  ===============================
-``VDD``       ``PD_TOP``    3      11           14.3 mW   20.4 mA   1.02% in the top's grid 
+``VDD``       ``PD_TOP``    3      11           13.7 mW   19.6 mA   0.950% in the top's grid
 ``VDD_SW``    ``PD_SLICE``  10     38           74.5 mW   106.4 mA  0.508% in the top's grid,
                                                                     0.236% in the slice's
-``VSS``       shared        12     46                     126.8 mA  1.253% in the top's grid,
+``VSS``       shared        12     46                     126.0 mA  1.158% in the top's grid,
                                                                     0.254% in the slice's
 ============  ============  =====  ===========  ========  ========  ===============================
 
-The top's power of 88.81 mW counts each slice at the 9.31 mW of the slice's own run. The limits are
+The top's power of 88.22 mW counts each slice at the 9.31 mW of the slice's own run. The limits are
 2.1% for the top's grid and 0.3% for the slice's, the shares of 3% at 1.25 times the peak
 workload's power (Padang-MME Specification, section 10.6). The drops count from the M9 feed
 points, so the bumps, the package and the board are the chip's to budget.
@@ -156,7 +151,7 @@ layer       use
 ==========  ======================================================================================
 M1          cell rails, no signal wire
 M2 to M6    signals of both levels (the top's clock from M4), and the power grid on M5 and M6
-M7          top signals in the spine, in the channels and over the slices (1,446 um of signal wire), and power straps landing on every slice M6 power pin
+M7          top signals in the spine, in the channels and over the slices (66 um of signal wire), and power straps landing on every slice M6 power pin
 M8, M9      the power mesh over the whole area, 1.6 um straps, ``VDD_SW`` and ``VSS`` over the
             slices and ``VDD`` and ``VSS`` over the spine
 V9, Pad     not used
@@ -250,19 +245,20 @@ Case analysis holds ``scan_en`` at 0 in func and slices_off and at 1 in shift. I
 also holds the clamps closed. The mean clock arrival at the top's registers, the reference of every
 port budget, is listed below as sign-off measured it, from the clock source through the BUFx2
 that the specification puts at every input port. The hand-off's arrival files count from the
-clock pin itself, without that driver, as the chip sees the block (``runs/17_handoff.rst``).
+clock pin itself, without that driver, as the chip sees the block: ``clk`` 374.4, 285.2 and
+237.0 ps and ``reg_clk`` 200.3, 160.2 and 139.2 ps at SS, TT and FF (``runs/21_handoff.rst``).
 
 ===========  ========  ========  ========
 clock        SS        TT        FF
 ===========  ========  ========  ========
-``clk``      403.2 ps  307.3 ps  255.7 ps
-``reg_clk``  245.0 ps  182.5 ps  151.4 ps
+``clk``      388.2 ps  294.4 ps  243.5 ps
+``reg_clk``  249.2 ps  186.5 ps  155.3 ps
 ===========  ========  ========  ========
 
 A chip clock tree that brings its own port registers to the same arrival sees the budgets of
-section 4.2 unchanged. The top's port registers lay within 34.7 ps of the mean at SS and 24.9 ps
+section 4.2 unchanged. The top's port registers lay within 24.5 ps of the mean at SS and 20.9 ps
 at FF. Against the 100 ps skew limit across the hierarchy, flat timing of both final netlists
-found a clock spread of 75.2 ps at SS and 59.9 ps at FF (signing run).
+found a clock spread of 93.3 ps at SS and 67.1 ps at FF.
 
 4.2 Port budgets
 ----------------
@@ -342,16 +338,16 @@ one clock and no lockup latch.
 
 Shift runs at 100 MHz on both clocks with ``scan_en`` high, which also opens every clock gate,
 the slices' included. The slices must be powered. The longest chain, core 0, needs 2,754 shift
-cycles, or 27.54 us a load. In the signing run the top's shift mode met setup by 352.1 ps at SS and hold by
-3.9 ps at FF, and the project's shift simulation passed through all 17 top chains and both slice
+cycles, or 27.54 us a load. In the signing run the top's shift mode met setup by 353.1 ps at SS and hold by
+3.0 ps at FF, and the project's shift simulation passed through all 17 top chains and both slice
 chains.
 
 Sign-off times no change of ``scan_en``, because every signed mode holds it constant. The flow's
 own mode repairs hold from it and leaves its setup untimed. ``make scan-enable`` reports the tree
-at SS on sign-off's extraction (``runs/17_handoff.rst``). From the top's pin, ``scan_en`` reaches the
-last scan flop 4.1 ns later, through a chain of fanout buffers, and must change at least 3.84 ns
+at SS on sign-off's extraction (``runs/21_handoff.rst``). From the top's pin, ``scan_en`` reaches the
+last scan flop 4.24 ns later, through a chain of fanout buffers, and must change at least 3.99 ns
 before the ``clk`` edge that is to see it, setup and clock latency counted. A tester that drives it
-2.5 ns after a shift edge at 100 MHz leaves 7.5 ns. In the slice alone the tree takes 734 ps.
+2.5 ns after a shift edge at 100 MHz leaves 7.5 ns. In the slice alone the tree takes 734.5 ps.
 
 
 6 Corners, estimates and open items
@@ -378,17 +374,31 @@ signing run are given below in ps.
 =====================  ========  =======  ========  =======  ========  =======
 level and mode         SS setup  SS hold  TT setup  TT hold  FF setup  FF hold
 =====================  ========  =======  ========  =======  ========  =======
-top, func              9.9       16.8     160.6     10.7     231.3     3.9
-top, shift             352.1     16.8     559.2     10.7     671.1     3.9
-top, slices_off        10.4      16.6     160.1     9.8      231.8     3.9
-slice, func            38.8      30.4     79.5      15.3     103.1     2.1
-slice, shift           4,505.4   30.4     4,546.2   15.3     4,569.8   2.1
+top, func              21.8      20.4     165.4     14.2     231.8     3.0
+top, shift             353.1     20.4     563.1     14.2     675.9     3.0
+top, slices_off        21.6      19.8     166.4     14.8     232.1     3.0
+slice, func            39.4      29.5     79.4      15.2     103.3     2.2
+slice, shift           4,506.1   29.5     4,546.1   15.2     4,569.9   2.2
 =====================  ========  =======  ========  =======  ========  =======
 
-Flat timing of both final netlists with their sign-off parasitics gave +22.6 ps of setup at SS. It
-misses hold by 2.3 ps at FF in func, 3.6 ps in shift and 0.1 ps at SS, on ten entry registers of
-``u_operand_input/u_weight_buffer`` behind ``weight_data``, which sign-off passes with at least
-3.9 ps (section 6.3).
+The top is timed with the slices as their Liberty views. OpenSTA's ``write_timing_model``
+writes one clock-to-output arc per output, from the late analysis, so a view gives the late
+arrival for hold as well. The slice timed alone without derates gives an early arrival of at
+least 0.9183 of the late one at SS, 0.9351 at TT and 0.9451 at FF (``make view-arcs``). The top's
+SDC therefore derates the slices' cell arcs early by 0.870, 0.885 and 0.895, 0.95 times those
+figures rounded down, in place of the 5% OCV; the late derate stays 1.05.
+
+The top's own views are made the same way. On the final database the engine's early arrival at
+its outputs is at least 0.889 of the late one at SS and 0.897 at FF (``weight_ready``; median
+0.945 and 0.966). A chip that times the block for hold from ``lib/padang_mme_*.lib`` should derate
+the block's arcs early by at most 0.95 times those figures; the integration check's wrapper uses
+0.840 at SS and 0.845 at FF (``tests/integration/chip.sdc``).
+
+Flat timing of both final netlists with their sign-off parasitics, one session a mode and corner,
+cross-checks the views: setup +26.9 ps at SS and hold +3.0 ps at FF in func, +353.1 ps and +3.0 ps
+in shift, and +21.6 ps and +3.0 ps in slices_off. Its worst hold path is sign-off's,
+``u_result_path/skid_data[119]/SI``, and the worst path across the slice edge at FF has +5.96 ps
+(``u_slice_3/u_slice_output/row[54]`` to ``u_result_path/g_row[3].row[54]``).
 
 6.2 Estimates and omissions
 ---------------------------
@@ -399,6 +409,9 @@ These figures rest on estimates or leave something out:
 * Sign-off times the top with the slices as their Liberty models, which the flow wrote from the
   slice's own extraction. Sign-off does not compare those models with the slice layout. Flat
   timing (section 6.1) is the project's cross-check.
+* The views' clock-to-output arcs are late arrivals only. The early derates of section 6.1 are
+  single factors measured on the final databases: the slice's by ``make view-arcs``, the
+  engine's by a session that is not committed (``runs/21_handoff.rst``).
 * Power comes from the workload run's simulated activity at TT, and every slice copy counts at
   the power of ``u_slice_0``.
 * The IR drop is static, at the workload's power, fed at modelled pads. It leaves out the bumps,
@@ -407,19 +420,16 @@ These figures rest on estimates or leave something out:
 6.3 Pending
 -----------
 
-No sign-off item is pending: both levels end SIGNOFF PASS in the signing run (run 19). The
-project's flat timing of both final netlists fails in that run: hold misses by up to 2.2 ps at FF on
-seven ``u_result_path/g_row[3].row`` registers fed from slice 3, and its shift-mode setup figure at
-SS reads -3311.5 ps against +350.6 ps on its own path report (``runs/19_signing_run.rst``). The
-release waits for it.
+No sign-off item or project check is pending: both levels end SIGNOFF PASS in the signing run,
+and every project check of the same run passes. Hold is thin at FF: +3.0 ps on the top and
++2.2 ps on the slice, inside the 8 ps of hold uncertainty. The slices' early derate at the top is
+measured on the slice's final database, so a new slice layout needs ``make view-arcs`` again.
 
 6.4 Not run
 -----------
 
 The following has not been run:
 
-* A whole ``make signoff`` of commit 8be5f87 in one go from an empty ``build/``. The signing
-  run's stages up to the top's route came from a clean checkout of ed870d1, whose stage inputs
-  are the same.
 * Shift-mode timing from the views. The Liberty views are written in func mode only.
+* A chip-level tool other than OpenSTA reading the views.
 * Dynamic IR drop, electromigration and the block's behaviour with ``VDD_SW`` off.

@@ -19,35 +19,36 @@ the notes for chip integration are `doc/integration.rst`.
 
 ## Status
 
-Both levels end **SIGNOFF PASS** in the signing run (runs/19): the slice
-with 28 checks passed and the top with 30, the lock and record checks
-among them at both, and no sign-off item is pending. The design is not yet closed: the
-project's flat timing of both final netlists misses hold by up to 2.2 ps
-at FF on seven `u_result_path/g_row[3].row` registers fed from slice 3,
-paths that sign-off, timing the slices by their Liberty views, passes;
-and its shift-mode setup figure at SS reads -3311.5 ps, against +350.6 ps
-on its own worst path report (runs/19). Every other project check passes,
-and the hand-off views were rebuilt and read back.
+Release 1.0 (tag `v1.0`). Both levels end **SIGNOFF PASS** in the signing
+run (runs/20), one `make signoff` from a clean checkout of commit 3aaf3de
+with an empty `build/`: the slice with 28 checks passed and the top with
+30, the lock and record checks among them, and no sign-off item is
+pending. Every project check of the same command passes: floorplan at
+both levels, SLVT share, idle power, scan shift through every chain, the
+four-state reset and isolation runs, and flat timing and skew across the
+hierarchy. The hand-off views were built from that run's databases and
+read back into a chip shell (runs/21).
 
-Run 18's top had stalled in detailed routing at the spine's west end. The
-cause was the hold buffers there: 1,710 BUFx2 within 18 um of the west
-edge, filling 95% of its rows. The top's hold repair now uses the kit's
-delay cells (commit ed870d1): the tree stage adds 1,703 hold cells instead
-of 3,030 to 3,500, and the route reached 0 violations in 7 passes. The
-flow's 10 ps hold margin on the clk inputs came back with it and mended
-run 16's `weight_data` miss. The first sign-off of that clean run missed
-setup by 8.1 ps on `result_ready` through a route-stage delay cell on a
-long wire, which the ECO round's new setup round by flavour (commit
-8be5f87) mends.
+Run 19's flat timing had missed hold by 2.2 ps at FF on registers fed from
+slice 3, which sign-off passed. The cause: the slices' Liberty views,
+written by OpenSTA's `write_timing_model`, carry one clock-to-output arc
+per output, the late arrival, so the top read the slices' outputs 8 to
+10 ps late for hold. The top's SDC now derates the slices' arcs early by
+0.895 at FF, 0.885 at TT and 0.870 at SS (commit 3aaf3de), 0.95 times the
+smallest ratio of early to late arrival of the slice timed alone, which
+`make view-arcs` measures. Flat timing also times one mode a session now
+(commit 1b85d9d), since a three-mode OpenSTA session gave a false shift
+setup figure.
 
 Timing is at SS (0.63 V, 100 C) for setup and FF (0.77 V, 0 C) for hold,
 with 5% OCV and 32 ps and 8 ps of uncertainty. The RTL is frozen at the
 content of `rtl/` on commit 22810e0.
 
-Every figure below comes from the signing run (runs/19): a clean checkout
-of commit ed870d1 built every stage from an empty `build/`, and the top's
-ECO round, GDS, sign-off runs and project checks were redone in the same
-build at commit 8be5f87. The flow has not changed since 8be5f87.
+Every figure below comes from the signing run (runs/20) of commit 3aaf3de,
+in one `make -j3 signoff THREADS=6` from 08:33 to 11:27 UTC. The later
+commits up to the release change no design, constraint or flow file: they
+add the `view-arcs` targets, the integration check's early derate and the
+records.
 
 | target | limit | measured | check | state |
 |---|---|---|---|---|
@@ -56,78 +57,70 @@ build at commit 8be5f87. The flow has not changed since 8be5f87.
 | slice clock-pin slew, port registers | 60 ps at TT; within 53.3 ps | 39.6 ps; within 23.9 ps | `clocks` | met |
 | slice IR drop | 0.3% | 0.254% (VSS), 0.236% (VDD) | `ir` | met |
 | slice outline | at most 7,400 um2 | 7,323.1 um2 (62.208 x 117.720 um) | `goals` | met |
-| top sign-off | SIGNOFF PASS | PASS, 30 checks, the record renewed and then compared | `signoff` | met |
-| top setup and hold | slack at least 0 | setup +19.8 ps, hold +2.0 ps, every mode | `slack` | met |
-| top port registers | within 53.3 ps of the mean | 24.5 ps at SS, 19.1 ps at FF | `clocks` | met |
-| top clock-pin slew | at most 60 ps at TT | 50.1 ps, 0 of 6,043 pins over | `clocks` | met |
-| top slew and capacitance | 320 ps, 23.04 fF | 303.7 ps at SS; 21.22 fF | `electrical` | met |
+| top sign-off | SIGNOFF PASS | PASS, 30 checks, the record compared | `signoff` | met |
+| top setup and hold | slack at least 0 | setup +21.6 ps, hold +3.0 ps, every mode | `slack` | met |
+| top port registers | within 53.3 ps of the mean | 24.5 ps at SS, 20.9 ps at FF | `clocks` | met |
+| top clock-pin slew | at most 60 ps at TT | 49.7 ps, 0 of 6,043 pins over | `clocks` | met |
+| top slew and capacitance | 320 ps, 23.04 fF | 304.6 ps at SS; 21.22 fF | `electrical` | met |
 | top routing, DRC and LVS | no marker, no open or short | none | `routing`, `drc`, `lvs` | met |
-| top IR drop | 2.1% | VDD 0.950%, VSS 1.159%, VDD_SW 0.508% | `ir` | met |
+| top IR drop | 2.1% | VDD 0.950%, VSS 1.158%, VDD_SW 0.508% | `ir` | met |
 | throughput at K = 1,024 | at least 382.5 MACs per cycle | 382.51 | `goals` | met |
 | top outline | at most 77,400 um2 | 76,620 um2 (276.048 x 277.560 um) | `goals` | met |
 | top cells | at most 46,500 as synthesized | 35,673 without buffers and ties (37,450 synthesized) | `size` | met; above the plan's 15,500 |
 | gate simulation, mutants, coverage | pass | gatesim 24 of 24 at each level; mutants 27/30 and 19/20 (top), 29/30 and 18/20 (slice); lines and branches 100% | `gatesim`, `mutants`, `coverage` | met |
-| flat skew across the hierarchy | at most 100 ps | 92.7 ps at SS, 66.8 ps at FF | tests/timing | met |
-| flat timing across the hierarchy | slack at least 0 | func: setup +25.6 ps at SS, hold -2.2 ps at FF; shift: hold -2.2 ps at FF, setup -3311.5 ps at SS as computed (+350.6 ps on its path report) | tests/timing | open |
-| SLVT share | at most 32% of cells | slice 26.10%, top 2.54%, engine 22.62% | tests/vt | met |
+| flat timing across the hierarchy | slack at least 0 | func: setup +26.9 ps at SS, hold +3.0 ps at FF; shift: +353.1 ps, +3.0 ps; slices_off: +21.6 ps, +3.0 ps | tests/timing | met |
+| flat skew across the hierarchy | at most 100 ps | 93.3 ps at SS, 67.1 ps at FF | tests/timing | met |
+| SLVT share | at most 32% of cells | slice 26.10%, top 2.53%, engine 22.62% | tests/vt | met |
 | idle power (D5) | at most 15% of full load | 2.02% at TT, both trees built | tests/power | met |
 | scan shift, every chain | pass | 2 slice and 17 top chains | tests/scan | met |
 | no control output unknown after reset | pass | pass | tests/gate | met |
 | isolation proof (D8) | no X past the clamps, tile matches | pass, 48 of 48 rows after the cold start and the wake | tests/gate | met |
 | floorplan, both levels | utilization, keep-outs, pins, chains, layers | pass; slice 58.1% placed, channels 8.208 um | tests/check_floorplan.tcl | met |
+| slices' early derate at the top | at most 0.95 of early/late alone | 0.870/0.9183 SS, 0.885/0.9351 TT, 0.895/0.9451 FF | `make view-arcs` | met |
+| hand-off read back | ports timed against budgets | 758 of 797 bits; setup +63.3 ps at SS, hold +40.9 ps at FF (runs/21) | `make integration-check` | met |
 
-Known weaknesses, listed with their runs:
+Nothing is open against the specification's targets. Known weaknesses,
+listed with their runs:
 
-- Flat timing misses hold on seven `u_result_path/g_row[3].row` registers
-  fed from `u_slice_3/u_slice_output/row`: -2.2 ps at FF in func and
-  shift (runs/19). After extraction the slices' registers stand 1.9 ps
-  before the top's mean at FF and 9.0 ps before it at SS, where the tree
-  stage's estimates put them 6.2 to 7.2 ps and 0.7 to 1.8 ps after it;
-  that shift takes the same from every path that a slice launches into
-  the top, and fits run 16's miss too. Which top clock nets the extraction
-  slows was not traced; the fix belongs in the tree stage's balance of the
-  slice gates, or in an ECO that re-balances them on the extraction.
-- Flat timing's shift-mode setup figure at SS is -3311.5 ps, while its own
-  report of the worst shift setup paths in the same session, and a session
-  with the shift mode alone, give +350.6 ps (runs/19). The figure comes
-  from `sta::worst_slack_scene` with three modes defined; the cause was not
-  traced, and the check's failure stands.
-- Hold is thin: +2.0 ps on the top and +2.2 ps on the slice at FF, inside
-  the 8 ps of uncertainty (runs/19). The top's worst hold path is
-  `u_operand_distribution/g_copy[3].copy_common[12]` to
-  `u_outlier_dot/u_unit_a/magnitude[68]/SI`, a scan link; the slice's is
+- Hold is thin: +3.0 ps on the top and +2.2 ps on the slice at FF, inside
+  the 8 ps of uncertainty (runs/20). The top's worst hold path is
+  `u_outlier_dot/u_unit_a/partial_save[21]` to
+  `u_result_path/skid_data[119]/SI`, a scan link; the slice's is
   `u_dequant_lane/stage_five_partial[8]` to
-  `u_partial_buffer/read_pointer[1]/SI`.
-- The signing run is not one `make signoff` in one go. The clean checkout
-  of ed870d1 built every stage; its top sign-off failed setup by 8.1 ps
-  on one path, and the ECO round's new setup round (8be5f87), the top's
-  GDS and both sign-off runs were redone in the same build. A later
-  `make picture hold-buffers` at another `THREADS` redid the synthesis
-  and the slice's stages up to its tree stage in that build, since the
-  thread count is part of every stage's command; the final databases,
-  GDS and views were not touched, but the project checks then ran with
-  `make -o` on the stage targets, and the slice floorplan check read the
-  slice placement as rebuilt at `THREADS` = 6 (runs/19). Every `make` in
-  one build must use one `THREADS`.
+  `u_partial_buffer/read_pointer[1]/SI`. Flat timing reads +3.0 ps and
+  +4.2 ps on the same paths, and +5.96 ps at the slice edge.
+- The slices' early derate at the top is a figure measured on the slice's
+  final database: a new slice layout needs `make view-arcs` again, and
+  `make signoff` does not run it. The derate is a single factor on the
+  whole arc, while the gap between early and late arrival is largest on
+  the slowest outputs (runs/20). The chip shell of the integration check
+  carries the same kind of derate for the top's own views, measured on
+  run 19's and run 20's databases (runs/21).
+- The signing run's build was later touched by one `make` at another
+  `THREADS`, which redid both syntheses and the slice's floorplan and
+  scan stages before it was stopped. Redone at `THREADS` = 6, they came
+  out byte for byte the same, as the next stages' stamps showed, and no
+  later stage was touched (runs/20). Every `make` in one build must use
+  one `THREADS`.
 - The route stage's hold repair at the top may put a delay cell on a long
-  wire: `u_result_path/hold8759` drove 8.95 fF at 165 ps of slew and cost
-  the `result_ready` path 9.7 ps of setup at SS, which only the ECO
-  round's fresh extraction showed; the ECO's setup round mended it by
-  flavour (runs/19).
-- On the replaced machine, the same stage inputs gave slightly different
-  results from run 16's: slice sign-off setup +39.4 ps and hold +2.2 ps
-  (run 16: +38.8 and +2.1), and top placement setup +64.3 ps (+71.4 ps).
-  Results repeat at a fixed thread count on one machine (runs 18 and 19
-  agree), not across machines; the cause was not traced.
+  wire: `u_result_path/hold8759` costs the `result_ready` path 8 ps of
+  setup at SS, which only the ECO round's fresh extraction shows; the
+  ECO's setup round mends it by flavour, in runs 19 and 20 alike.
+- On a replaced machine, the same stage inputs gave slightly different
+  results from run 16's (runs/19). Results repeat at a fixed thread count
+  on one machine (runs 18, 19 and 20 agree), not across machines; the
+  cause was not traced.
 - The top's west end, where the operand and outlier ports enter, is the
   layout's tightest corner: after the tree stage the top's cells fill 91%
   of the rows within 18 um of the west edge (runs/19), against 95% with
-  BUFx2 hold buffers, where detailed routing stalled (runs/18).
+  BUFx2 hold buffers, where detailed routing stalled (runs/18). Run 20's
+  detailed route took 11 passes there, against 7 in run 19.
 - Most hold cells are needed by the port budgets' 0 ps minimum delay and
-  by clock skew between neighbouring scan flops: of the top's 1,894 (all
-  HB4xp67), 769 are on port paths, 925 on scan links and 199 on functional
-  paths (`make hold-buffers`, runs/19). A chain order that keeps each
-  gate's registers together could remove part of the scan ones (runs/13).
+  by clock skew between neighbouring scan flops: of the top's 1,963 (all
+  HB4xp67), 769 are on port paths, 927 on scan links, 197 on functional
+  paths and 70 on paths from a slice's outputs (`make hold-buffers`,
+  runs/20). A chain order that keeps each gate's registers together could
+  remove part of the scan ones (runs/13).
 - Mutants that survive the testbench: at the top, a slice clock gate's
   activity term, a PE row gate's enable and one isolation clamp, each held
   at 1, and the `~credit` term of a slice's busy flag held at 0; in the
@@ -144,20 +137,29 @@ Known weaknesses, listed with their runs:
   every cycle. This is evidence, not a proof.
 - The top's `scan_en` tree is a chain of fanout buffers (35 in runs/17) that
   `repair_design` built under the flow's fanout limit of 24, and takes
-  4.2 ns at SS (`make scan-enable`, runs/19). It fits the 100 MHz shift, but a
+  4.2 ns at SS (`make scan-enable`, runs/20). It fits the 100 MHz shift, but a
   balanced tree would be far shorter.
 - The ECO round's flavour recovery still times the route's SPEF, which
-  loses the five root delay nets' wires and read +19.1 ps of setup where a
-  fresh extraction reads -9.7 ps (runs/19); only its hold and setup rounds
-  time a fresh extraction.
+  loses the five root delay nets' wires; only its hold and setup rounds
+  time a fresh extraction (runs/19, runs/20).
+- The Liberty views of both levels are func-mode only, and no chip-level
+  tool other than OpenSTA has read them (runs/21).
 
 ## Release
 
-No release is made yet. Release 1.0 waits for the project's flat timing to
-pass as well. The hand-off views were built from the signing run's
-databases with `make handoff` and read back by `make integration-check`
-(runs/19: 758 of 797 port bits timed, worst setup +61.1 ps at SS, worst
-hold +51.3 ps at FF), so that chip integration can start on them.
+Release 1.0 is the commit tagged `v1.0`. Its figures come from the signing
+run (runs/20) of commit 3aaf3de, whose design, constraint and flow files
+the release commit carries unchanged, and from the hand-off build of the
+same databases (runs/21). To build the hand-off from a clean checkout:
+
+    make signoff THREADS=6
+    make handoff THREADS=6
+    make integration-check THREADS=6
+    make view-arcs THREADS=6
+
+`make handoff` writes GDS, netlists, UPF, SPEF, SDC by mode and LEF and
+Liberty by corner under `build/handoff/`, with `MANIFEST.csv`; none of it
+is committed. `doc/integration.rst` is the guide for chip integration.
 
 ## Tools
 
@@ -188,6 +190,7 @@ counts as signed off.
 | `make hold-buffers` | the census of hold buffers by class and unit at FF, from the final databases |
 | `make scan-enable` | after `make signoff`, the `scan_en` tree's delay and the lead a tester must leave, at SS, for both levels |
 | `make picture` | the picture of the routed top above, `runs/padang_mme_routed.png` |
+| `make view-arcs` | after `make signoff`, the slice timed alone at each corner without derates: fails when the top's early derate on the slices is above 0.95 of the smallest early to late arrival at a slice output. `make view-arcs-bad` gives it a derate of 0.95, and fails |
 | `make handoff` | after `make signoff`, the hand-off views under `build/handoff/` (GDS, netlists, UPF, SPEF, SDC for each mode, LEF and Liberty for each corner) with `MANIFEST.csv`. It rebuilds no stage and stops if a final file is missing |
 | `make integration-check` | the top's LEF and Liberty read back into a chip shell, with its ports timed against their budgets at SS and FF. `make integration-check-bad` runs it on copies with one port taken out, and fails |
 
