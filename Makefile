@@ -29,7 +29,7 @@ OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
         slice-synth slice-floorplan slice-scan slice-pdn slice-place slice-cts slice-route slice-eco slice-gds slice-views slice-views-placed \
         top-synth top-floorplan top-scan top-pdn top-place top-congestion top-cts top-route top-eco top-gds \
         slice-signoff top-signoff idle-power vt-share check-floorplan-top \
-        scan-shift gate-sim flat-timing hold-buffers scan-enable view-arcs view-arcs-bad picture signoff clean
+        scan-shift gate-sim flat-timing hold-buffers scan-enable view-arcs view-arcs-bad view-arcs-top view-arcs-top-bad picture signoff clean
 
 all: slice-place top-place
 
@@ -306,6 +306,26 @@ view-arcs: slice-eco
 
 view-arcs-bad: slice-eco
 	! { $(call view_arcs,fast,VIEW_ARCS_DERATES="FF 0.95 TT 0.95 SS 0.95",view_arcs_bad); }
+
+# The same for the top's own views against the integration check's chip
+# shell, at SS and FF, on sign-off's extraction, after make signoff; the bad
+# run claims a derate of 0.95 and must fail
+define view_arcs_top
+	mkdir -p $(TOP)/reports/$(4); \
+	  PROJECT_ROOT=$(PROJECT_ROOT) STAGE_CORNERS=$(1) VIEW_ARCS_OUT=$(TOP)/reports/$(4) $(3) \
+	  VIEW_ARCS_LEVEL=padang_mme SLICE_VIEWS=$(PROJECT_ROOT)/$(SLICE)/views \
+	  VIEW_ARCS_DB=$(TOP)/8_eco.odb VIEW_ARCS_SPEF=$(TOP_SPEF)/$(2).spef \
+	  $(OPENROAD) tests/timing/view_arcs.tcl > $(TOP)/reports/$(4)/$(1).log 2>&1; \
+	  status=$$?; grep '^view_arcs' $(TOP)/reports/$(4)/$(1).log || echo "view_arcs padang_mme $(1): FAIL: no verdict"; \
+	  [ $$status -eq 0 ] && grep -q '^view_arcs .*: PASS' $(TOP)/reports/$(4)/$(1).log
+endef
+
+view-arcs-top: top-eco
+	$(call view_arcs_top,slow,SS,,view_arcs)
+	$(call view_arcs_top,fast,FF,,view_arcs)
+
+view-arcs-top-bad: top-eco
+	! { $(call view_arcs_top,fast,FF,VIEW_ARCS_DERATES="FF 0.95 SS 0.95",view_arcs_bad); }
 
 scan-enable: slice-eco top-eco
 	PROJECT_ROOT=$(PROJECT_ROOT) STAGE_DESIGN=mme_slice STAGE_CORNERS=slow \

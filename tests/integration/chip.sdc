@@ -42,10 +42,10 @@ set_timing_derate -late  1.05 -net_delay
 
 # write_timing_model gives each output of the block one clock-to-output arc,
 # the late (max) arrival. Hold needs the early one: timed without derates on
-# the final database of the signing run before this one (runs/20), the early
-# arrival at the engine's outputs is at least 0.894 of the late one at FF and
-# 0.886 at SS (weight_ready). The block's early derate is 0.95 times that,
-# rounded down.
+# the signing run's final database (runs/21), the early arrival at the
+# engine's outputs is at least 0.897 of the late one at FF and 0.889 at SS
+# (weight_ready). The block's early derate is 0.95 times that, rounded down;
+# make view-arcs-top checks it against the final database.
 set engine_early_derate [dict get {ss 0.840 ff 0.845} $::env(INTEGRATION_CORNER)]
 set_timing_derate -early $engine_early_derate -cell_delay [get_cells u_engine]
 

@@ -1,51 +1,114 @@
 # ============================================================================
 # view_arcs.tcl
-# Early against late arrival at the slice's outputs, for the top's derate
+# Early against late arrival at a level's outputs, for its views' derate
 # ============================================================================
 
-# The slice's timing views carry one clock-to-output arc per output, the late
-# arrival of the slice alone (write_timing_model). The top's SDC gives the
-# slices an early cell derate in its place. This session times the slice
-# alone at one corner without derates, finds the smallest ratio of early to
-# late arrival over its outputs, and fails when the top's derate for that
-# corner is above 0.95 times it, the top's own early OCV.
+# A level's timing views carry one clock-to-output arc per output, the late
+# arrival of the level alone (write_timing_model). Whoever reads the views
+# gives them an early cell derate in its place: the top's SDC for the
+# slices, the integration check's chip shell for the engine. This session
+# times the level alone at one corner without derates, finds the smallest
+# ratio of early to late arrival over its outputs, and fails when that
+# corner's derate is above 0.95 times it, the reader's own early OCV.
+#
+# VIEW_ARCS_LEVEL is mme_slice (the default) or padang_mme. The slice is
+# read as its views are written (flow/scripts/slice_views.tcl); the top as
+# its hand-off views are (flow/scripts/handoff_model.tcl), on sign-off's
+# extraction, without a driving cell on the clock pins.
 
 source $::env(PROJECT_ROOT)/flow/scripts/load.tcl
 
 set corner $::env(STAGE_CORNERS)
 set tag    [dict get {slow SS fast FF typical TT} $corner]
 set out    $::env(VIEW_ARCS_OUT)
+set level  mme_slice
+if {[info exists ::env(VIEW_ARCS_LEVEL)]} {
+  set level $::env(VIEW_ARCS_LEVEL)
+}
 
 proc verdict {text} {
-  puts "view_arcs $::tag: $text"
+  if {$::level eq "mme_slice"} {
+    puts "view_arcs $::tag: $text"
+  } else {
+    puts "view_arcs $::level $::tag: $text"
+  }
+}
+
+proc read_text {path} {
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  return $text
 }
 
 read_db $::env(VIEW_ARCS_DB)
 set ::clock_tree_built 1
-read_sdc $project/constraints/mme_slice.sdc
-read_spef $::env(VIEW_ARCS_SPEF)
+
+if {$level eq "mme_slice"} {
+  read_sdc $project/constraints/mme_slice.sdc
+  read_spef $::env(VIEW_ARCS_SPEF)
+  set reader "the top's derate"
+  set table_source "slice_early_derates in constraints/padang_mme.sdc"
+  if {![regexp -line {^set slice_early_derates \{([^\}]*)\}} \
+          [read_text $project/constraints/padang_mme.sdc] -> derates]} {
+    set derates ""
+  }
+  set key $tag
+} elseif {$level eq "padang_mme"} {
+  source $project/flow/scripts/handoff_common.tcl
+  plain_slash_names
+  read_extracted $::env(VIEW_ARCS_SPEF)
+  # The hand-off's copy of the SDC: data inputs driven, clock pins not
+  set constraints [read_text $project/constraints/padang_mme.sdc]
+  regsub -all -line {^([ \t]*set_driving_cell .*)\[all_inputs\][ \t]*$} $constraints \
+    {\1[all_inputs -no_clocks]} constraints
+  if {[regexp -line {^[ \t]*set_driving_cell .*(\[all_inputs\]|clk).*$} $constraints line]} {
+    verdict "FAIL: a driving cell may still reach a clock port: $line"
+    exit 1
+  }
+  set copy [file tempfile copy_name padang_mme_func.sdc]
+  puts -nonewline $copy $constraints
+  close $copy
+  set ::env(SIGNOFF_MODE) func
+  set ::env(SIGNOFF_CORNER) $tag
+  read_sdc $copy_name
+  file delete $copy_name
+  set reader "the chip shell's derate"
+  set table_source "engine_early_derate in tests/integration/chip.sdc"
+  if {![regexp -line {^set engine_early_derate \[dict get \{([^\}]*)\}} \
+          [read_text $project/tests/integration/chip.sdc] -> derates]} {
+    set derates ""
+  }
+  set key [string tolower $tag]
+} else {
+  verdict "FAIL: unknown level $level"
+  exit 1
+}
+
 foreach kind {-cell_delay -net_delay} {
   set_timing_derate -early 1.0 $kind
   set_timing_derate -late  1.0 $kind
 }
+# The top's SDC derates the slice instances on their own
+if {[info exists ::slice_macros] && [llength $::slice_macros]} {
+  set_timing_derate -early 1.0 -cell_delay $::slice_macros
+  set_timing_derate -late  1.0 -cell_delay $::slice_macros
+}
 
-# The top's derates, as its SDC states them, or a table given for a test
+# The derate table as the reader states it, or a table given for a test
 if {[info exists ::env(VIEW_ARCS_DERATES)]} {
   set derates $::env(VIEW_ARCS_DERATES)
-} else {
-  set handle [open $project/constraints/padang_mme.sdc]
-  set text [read $handle]
-  close $handle
-  if {![regexp -line {^set slice_early_derates \{([^\}]*)\}} $text -> derates]} {
-    verdict "FAIL: no slice_early_derates line in constraints/padang_mme.sdc"
-    exit 1
-  }
+  set key $tag
 }
-if {![dict exists $derates $tag]} {
-  verdict "FAIL: the derate table '$derates' has no $tag"
+if {$derates eq ""} {
+  verdict "FAIL: no $table_source"
   exit 1
 }
-set derate [dict get $derates $tag]
+if {[catch {dict exists $derates $key} known] || !$known} {
+  verdict "FAIL: the derate table '$derates' has no $key"
+  exit 1
+}
+set derate [dict get $derates $key]
 
 # Arrival at every output, early and late, from each side's worst path
 set arrivals {}
@@ -87,8 +150,8 @@ if {$count < 100} {
 }
 lassign $worst ratio port early late
 set bound [expr {0.95 * $ratio}]
-set line [format "%d outputs, smallest early/late %.4f at %s (%.2f against %.2f ps), bound %.4f, the top's derate %.3f" \
-            $count $ratio $port $early $late $bound $derate]
+set line [format "%d outputs, smallest early/late %.4f at %s (%.2f against %.2f ps), bound %.4f, %s %.3f" \
+            $count $ratio $port $early $late $bound $reader $derate]
 if {$derate > $bound} {
   verdict "FAIL: $line"
   exit 1
