@@ -388,11 +388,12 @@ least 0.9183 of the late one at SS, 0.9351 at TT and 0.9451 at FF (``make view-a
 SDC therefore derates the slices' cell arcs early by 0.870, 0.885 and 0.895, 0.95 times those
 figures rounded down, in place of the 5% OCV; the late derate stays 1.05.
 
-The top's own views are made the same way. On the final database the engine's early arrival at
-its outputs is at least 0.889 of the late one at SS and 0.897 at FF (``weight_ready``; median
-0.945 and 0.966). A chip that times the block for hold from ``lib/padang_mme_*.lib`` should derate
-the block's arcs early by at most 0.95 times those figures; the integration check's wrapper uses
-0.840 at SS and 0.845 at FF (``tests/integration/chip.sdc``).
+The top's own views are made the same way. On the final database, read as the views are written,
+the engine's early arrival at its outputs is at least 0.8895 of the late one at SS and 0.8969 at FF
+(``weight_ready``; median 0.947 and 0.967; ``make view-arcs-top``). A chip that times the block for
+hold from ``lib/padang_mme_*.lib`` should derate the block's arcs early by at most 0.95 times
+those figures; the integration check's wrapper uses 0.840 at SS and 0.845 at FF
+(``tests/integration/chip.sdc``).
 
 Flat timing of both final netlists with their sign-off parasitics, one session a mode and corner,
 cross-checks the views: setup +26.9 ps at SS and hold +3.0 ps at FF in func, +353.1 ps and +3.0 ps
@@ -410,8 +411,8 @@ These figures rest on estimates or leave something out:
   slice's own extraction. Sign-off does not compare those models with the slice layout. Flat
   timing (section 6.1) is the project's cross-check.
 * The views' clock-to-output arcs are late arrivals only. The early derates of section 6.1 are
-  single factors measured on the final databases: the slice's by ``make view-arcs``, the
-  engine's by a session that is not committed (``runs/21_handoff.rst``).
+  single factors measured on the final databases by ``make view-arcs`` and
+  ``make view-arcs-top``, which ``make signoff`` does not run.
 * Power comes from the workload run's simulated activity at TT, and every slice copy counts at
   the power of ``u_slice_0``.
 * The IR drop is static, at the workload's power, fed at modelled pads. It leaves out the bumps,
@@ -423,7 +424,8 @@ These figures rest on estimates or leave something out:
 No sign-off item or project check is pending: both levels end SIGNOFF PASS in the signing run,
 and every project check of the same run passes. Hold is thin at FF: +3.0 ps on the top and
 +2.2 ps on the slice, inside the 8 ps of hold uncertainty. The slices' early derate at the top is
-measured on the slice's final database, so a new slice layout needs ``make view-arcs`` again.
+measured on the slice's final database, so a new layout needs ``make view-arcs`` and
+``make view-arcs-top`` again.
 
 6.4 Not run
 -----------

@@ -96,13 +96,22 @@ The 37 bits without a timed path are the same as in runs 15 to 19:
    FAIL integration_check
 
 The views give one clock-to-output arc per output, the late arrival
-(``runs/20_signing_run.rst``). The top's final database, timed with
-sign-off's extraction and without derates (a session of its own, not
-committed), gives the early arrival at the engine's 167 timed outputs as
-at least 0.897 of the late one at FF and 0.889 at SS (``weight_ready``
-at both; median 0.966 and 0.945), against 0.894 and 0.886 on run 19's
-database. The chip shell's derates, 0.845 and 0.840, stand below 0.95
-times those figures (0.852 and 0.844).
+(``runs/20_signing_run.rst``). ``make view-arcs-top`` (commit 9d51a33, in
+the same build at ``THREADS`` = 6, every stage up to date) times the top's
+final database on sign-off's extraction as the hand-off views are written,
+without derates, and compares the smallest ratio of early to late arrival
+at the engine's outputs with the chip shell's derate::
+
+   view_arcs padang_mme SS: PASS: 167 outputs, smallest early/late 0.8895 at weight_ready (695.52 against 781.93 ps), bound 0.8450, the chip shell's derate 0.840
+   view_arcs padang_mme FF: PASS: 167 outputs, smallest early/late 0.8969 at weight_ready (412.36 against 459.78 ps), bound 0.8520, the chip shell's derate 0.845
+
+The medians are 0.947 at SS and 0.967 at FF. A session of the same kind
+on run 19's database, with the clock pins driven (not committed), had
+given 0.886 and 0.894, from which the derates were set.
+``make view-arcs-top-bad``, which claims a derate of 0.95, failed as it
+should::
+
+   view_arcs padang_mme FF: FAIL: 167 outputs, smallest early/late 0.8969 at weight_ready (412.36 against 459.78 ps), bound 0.8520, the chip shell's derate 0.950
 
 Scan enable
 ===========
@@ -126,6 +135,5 @@ Not run
 - The Liberty views are func-mode only, so shift-mode ports are not timed
   from them.
 - No chip-level tool other than OpenSTA read the views.
-- The chip shell's derate is not checked by a make target; it was
-  measured on run 19's and this run's databases by a session that is not
-  committed.
+- ``make view-arcs-top`` does not run at TT, which the chip shell does
+  not time.

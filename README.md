@@ -76,7 +76,8 @@ records.
 | no control output unknown after reset | pass | pass | tests/gate | met |
 | isolation proof (D8) | no X past the clamps, tile matches | pass, 48 of 48 rows after the cold start and the wake | tests/gate | met |
 | floorplan, both levels | utilization, keep-outs, pins, chains, layers | pass; slice 58.1% placed, channels 8.208 um | tests/check_floorplan.tcl | met |
-| slices' early derate at the top | at most 0.95 of early/late alone | 0.870/0.9183 SS, 0.885/0.9351 TT, 0.895/0.9451 FF | `make view-arcs` | met |
+| slices' early derate at the top | at most 0.95 of early/late alone | 0.870/0.9183 SS, 0.885/0.9351 TT, 0.895/0.9451 FF (runs/20) | `make view-arcs` | met |
+| chip shell's early derate on the engine | at most 0.95 of early/late alone | 0.840/0.8895 SS, 0.845/0.8969 FF (runs/21) | `make view-arcs-top` | met |
 | hand-off read back | ports timed against budgets | 758 of 797 bits; setup +63.3 ps at SS, hold +40.9 ps at FF (runs/21) | `make integration-check` | met |
 
 Nothing is open against the specification's targets. Known weaknesses,
@@ -94,8 +95,8 @@ listed with their runs:
   `make signoff` does not run it. The derate is a single factor on the
   whole arc, while the gap between early and late arrival is largest on
   the slowest outputs (runs/20). The chip shell of the integration check
-  carries the same kind of derate for the top's own views, measured on
-  run 19's and run 20's databases (runs/21).
+  carries the same kind of derate for the top's own views, which
+  `make view-arcs-top` checks in the same way (runs/21).
 - The signing run's build was later touched by one `make` at another
   `THREADS`, which redid both syntheses and the slice's floorplan and
   scan stages before it was stopped. Redone at `THREADS` = 6, they came
@@ -155,7 +156,7 @@ same databases (runs/21). To build the hand-off from a clean checkout:
     make signoff THREADS=6
     make handoff THREADS=6
     make integration-check THREADS=6
-    make view-arcs THREADS=6
+    make view-arcs view-arcs-top THREADS=6
 
 `make handoff` writes GDS, netlists, UPF, SPEF, SDC by mode and LEF and
 Liberty by corner under `build/handoff/`, with `MANIFEST.csv`; none of it
@@ -191,6 +192,7 @@ counts as signed off.
 | `make scan-enable` | after `make signoff`, the `scan_en` tree's delay and the lead a tester must leave, at SS, for both levels |
 | `make picture` | the picture of the routed top above, `runs/padang_mme_routed.png` |
 | `make view-arcs` | after `make signoff`, the slice timed alone at each corner without derates: fails when the top's early derate on the slices is above 0.95 of the smallest early to late arrival at a slice output. `make view-arcs-bad` gives it a derate of 0.95, and fails |
+| `make view-arcs-top` | after `make signoff`, the same for the top's own views at SS and FF, against the integration check's chip shell. `make view-arcs-top-bad` gives it 0.95, and fails |
 | `make handoff` | after `make signoff`, the hand-off views under `build/handoff/` (GDS, netlists, UPF, SPEF, SDC for each mode, LEF and Liberty for each corner) with `MANIFEST.csv`. It rebuilds no stage and stops if a final file is missing |
 | `make integration-check` | the top's LEF and Liberty read back into a chip shell, with its ports timed against their budgets at SS and FF. `make integration-check-bad` runs it on copies with one port taken out, and fails |
 
