@@ -48,7 +48,9 @@ Every figure below comes from the signing run (runs/20) of commit 3aaf3de,
 in one `make -j3 signoff THREADS=6` from 08:33 to 11:27 UTC. The later
 commits up to the release change no design, constraint or flow file: they
 add the `view-arcs` targets, the integration check's early derate and the
-records.
+records. The table's last row comes from the hand-off build and the checks
+run in the same build afterwards (runs/21), the two rows above it from
+`make view-arcs` and `make view-arcs-top` there.
 
 | target | limit | measured | check | state |
 |---|---|---|---|---|
