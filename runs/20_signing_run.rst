@@ -30,8 +30,8 @@ three ways at FF:
    ================================================  ===========  ============  =======
 
 The slice arc is the time from the slice's clock pin to its ``row_data[84]``
-pin, after the 0.95 early derate. The view gives 176.4 ps for it before the
-derate: the late arrival of the slice timed alone (180.6 ps at 4.21 fF).
+pin, after the early derate: the OCV's 0.95 in the first two rows, the new
+0.895 in the third. The view gives 176.4 ps for it before the derate: the late arrival of the slice timed alone (180.6 ps at 4.21 fF).
 The early arrival of the same path is 171.5 ps. OpenSTA's
 ``write_timing_model`` writes one arc per output, from the late analysis:
 written again with the derates set to 1.0 or 0.95, or with the output
