@@ -29,7 +29,8 @@ OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
         slice-synth slice-floorplan slice-scan slice-pdn slice-place slice-cts slice-route slice-eco slice-gds slice-views slice-views-placed \
         top-synth top-floorplan top-scan top-pdn top-place top-congestion top-cts top-route top-eco top-gds \
         slice-signoff top-signoff idle-power vt-share check-floorplan-top \
-        scan-shift gate-sim flat-timing hold-buffers scan-enable view-arcs view-arcs-bad view-arcs-top view-arcs-top-bad picture signoff clean
+        scan-shift gate-sim flat-timing hold-buffers scan-enable view-arcs view-arcs-bad view-arcs-top view-arcs-top-bad picture signoff clean \
+        eco-sources
 
 all: slice-place top-place
 
@@ -364,6 +365,26 @@ signoff:
 	$(MAKE) --no-print-directory -k check-floorplan check-floorplan-top vt-share idle-power \
 	  scan-shift gate-sim flat-timing || status=1; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Release 1.1: non-finite result flag, an ECO on 1.0's routed top
+# ----------------------------------------------------------------------------
+
+# 1.0's rtl, tb and model stay as released. The ECO's sources are a patched
+# copy of them under build/eco/src.
+ECO         := $(BUILD)/eco
+ECO_SRC     := $(ECO)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+eco-sources: $(ECO_SRC)/patched
+
+$(ECO_SRC)/patched: $(ECO_PATCHES) $(RTL) tb/padang_mme_tb.sv $(wildcard model/*.py)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done
+	touch $@
+
 
 # ----------------------------------------------------------------------------
 # Hand-off views, after make signoff

@@ -1,0 +1,110 @@
+{
+  "top": "padang_mme",
+  "files": [
+    "rtl/clock_gate.v",
+    "rtl/dequant_lane.v",
+    "rtl/drain.v",
+    "rtl/fp32_adder.v",
+    "rtl/mme_pe.v",
+    "rtl/mme_slice.v",
+    "rtl/operand_skew.v",
+    "rtl/partial_buffer.v",
+    "rtl/pe_array.v",
+    "rtl/slice_input.v",
+    "rtl/slice_output.v",
+    "rtl/async_set_flop.v",
+    "rtl/dot_carry_save.v",
+    "rtl/dot_input_buffer.v",
+    "rtl/dot_leading_zeros.v",
+    "rtl/dot_pair_product.v",
+    "rtl/dot_partial_queue.v",
+    "rtl/dot_prefix_adder.v",
+    "rtl/dot_product_unit.v",
+    "rtl/dot_significand_multiply.v",
+    "rtl/isolation_and.v",
+    "rtl/isolation_clamps.v",
+    "rtl/operand_buffer.v",
+    "rtl/operand_distribution.v",
+    "rtl/operand_input.v",
+    "rtl/outlier_dot.v",
+    "build/eco/src/rtl/padang_mme.v",
+    "rtl/power_sequencer.v",
+    "build/eco/src/rtl/register_port.v",
+    "rtl/reset_sync.v",
+    "rtl/result_path.v",
+    "rtl/scoreboard.v",
+    "rtl/slice_clock_control.v",
+    "rtl/sync_2ff.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0667,
+      "target_ns": 1.0667
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "padang_mme_tb",
+    "files": [
+      "build/eco/src/tb/padang_mme_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 20,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=depth",
+      "+test=outliers",
+      "+test=precision",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=sleep",
+      "+test=rail_drop",
+      "+test=credit"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/eco/src/model/padang_model.py",
+  "macros": [
+    "mme_slice"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/padang_mme/config.mk",
+    "sdc": [
+      "constraints/padang_mme.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_macs_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

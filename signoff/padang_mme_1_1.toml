@@ -1,0 +1,164 @@
+# padang_mme 1.1: the non-finite result flag as an ECO on 1.0's routed top
+
+# The drop analysis's feed points under the bumps come from the grid stage
+include = ["signoff/padang_mme.limits.toml", "signoff/padang_mme.power.toml"]
+name    = "padang_mme_1_1"
+design  = "designs/padang_mme_1_1.json"
+
+# The flat layout holds about 300,000 instances with the slices and fill, and
+# its decks take several times a slice's
+patience = 3
+
+# The patched RTL's synthesis, and the layout of the functional ECO on 1.0's
+# routed top, streamed by flow/scripts/gds.sh
+[files]
+synth = "build/eco/padang_mme/1_synth.v"
+odb   = "build/eco/padang_mme/9_function.odb"
+gds   = "build/eco/padang_mme/padang_mme.gds"
+
+# The ECO starts from the database that 1.0's sign-off reads
+[frozen]
+start  = "build/padang_mme/8_eco.odb"
+keep   = ["pins", "outline"]
+reason = "release 1.1 is a functional ECO on release 1.0's routed top"
+
+# The flag's run, beside the twelve runs of 1.0's bench
+[[extra_bench]]
+top      = "padang_mme_tb"
+files    = ["build/eco/src/tb/padang_mme_tb.sv"]
+plusargs = ["+test=nonfinite"]
+
+# Scan chains are stitched after synthesis, so the RTL ties its scan outputs low.
+# Each slice's scan inputs are driven by the top segment's lockup latch in the
+# layout and by the scan_in ports in the RTL; with scan_en = 0 they reach no
+# slice register (the slice's own equivalence holds scan_en = 0), so both
+# sides hold them at 0.
+[[inserted]]
+hold   = { scan_en = 0, "u_slice_*/scan_in*" = 0 }
+ports  = ["scan_in*", "scan_out*", "reg_scan_in", "reg_scan_out"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in after synthesis and the chains, with their lockup latches, stitched after placement"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+# One SDC serves every mode; it reads the mode from SIGNOFF_MODE
+[[mode]]
+name = "func"
+sdc  = ["constraints/padang_mme.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/padang_mme.sdc"]
+
+[[mode]]
+name = "slices_off"
+sdc  = ["constraints/padang_mme.sdc"]
+
+# ----------------------------------------------------------------------------
+# Slices
+# ----------------------------------------------------------------------------
+
+# The slice's views come from its routed and extracted database; CI's early
+# check reads the placed slice's (see the Makefile)
+[vars]
+slice_views = "build/mme_slice/views"
+
+[[macro]]
+name = "mme_slice"
+lef  = "$slice_views/mme_slice.lef"
+gds  = "build/mme_slice/mme_slice.gds"
+lib  = { slow = "$slice_views/mme_slice_slow.lib", typical = "$slice_views/mme_slice_typical.lib", fast = "$slice_views/mme_slice_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Port budgets beyond the specification's
+# ----------------------------------------------------------------------------
+
+# The tester drives the scan ports a quarter period after the edge and samples
+# them a quarter period before the next one
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func", "slices_off"]
+input_ns  = [0.0, 0.2667]
+output_ns = [0.0, 0.2667]
+
+[[timing.port]]
+name      = "reg_scan_*"
+modes     = ["func", "slices_off"]
+input_ns  = [0.0, 1.25]
+output_ns = [0.0, 1.25]
+
+# pwr_sleep_ack is a registered output read by the board's power controller
+[[timing.port]]
+name      = "pwr_sleep_ack"
+modes     = ["func", "slices_off"]
+output_ns = [0.0, 0.53]
+
+# In shift every port keeps its functional delay, or the scan ports' quarter
+# period, against the 10 ns clocks
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.2667]
+output_ns = [0.0, 0.2667]
+
+# ----------------------------------------------------------------------------
+# Latches
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "transparent-low DLLx1 lockup latches where each top scan segment passes to its slice, stitched after placement"
+
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]",
+          "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]",
+          "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]",
+          "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "the widest writable field (DEPTH, K - 1) is 12 bits; the register port is 32 bits wide and ignores bits 31:12 on a write (interface specification, register map: unlisted bits ignore writes)"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["pwr_rail_ok", "pwr_sleep_req"]
+to     = ["u_power_sequencer.u_input_sync.sync_meta"]
+reason = "the power controls are asynchronous board inputs; each enters a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_register_port.request_held", "u_register_port.acknowledge_flag"]
+reason = "the register port's four-phase handshake: the registered request enters a two-flop synchronizer on clk, the acknowledge flag one on reg_clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["reg_rst_n"]
+to     = ["u_reg_reset_sync.u_stage_one", "u_reg_reset_sync.u_stage_two"]
+reason = "reg_rst_n asserts asynchronously and releases through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset_sync.u_stage_one", "u_core_reset_sync.u_stage_two"]
+reason = "rst_n asserts asynchronously and releases through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_power_sequencer.u_clock_stop_flop.u_flop", "u_power_sequencer.u_iso_flop.u_flop", "u_power_sequencer.u_slice_reset_flop.u_flop"]
+reason = "the isolation, clock stop and slice reset flops are set asynchronously by rst_n so that a cold start isolates at once (design review D8); their D inputs are ORed with the synchronized core reset, which is still high when rst_n releases, so the set's removal cannot change them"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_port.captured_addr", "u_register_port.captured_write", "u_register_port.captured_wdata"]
+reason = "address, write flag and data are captured on reg_clk before the request is registered and held until the access is acknowledged; clk reads them only on the synchronized request"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_register_port.read_hold"]
+reason = "read data are loaded on clk before the acknowledge flag rises and held until the next request; the requester reads cfg_rdata only while cfg_ack, which leaves through the acknowledge synchronizer, is high (interface specification, register port handshake)"
