@@ -25,12 +25,12 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: all test functional model cases early check-floorplan \
+.PHONY: all test functional functional-1.1 model cases early check-floorplan \
         slice-synth slice-floorplan slice-scan slice-pdn slice-place slice-cts slice-route slice-eco slice-gds slice-views slice-views-placed \
         top-synth top-floorplan top-scan top-pdn top-place top-congestion top-cts top-route top-eco top-gds \
         slice-signoff top-signoff idle-power vt-share check-floorplan-top \
         scan-shift gate-sim flat-timing hold-buffers scan-enable view-arcs view-arcs-bad view-arcs-top view-arcs-top-bad picture signoff clean \
-        eco-sources
+        eco-sources eco-synth eco-compare eco-function eco-rounds eco-gds eco-signoff eco-checks signoff-1.1
 
 all: slice-place top-place
 
@@ -41,13 +41,19 @@ all: slice-place top-place
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF     := signoff run -j $(THREADS)
 
-test: model functional early check-floorplan
+test: model functional functional-1.1 early check-floorplan
 
 # Testbench, coverage and mutants, slice first: it is tested where it
 # stands in the top
 functional:
 	$(SIGNOFF) signoff/mme_slice.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci_mme_slice
 	$(SIGNOFF) signoff/padang_mme.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci_padang_mme
+
+# Release 1.1's patched model, and its bench on the patched RTL: the twelve
+# runs of 1.0 and the flag's own run
+functional-1.1: eco-sources
+	$(PYTHON) -m unittest discover -s $(ECO_SRC)/model
+	$(SIGNOFF) signoff/padang_mme_1_1.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_padang_mme_1_1
 
 # Constraints and taps: the placed slice and the synthesized top
 early: slice-views-placed top-synth
@@ -363,7 +369,7 @@ signoff:
 	status=0; \
 	$(MAKE) --no-print-directory top-signoff || status=1; \
 	$(MAKE) --no-print-directory -k check-floorplan check-floorplan-top vt-share idle-power \
-	  scan-shift gate-sim flat-timing || status=1; \
+	  scan-shift gate-sim flat-timing view-arcs || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -386,11 +392,100 @@ $(ECO_SRC)/patched: $(ECO_PATCHES) $(RTL) tb/padang_mme_tb.sv $(wildcard model/*
 	touch $@
 
 
+# The patched RTL synthesized with 1.0's settings
+ECO_TOP := $(ECO)/padang_mme
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
+ECO_ORFS = $(ORFS) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/padang_mme/config.mk \
+           WORK_HOME=$(PROJECT_ROOT)/$(ECO_TOP)/orfs VERILOG_FILES='$(addprefix $(PROJECT_ROOT)/,$(ECO_RTL))'
+
+eco-synth: eco-sources
+	@mkdir -p $(ECO_TOP)
+	$(STAGE) --output $(ECO_TOP)/1_synth.v --log $(ECO_TOP)/logs/1_synth.log \
+	  $(addprefix --input ,$(ECO_RTL) flow/padang_mme/config.mk) -- \
+	  "$(ECO_ORFS) do-yosys-canonicalize && $(ECO_ORFS) do-yosys && \
+	   cp $(ECO_TOP)/orfs/results/asap7/padang_mme/base/1_2_yosys.v $(ECO_TOP)/1_synth.v && \
+	   cp $(ECO_TOP)/orfs/reports/asap7/padang_mme/base/synth_stat.txt $(ECO_TOP)/synth_stat.txt"
+
+
+# The patched synthesis linked on its own, and the comparison that finds the
+# registers whose next state changed
+ECO_ENV = PROJECT_ROOT=$(PROJECT_ROOT) STAGE_BUILD=$(ECO_TOP) STAGE_DESIGN=padang_mme \
+          SLICE_VIEWS=$(PROJECT_ROOT)/$(SLICE)/views STAGE_RECOVER_POWER=1
+
+eco-compare: eco-synth top-eco $(CELL_MODELS)
+	$(STAGE) --output $(ECO_TOP)/1_synth.odb --log $(ECO_TOP)/logs/1_synth_odb.log \
+	  $(addprefix --input ,$(ECO_TOP)/1_synth.v $(SLICE_VIEW_FILES) flow/scripts/eco_netlist.tcl flow/scripts/load.tcl) -- \
+	  "$(ECO_ENV) ECO_NETLIST=$(ECO_TOP)/1_synth.v ECO_NETLIST_DB=$(ECO_TOP)/1_synth.odb \
+	   $(OPENROAD) flow/scripts/eco_netlist.tcl"
+	$(STAGE) --output $(ECO_TOP)/reports/1_compare.rpt --log $(ECO_TOP)/logs/1_compare.log \
+	  $(addprefix --input ,$(TOP)/1_synth.v $(ECO_TOP)/1_synth.v $(CELL_MODELS) rtl/mme_slice.v \
+	    flow/scripts/eco_modules.py flow/scripts/eco_compare.tcl) -- \
+	  "mkdir -p $(ECO_TOP)/reports && \
+	   $(PYTHON) flow/scripts/eco_modules.py --old $(TOP)/1_synth.v --new $(ECO_TOP)/1_synth.v --top padang_mme \
+	     --out $(ECO_TOP)/reports/1_modules.tsv && \
+	   PROJECT_ROOT=$(PROJECT_ROOT) ECO_CELL_MODELS=$(CELL_MODELS) ECO_MODULES=$(ECO_TOP)/reports/1_modules.tsv \
+	   ECO_OLD_NETLIST=$(TOP)/1_synth.v ECO_NEW_NETLIST=$(ECO_TOP)/1_synth.v \
+	   ECO_COMPARE_REPORT=$(ECO_TOP)/reports/1_compare.rpt yosys -q -c flow/scripts/eco_compare.tcl"
+
+# The change on 1.0's final top, then 1.0's own rounds for slew, hold and
+# setup, which read it as a routed database
+eco-function: eco-compare
+	$(STAGE) --output $(ECO_TOP)/9_function.odb --log $(ECO_TOP)/logs/9_function.log \
+	  $(addprefix --input ,$(TOP)/8_eco.odb $(TOP)/8_eco.spef $(ECO_TOP)/1_synth.odb $(ECO_TOP)/reports/1_compare.rpt \
+	    flow/scripts/eco_function.tcl $(TOP_INPUTS)) -- \
+	  "$(ECO_ENV) ECO_START=$(TOP)/8_eco ECO_NETLIST_DB=$(ECO_TOP)/1_synth.odb \
+	   ECO_COMPARE_REPORT=$(ECO_TOP)/reports/1_compare.rpt $(OPENROAD) flow/scripts/eco_function.tcl"
+
+eco-rounds: eco-function
+	$(STAGE) --output $(ECO_TOP)/8_eco.odb --log $(ECO_TOP)/logs/8_eco.log \
+	  $(addprefix --input ,$(ECO_TOP)/9_function.odb $(ECO_TOP)/9_function.spef flow/scripts/eco.tcl flow/scripts/eco_hold.tcl \
+	    $(TOP_INPUTS)) -- \
+	  "cp $(ECO_TOP)/9_function.odb $(ECO_TOP)/7_route.odb && cp $(ECO_TOP)/9_function.spef $(ECO_TOP)/7_route.spef && \
+	   $(ECO_ENV) $(OPENROAD) flow/scripts/eco.tcl && \
+	   $(ECO_ENV) $(OPENROAD) flow/scripts/eco_hold.tcl"
+
+eco-gds: eco-rounds slice-gds
+	$(STAGE) --output $(ECO_TOP)/padang_mme.gds --log $(ECO_TOP)/logs/9_gds.log \
+	  $(addprefix --input ,$(ECO_TOP)/8_eco.odb $(SLICE)/mme_slice.gds $(SLICE)/views/mme_slice.lef flow/scripts/gds.sh) -- \
+	  "flow/scripts/gds.sh padang_mme $(ECO_TOP)/8_eco.odb $(ECO_TOP)/padang_mme.gds \
+	   $(SLICE)/views/mme_slice.lef $(SLICE)/mme_slice.gds"
+
+
+# Sign-off of the ECO, after the slice's own run, and the project's checks on
+# the ECO's netlist, extraction and database, each in a folder of its own
+ECO_SIGNOFF := $(SIGNOFF_OUT)/padang_mme_1_1
+
+eco-signoff: eco-gds slice-signoff
+	cmp $(TOP)/power_sources.toml signoff/padang_mme.power.toml || \
+	  { echo "signoff/padang_mme.power.toml differs from the grid's feed points"; exit 1; }
+	$(SIGNOFF) signoff/padang_mme_1_1.toml --out $(ECO_SIGNOFF)
+
+eco-checks: $(CELL_MODELS)
+	CHECK_DB=$(ECO_TOP)/8_eco.odb CHECK_LEVEL=padang_mme $(OPENROAD) tests/check_floorplan.tcl
+	VT_SLICE=$(VT_SLICE_DB) VT_TOP=$(ECO_TOP)/8_eco.odb $(OPENROAD) tests/vt/check_vt_share.tcl
+	SLICE_DB=$(POWER_SLICE).odb TOP_DB=$(ECO_TOP)/8_eco.odb \
+	  SLICE_SPEF=$(wildcard $(POWER_SLICE).spef) TOP_SPEF=$(ECO_TOP)/8_eco.spef \
+	  POWER_REQUIRE_TREE=1 POWER_BUILD=$(ECO)/power THREADS=4 tests/power/run_idle_power.sh
+	CELL_MODELS=$(CELL_MODELS) TOP_NETLIST=$(ECO_SIGNOFF)/layout/final.v SCAN_BUILD=$(ECO)/scan \
+	  SCAN_LEVELS=padang_mme THREADS=4 tests/scan/run_scan_shift.sh
+	TOP_NETLIST=$(ECO_SIGNOFF)/layout/final.v GATE_BUILD=$(ECO)/gate GATE_ID=504D0602 tests/gate/run_gate.sh all
+	FLAT_TOP_SIGNOFF=$(ECO_SIGNOFF) FLAT_BUILD=$(ECO)/flat THREADS=4 tests/timing/run_flat_timing.sh
+
+# Release 1.1 from its sources: 1.0's stages up to the routed top, the ECO,
+# its sign-off and every project check. The checks run even when the
+# sign-off run fails, since they read its extraction and netlists.
+signoff-1.1:
+	status=0; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory -k view-arcs eco-checks || status=1; \
+	exit $$status
+
+
 # ----------------------------------------------------------------------------
 # Hand-off views, after make signoff
 # ----------------------------------------------------------------------------
 
-.PHONY: handoff integration-check integration-check-bad
+.PHONY: handoff integration-check integration-check-bad handoff-1.1 integration-check-1.1
 
 # The hand-off reads the final databases and sign-off's extraction and
 # rebuilds neither. No flow stage is a prerequisite, so a missing input stops
@@ -486,6 +581,17 @@ INTEGRATION ?= $(BUILD)/integration
 
 integration-check:
 	$(PYTHON) tests/integration/check_integration.py --handoff $(HANDOFF) --out $(INTEGRATION)/views --threads 4
+
+# Release 1.1's views: the ECO's top with 1.0's slices, after make signoff-1.1.
+# The manifest reads each level's sign-off report from a folder of links.
+handoff-1.1:
+	mkdir -p $(BUILD)/signoff_1_1
+	ln -sfn ../signoff/mme_slice $(BUILD)/signoff_1_1/mme_slice
+	ln -sfn ../signoff/padang_mme_1_1 $(BUILD)/signoff_1_1/padang_mme
+	$(MAKE) --no-print-directory handoff TOP=$(ECO_TOP) HANDOFF=$(BUILD)/handoff_1_1 SIGNOFF_OUT=$(BUILD)/signoff_1_1
+
+integration-check-1.1:
+	$(MAKE) --no-print-directory integration-check HANDOFF=$(BUILD)/handoff_1_1 INTEGRATION=$(BUILD)/integration_1_1
 
 integration-check-bad:
 	$(PYTHON) tests/integration/remove_port.py --handoff $(HANDOFF) --out $(INTEGRATION)/bad_views --port result_valid

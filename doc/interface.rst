@@ -185,7 +185,7 @@ to read-only registers.
 =========  ============  ======  ============  ===========================================
 address    name          access  reset         fields
 =========  ============  ======  ============  ===========================================
-0x0000     ``ID``        RO      0x504D0601    [31:16] 0x504D, [15:8] ``PE_ROWS``, [7:0] 0x01
+0x0000     ``ID``        RO      0x504D0602    [31:16] 0x504D, [15:8] ``PE_ROWS``, [7:0] 0x02
 0x0004     ``DEPTH``     RW      0x000003FF    [11:0] K - 1
 0x0008     ``OUTLIERS``  RW      0x00000008    [3:0] outlier count
 0x000C     ``STATUS``    RO      0x00000000    [1:0] tiles in flight, [2] operand ports open,
@@ -194,13 +194,14 @@ address    name          access  reset         fields
 0x0014     ``POWER``     RO      0x000001C0    [2:0] state, [4] rail_ok, [5] sleep_req,
                                                [6] isolation on, [7] slice clocks stopped,
                                                [8] slice reset asserted
-0x0018     ``ERROR``     RW1C    0x00000000    [0] rail lost
+0x0018     ``ERROR``     RW1C    0x00000000    [0] rail lost, [1] non-finite result
 =========  ============  ======  ============  ===========================================
 
 Unlisted bits read 0 and ignore writes. The fields behave as follows.
 
 ``ID``
-   Reads 0x504D0601 with ``PE_ROWS`` = 6.
+   Reads 0x504D0602 with ``PE_ROWS`` = 6. Bits [7:0] hold the revision: 0x01 in release 1.0,
+   0x02 in release 1.1, which adds ``ERROR[1]``.
 
 ``DEPTH``
    Holds K - 1, so K runs from 1 to 4,096. The reset value gives K = 1,024.
@@ -226,7 +227,10 @@ Unlisted bits read 0 and ignore writes. The fields behave as follows.
 
 ``ERROR``
    Bit 0 is set by a rail loss (section 5.5). Writing 1 to it clears it one ``clk`` cycle after the
-   write is performed. Writing 0 has no effect.
+   write is performed. Bit 1 is set by a result beat that holds an infinity or a NaN
+   (section 5.9). Writing 1 to it clears it at the end of the ``clk`` cycle in which the write
+   is performed. Each bit is cleared by its own write bit, and writing 0 has no effect. Release
+   1.0 has no bit 1 and reads it as 0.
 
 A read returns the values of the ``clk`` cycle in which the access is performed.
 
@@ -275,8 +279,9 @@ between a write and a first scale beat offered at about the same time is free. S
 a setting for a given tile writes it and waits for ``cfg_ack`` before offering that tile's first
 scale beat.
 
-A write to ``ERROR`` during a tile has no effect unless ``ERROR[0]`` is set. Reads never change
-state, so a read during a tile is always free.
+A write to ``ERROR`` during a tile changes nothing but the flags that it clears, and only a clear
+of ``ERROR[0]`` acts on the data ports. Reads never change state, so a read during a tile is always
+free.
 
 5.2 Depth or outlier count change between tiles
 -----------------------------------------------
@@ -459,8 +464,42 @@ slice reset release     The data ports open when the sequencer reaches ON, and t
                         ON, and the first beat starts a new tile.
 ======================  ============================================================================
 
-5.9 Free orders
----------------
+5.9 Non-finite result flag
+--------------------------
+
+``ERROR[1]`` records that the result port has offered a beat in which at least one of the eight
+BF16 lanes has an exponent of all ones (bits [16c+14:16c+7] of ``result_data``), which is an
+infinity or a NaN. It is set at the ``clk`` edge that ends any cycle in which ``result_valid`` is
+high with such a beat, whatever ``result_ready`` is, and stays set until it is cleared. The flag
+takes no part in the data transfers, and no port waits on it. The outcomes where it meets other
+events are listed below.
+
+=================================  =========================================================
+event                              outcome
+=================================  =========================================================
+beat held for several cycles       The flag is set at the end of the first cycle of the
+                                   offer. A clear performed while the beat is still offered
+                                   leaves the flag set, since the beat sets it again.
+non-finite beat and clear in the   The flag stays set. A read performed after that cycle
+same cycle                         returns 1.
+clear with no non-finite beat      A read performed in a later cycle returns 0.
+``rst_n`` alone                    The flag clears while ``rst_n`` is low and reads 0 after
+                                   it. The first beat after the reset is offered no earlier
+                                   than the first tile's first row (section 5.8).
+``reg_rst_n`` alone                The flag keeps its value. A read after the reset returns
+                                   it.
+first cycle after ``rst_n``        The flag reads 0, and ``result_valid`` is low.
+first cycle after ``reg_rst_n``    The flag reads as before the reset.
+slices powered off                 ``result_valid`` is low, so the flag cannot be set. It keeps
+                                   its value through a sleep, a wake and a rail loss, and can
+                                   be read and cleared in every power state.
+rail loss with a beat on offer     The beat has set the flag at the end of each cycle in which
+                                   it was offered before it was withdrawn.
+only finite results                The flag stays 0, and ``ERROR`` reads as in release 1.0.
+=================================  =========================================================
+
+5.10 Free orders
+----------------
 
 The order is free, and the outcome is the same either way, in these cases:
 

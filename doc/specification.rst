@@ -1001,3 +1001,67 @@ which leave about 384 cycles after that tile's last data beat at the outlier pat
 before the next tile's last data beat 1,028 cycles later. Below K of 1,024 the engine is not
 required to reach the bound. At small K the outlier path's 384 cycles per tile, and the drain
 behind them, set the rate.
+
+
+13 Release 1.1
+==============
+
+Release 1.1 adds the non-finite result flag ``ERROR[1]`` and sets the ``ID`` revision to 0x02
+(interface specification, sections 3.2 and 5.9). It is made as a functional ECO on release 1.0's
+routed top. The slices, their layout and their views are release 1.0's. Release 1.0's RTL,
+testbench, constraints, UPF and flow scripts are unchanged, so that the flow still rebuilds 1.0's
+databases. The RTL and testbench changes are patches in ``eco/``, applied to a copy of the sources.
+
+13.1 Logic
+----------
+
+The flag is one flop in ``register_port``, reset by the core reset and clocked by the ungated core
+clock. Its next state is
+
+.. math::
+
+   f' = (v \wedge n) \vee (f \wedge \neg c)
+
+where v is the result output register's valid flop (``result_valid``), n is 1 when any of the
+eight lanes of the result output register holds an exponent of all ones, and c is a write access to
+``ERROR`` with bit 1 set. The eight lane detectors read 64 exponent bits of the output register at
+the east edge of the spine. They read neither ``result_ready`` nor the skid buffer, so no gate is
+added to the ``result_ready`` to ``u_result_path/done`` path, the top's worst setup path in
+release 1.0. The output register is loaded only from the row registers through the result chain,
+both behind the isolation clamps, and ``v`` is low whenever the slices are off, so the flag sees no
+signal of the switched domain. The read multiplexer's bits 0 and 1 change: bit 0 loses the ``ID``
+term, and bit 1 gains the ``ID`` term and the flag.
+
+13.2 ECO
+--------
+
+The ECO runs on the database that release 1.0's sign-off reads, in these steps.
+
+1. The patched RTL is synthesized with release 1.0's settings.
+2. Every module whose synthesized netlist differs from release 1.0's is compared with its release
+   1.0 netlist, register by register, with a Yosys equivalence proof on the cells' own logic. A
+   register whose data input is not proven equal has a changed next state. A register that only
+   the patched netlist holds is new.
+3. The fan-in cone of each changed or new register's inputs is copied from the patched synthesis
+   into the database. The copy stops at ports, at registers, and at named wires that the proof
+   showed equal, which are found by name in the database. Each changed register is connected to
+   its new cone, and any cell left without a load is removed with its cone.
+4. Each new cell is placed at the mean position of the cells that it connects to, and only the new
+   cells are legalized into free sites. Every existing cell stays where it is.
+5. A new flop takes the leaf clock net of the nearest scan flop that shares its clock, and joins
+   that flop's scan chain ahead of it, so the chain grows by one flop and one inversion.
+6. Every net with a new or changed pin is routed again, globally and then in detail, with every
+   other wire kept. Release 1.0's own ECO rounds for slew, hold and setup follow, and then the
+   extraction and the GDS.
+
+The comparison proves the modules whose synthesis differs, which for this change are
+``register_port``, the top and the FP32 adder. The adder's RTL is unchanged, but its synthesized
+netlist is not the same as release 1.0's. Its proof finds no changed register, so its layout is
+kept. Sign-off's equivalence check then compares the whole ECO netlist with the patched synthesis.
+
+13.3 Sign-off
+-------------
+
+The ECO has its own sign-off configuration with release 1.0's locked limits. Its frozen checks hold
+the ports, the pin shapes and the outline to release 1.0's database, and its goals bound the
+cells added, the cells moved and the nets routed again.

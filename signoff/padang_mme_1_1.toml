@@ -13,7 +13,7 @@ patience = 3
 # routed top, streamed by flow/scripts/gds.sh
 [files]
 synth = "build/eco/padang_mme/1_synth.v"
-odb   = "build/eco/padang_mme/9_function.odb"
+odb   = "build/eco/padang_mme/8_eco.odb"
 gds   = "build/eco/padang_mme/padang_mme.gds"
 
 # The ECO starts from the database that 1.0's sign-off reads

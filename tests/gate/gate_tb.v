@@ -25,7 +25,6 @@ module gate_tb;
   localparam ADDR_POWER     = 16'h0014;
   localparam ADDR_ERROR     = 16'h0018;
 
-  localparam ID_VALUE       = 32'h504D_0601;
   localparam POWER_ON       = 32'h0000_0013;
   localparam POWER_OFF_DOWN = 32'h0000_01C0;
   localparam POWER_SLEEP_DN = 32'h0000_01E5;
@@ -109,6 +108,7 @@ module gate_tb;
   integer         cycle                = 0;
   integer         reg_cycle            = 0;
   integer         cycle_limit;
+  reg     [31:0]  id_value;
   reg             finished             = 1'b0;
 
   // Checks switched on by the sequence
@@ -568,7 +568,7 @@ module gate_tb;
       mend_reset();
       wait_power_up(400);
       note("powered up");
-      reg_expect(ADDR_ID, ID_VALUE);
+      reg_expect(ADDR_ID, id_value);
       reg_expect(ADDR_POWER, POWER_ON);
       reg_expect(ADDR_ERROR, 32'd0);
       run_tile("tile after reset");
@@ -673,6 +673,10 @@ module gate_tb;
       case_name = "short";
     if (!$value$plusargs("cycle_limit=%d", cycle_limit))
       cycle_limit = 20000;
+
+    // Release 1.0 reads revision 0x01, and each later release its own
+    if (!$value$plusargs("id=%h", id_value))
+      id_value = 32'h504D_0601;
     load_case();
     if (mode == "x_reset")
       run_x_reset();

@@ -11,7 +11,7 @@ cd "$project"
 
 modes=${1:-all}
 fault=${2:-}
-out=build/gate
+out=${GATE_BUILD:-build/gate}
 slice_netlist=${SLICE_NETLIST:-build/signoff/mme_slice/layout/final.v}
 top_netlist=${TOP_NETLIST:-build/signoff/padang_mme/layout/final.v}
 case_name=${GATE_CASE:-short}
@@ -70,7 +70,7 @@ echo "FIGURE compile_seconds $(( $(date +%s) - start ))"
 for mode in $modes; do
   (
     start=$(date +%s)
-    timeout "$time_limit" vvp -n "$sim/gate_tb.vvp" +mode="$mode" +case="$case_name" $plusargs > "$sim/$mode.log" 2>&1
+    timeout "$time_limit" vvp -n "$sim/gate_tb.vvp" +mode="$mode" +case="$case_name" ${GATE_ID:+"+id=$GATE_ID"} $plusargs > "$sim/$mode.log" 2>&1
     echo $? > "$sim/$mode.code"
     echo $(( $(date +%s) - start )) > "$sim/$mode.seconds"
   ) &
