@@ -455,10 +455,19 @@ eco-gds: eco-rounds slice-gds
 # the ECO's netlist, extraction and database, each in a folder of its own
 ECO_SIGNOFF := $(SIGNOFF_OUT)/padang_mme_1_1
 
-eco-signoff: eco-gds slice-signoff
+# The first run of a configuration gives its figures to runs/signoff.csv:
+# make signoff-1.1 ECO_SIGNOFF_ARGS=--record
+ECO_SIGNOFF_ARGS ?=
+
+# The slices are 1.0's, so their sign-off run is 1.0's, made here only if
+# the build has none; the levels check holds it to the slices' GDS and RTL
+$(SIGNOFF_OUT)/mme_slice/report.json:
+	$(MAKE) --no-print-directory slice-signoff
+
+eco-signoff: eco-gds slice-views $(SIGNOFF_OUT)/mme_slice/report.json
 	cmp $(TOP)/power_sources.toml signoff/padang_mme.power.toml || \
 	  { echo "signoff/padang_mme.power.toml differs from the grid's feed points"; exit 1; }
-	$(SIGNOFF) signoff/padang_mme_1_1.toml --out $(ECO_SIGNOFF)
+	$(SIGNOFF) signoff/padang_mme_1_1.toml --out $(ECO_SIGNOFF) $(ECO_SIGNOFF_ARGS)
 
 eco-checks: $(CELL_MODELS)
 	CHECK_DB=$(ECO_TOP)/8_eco.odb CHECK_LEVEL=padang_mme $(OPENROAD) tests/check_floorplan.tcl
