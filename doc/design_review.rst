@@ -257,3 +257,93 @@ The change of the architecture made after the first synthesis is listed below.
        instantiates the slice without a parameter override.
      - Bench run ``test=workload`` in the signing run's top sign-off, which prints
        ``FIGURE macs_per_cycle`` 382.51 against the goal of 382.5.
+
+
+5 Release 1.1
+=============
+
+The plan for release 1.1 (Padang-MME Specification, section 13), its RTL patch and its ECO
+scripts were reviewed in the same way, with cases worked through them and a simulation of the
+patched register port alone. The findings are listed below. Runs 22 and 23 are named in
+``runs/``: run 22 rebuilt release 1.0 from a clean clone, and run 23 made release 1.1 with
+``make signoff-1.1`` in the same build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 10 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - E1
+     - The plan had no bench patch. Case ``mixed`` has 30 of 192 result rows with a non-finite
+       lane, so the two ``test=stalls`` runs would read ``ERROR`` = 0x2 where 1.0's bench expects
+       0, and three runs would read ``ID`` = 0x504D0602 against 0x504D0601. The gate-level bench
+       also expects 0x504D0601.
+     - serious
+     - The bench patch expects the new ``ID`` and, after each case, ``ERROR[1]`` from the case's
+       expected rows, and models the flag cycle by cycle where a run reads ``ERROR`` mid-case.
+       The run ``test=nonfinite`` checks every outcome of the interface's section 5.9. The gate
+       bench takes the ``ID`` value as an argument.
+     - Bench, coverage and mutants of the 1.1 configuration in run 23, with
+       ``test=nonfinite``; ``make functional-1.1`` in CI; the gate runs on the ECO's netlist.
+   * - E2
+     - Detailed routing is not incremental. A trial that kept the other wires re-routed the whole
+       top (174,296 vertical and 127,690 horizontal wires in track assignment) and stopped after
+       15 minutes with DRT-1231 on the scan enable pin of an untouched flop at the west edge.
+       The removed gates' input nets were not in the list of nets to route again.
+     - serious
+     - The detailed router of this OpenROAD finds every pin's access points again on a routed
+       database, so the ECO clears every signal wire and routes the top again from its guides,
+       which the incremental global route keeps for the untouched nets. Every cell stays where it
+       is, and the goal on nets routed again allows the whole top.
+     - Run 23's ECO stage (violations by pass) and sign-off's ``routing``, ``drc``, ``lvs`` and
+       ``frozen`` checks, with the ``nets_rerouted`` figure.
+   * - E3
+     - No make target signed off 1.1, and the project's scripts read 1.0's netlists by default,
+       so the shift, four-state and flat timing runs would never see the new flop.
+     - medium
+     - ``make signoff-1.1`` runs the ECO's sign-off and ``make eco-checks``, which gives each
+       script the ECO's netlist, database and extraction in folders of their own.
+     - Run 23.
+   * - E4
+     - The frozen table kept only pins and outline, and the configuration had no goals, while the
+       plan says that every existing cell stays and that goals bound the ECO.
+     - medium
+     - ``keep`` holds ports, pins, pin order, outline and placement, with the six removed gates
+       listed, and three goals bound cells added (60), cells moved (0) and nets routed again.
+       A trial on an edited copy of 1.0's database showed that fill is not counted and that an
+       unused entry fails the check.
+     - Run 23's ``frozen`` and ``goals`` checks.
+   * - E5
+     - The new flop joins a core chain, which then holds one more flop and shifts out the
+       complement of what it shifted out in 1.0. The chain table in the integration notes gives
+       1.0's lengths and polarities.
+     - medium
+     - The integration notes give release 1.1's chain from the ECO's netlist.
+     - Run 23's scan shift on the ECO's netlist.
+   * - E6
+     - The copy rebuilds numbered nets even where the layout holds the same logic: the decode of
+       address 0x0018, the write access term and a buffer of ``rst``, about ten of the 53 gates,
+       each adding a load.
+     - low
+     - None. The proof can only stop at wires that both netlists name, and 1.0's synthesis named
+       none of these. The duplicates are recorded.
+     - Run 23's ECO log (gates copied).
+   * - E7
+     - A change that only rewires an input of an instance whose module is unchanged would be
+       missed, since the top's proof keeps register pins alone and that module is not compared.
+     - low
+     - None for this release, which does not rewire so. Sign-off's equivalence check compares the
+       whole ECO netlist with the patched synthesis and would fail on it.
+     - Run 23's ``equiv`` check.
+
+The review found no fault in the patched register port against the interface's section 5.9 (a
+simulation of the module alone: a set, a held beat, a clear with the beat on offer, each reset
+alone), in the flag's four-state behaviour with ``result_valid`` low, or in the new scan link,
+which stays on one leaf of the ungated ``clk`` tree. The specification's statement that the output
+register loads only from the row registers was corrected: it also loads from the skid buffer. The
+review did not check setup, slew and capacitance on the new wires, hold after the new route, or
+drop, which run 23's sign-off covers.

@@ -1027,9 +1027,9 @@ eight lanes of the result output register holds an exponent of all ones, and c i
 ``ERROR`` with bit 1 set. The eight lane detectors read 64 exponent bits of the output register at
 the east edge of the spine. They read neither ``result_ready`` nor the skid buffer, so no gate is
 added to the ``result_ready`` to ``u_result_path/done`` path, the top's worst setup path in
-release 1.0. The output register is loaded only from the row registers through the result chain,
-both behind the isolation clamps, and ``v`` is low whenever the slices are off, so the flag sees no
-signal of the switched domain. The read multiplexer's bits 0 and 1 change: bit 0 loses the ``ID``
+release 1.0. The output register is loaded from the row registers through the result chain or from the
+skid buffer, both fed from behind the isolation clamps, and ``v`` is low whenever the slices are
+off, so the flag sees no signal of the switched domain. The read multiplexer's bits 0 and 1 change: bit 0 loses the ``ID``
 term, and bit 1 gains the ``ID`` term and the flag.
 
 13.2 ECO
