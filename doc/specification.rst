@@ -1043,9 +1043,9 @@ The ECO runs on the database that release 1.0's sign-off reads, in these steps.
    register whose data input is not proven equal has a changed next state. A register that only
    the patched netlist holds is new.
 3. The fan-in cone of each changed or new register's inputs is copied from the patched synthesis
-   into the database. The copy stops at ports, at registers, and at named wires that the proof
-   showed equal, which are found by name in the database. Each changed register is connected to
-   its new cone, and any cell left without a load is removed with its cone.
+   into the database. The copy stops at ports and at registers, which are found by name in the
+   database. Each changed register is connected to its new cone, and any cell left without a load
+   is removed with its cone.
 4. Each new cell is placed at the mean position of the cells that it connects to, and only the new
    cells are legalized into free sites. Every existing cell stays where it is.
 5. A new flop takes the leaf clock net of the nearest scan flop that shares its clock, and joins

@@ -183,10 +183,12 @@ foreach inst $new_registers {
 # New logic
 # ----------------------------------------------------------------------------
 
-# A net of the patched synthesis becomes a net of the layout. A port, a
-# register output or a named wire that the comparison proved equal is taken
-# from the layout as it stands; any other net is rebuilt from its driver, a
-# copy of the patched synthesis's gate, whose inputs are taken in turn.
+# A net of the patched synthesis becomes a net of the layout. A port or a
+# register output is taken from the layout as it stands; any other net is
+# rebuilt from its driver, a copy of the patched synthesis's gate, whose
+# inputs are taken in turn. A named wire is rebuilt too: the comparison
+# gives no verdict on a wire that a register pin's name absorbed, such as
+# read_value[0], so a name alone proves nothing.
 set layout_nets [dict create]
 set added_gates 0
 
@@ -234,13 +236,6 @@ proc layout_net {net} {
       error "eco function: register [[$driver getInst] getName] is not in the layout"
     }
     set result [output_net $inst [[$driver getMTerm] getName]]
-  }
-  if {$result eq "NULL" && ![regexp {(^|/)_\d+_$} $name]
-      && ![dict exists $::unproven [plain $name]]} {
-    set existing [$::block findNet $name]
-    if {$existing ne "NULL" && [driver_of $existing] ne "NULL"} {
-      set result $existing
-    }
   }
   if {$result eq "NULL"} {
     set source [$driver getInst]
