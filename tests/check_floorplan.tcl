@@ -446,11 +446,24 @@ check routing_layers {
         }
       }
     } elseif {[$net getWire] ne "NULL"} {
-      foreach shape [[$net getWire] getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $signal_limit} {
-          lappend wrong "[$net getName] routed on [[$shape getTechLayer] getName]"
-          break
+      # A routed database, such as an ECO's: every path of the wire, shape
+      # by shape
+      set paths [odb::dbWirePathItr]
+      $paths begin [$net getWire]
+      set path [odb::dbWirePath]
+      set above ""
+      while {$above eq "" && [$paths getNextPath $path]} {
+        set shape [odb::dbWirePathShape]
+        while {[$paths getNextShape $shape]} {
+          set layer [$shape cget -layer]
+          if {[$layer getRoutingLevel] > $signal_limit} {
+            set above [$layer getName]
+            break
+          }
         }
+      }
+      if {$above ne ""} {
+        lappend wrong "[$net getName] routed on $above"
       }
     }
   }
