@@ -312,8 +312,9 @@ patched register port alone. The findings are listed below. Runs 22 and 23 are n
      - The frozen table kept only pins and outline, and the configuration had no goals, while the
        plan says that every existing cell stays and that goals bound the ECO.
      - medium
-     - ``keep`` holds ports, pins, pin order, outline and placement, with the six removed gates
-       listed, and three goals bound cells added (60), cells moved (0) and nets routed again.
+     - ``keep`` holds ports, pins, pin order, outline and placement, with the fifteen removed
+       gates listed, and three goals bound cells added (80), cells moved (0) and nets routed
+       again (45,100).
        A trial on an edited copy of 1.0's database showed that fill is not counted and that an
        unused entry fails the check.
      - Run 23's ``frozen`` and ``goals`` checks.
@@ -325,12 +326,13 @@ patched register port alone. The findings are listed below. Runs 22 and 23 are n
      - The integration notes give release 1.1's chain from the ECO's netlist.
      - Run 23's scan shift on the ECO's netlist.
    * - E6
-     - The copy rebuilds numbered nets even where the layout holds the same logic: the decode of
-       address 0x0018, the write access term and a buffer of ``rst``, about ten of the 53 gates,
-       each adding a load.
+     - The copy rebuilds every net between the changed register inputs and the registers and
+       ports behind them, even where the layout holds the same logic: the decode of address
+       0x0018, the write access term and a buffer of ``rst`` among the 70 gates, each adding a
+       load to a net of 1.0.
      - low
-     - None. The proof can only stop at wires that both netlists name, and 1.0's synthesis named
-       none of these. The duplicates are recorded.
+     - None. A copy that stops at the wires whose names both netlists share is not sound (E8),
+       and 1.0's synthesis named none of these. The duplicates are recorded.
      - Run 23's ECO log (gates copied).
    * - E7
      - A change that only rewires an input of an instance whose module is unchanged would be
@@ -339,6 +341,15 @@ patched register port alone. The findings are listed below. Runs 22 and 23 are n
      - None for this release, which does not rewire so. Sign-off's equivalence check compares the
        whole ECO netlist with the patched synthesis and would fail on it.
      - Run 23's ``equiv`` check.
+   * - E8
+     - A first version of the copy reused any layout net that carried the name of a patched
+       synthesis net. ``read_value[0]`` names the read multiplexer's bit 0 in both netlists, with
+       1.0's logic in the layout, so ``read_hold[0]`` stayed on 1.0's cone and the ECO's netlist
+       was not the patched RTL's; a trial's sign-off failed ``equiv`` on that register.
+     - serious
+     - The copy stops only at ports and register outputs. The comparison gives no verdict on a
+       wire whose name a register pin absorbs, so a shared name proves nothing.
+     - Run 23's ``equiv`` check against the patched synthesis.
 
 The review found no fault in the patched register port against the interface's section 5.9 (a
 simulation of the module alone: a set, a held beat, a clear with the beat on offer, each reset

@@ -1050,9 +1050,13 @@ The ECO runs on the database that release 1.0's sign-off reads, in these steps.
    cells are legalized into free sites. Every existing cell stays where it is.
 5. A new flop takes the leaf clock net of the nearest scan flop that shares its clock, and joins
    that flop's scan chain ahead of it, so the chain grows by one flop and one inversion.
-6. Every net with a new or changed pin is routed again, globally and then in detail, with every
-   other wire kept. Release 1.0's own ECO rounds for slew, hold and setup follow, and then the
-   extraction and the GDS.
+6. Every net with a new or changed pin is routed again globally, and the global router keeps the
+   guides of every other net. The detailed router of this OpenROAD finds the access points of
+   every pin again when it starts on a routed database, and an old wire can cover a new access
+   point of a pin that the ECO did not touch, which stops it (DRT-1231). So every signal wire is
+   cleared and the whole top, clock nets included, is routed again in detail from its guides; the
+   clock buffers, the power grid and every cell stay. Release 1.0's own ECO rounds for slew, hold and setup follow,
+   and then the extraction and the GDS.
 
 The comparison proves the modules whose synthesis differs, which for this change are
 ``register_port``, the top and the FP32 adder. The adder's RTL is unchanged, but its synthesized
@@ -1063,5 +1067,8 @@ kept. Sign-off's equivalence check then compares the whole ECO netlist with the 
 -------------
 
 The ECO has its own sign-off configuration with release 1.0's locked limits. Its frozen checks hold
-the ports, the pin shapes and the outline to release 1.0's database, and its goals bound the
-cells added, the cells moved and the nets routed again.
+the ports, the pin shapes, the pin order, the outline and the placement of every cell to release
+1.0's database; the gates that the change leaves without a load are removed and listed as the
+check's exceptions. Its goals, set from the plan before the run, bound the cells added (at most
+80: 70 gates and one flop in the plan), the cells moved (none) and the nets routed again (at most
+45,100, the whole top's signal nets). Equivalence is proved against the patched RTL's synthesis.
