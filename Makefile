@@ -25,7 +25,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: all test functional functional-1.1 model cases early check-floorplan \
+.PHONY: all test functional functional-1.1 bench-nonfinite bench-nonfinite-bad model cases early check-floorplan \
         slice-synth slice-floorplan slice-scan slice-pdn slice-place slice-cts slice-route slice-eco slice-gds slice-views slice-views-placed \
         top-synth top-floorplan top-scan top-pdn top-place top-congestion top-cts top-route top-eco top-gds \
         slice-signoff top-signoff idle-power vt-share check-floorplan-top \
@@ -41,7 +41,7 @@ all: slice-place top-place
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF     := signoff run -j $(THREADS)
 
-test: model functional functional-1.1 early check-floorplan
+test: model functional functional-1.1 bench-nonfinite early check-floorplan
 
 # Testbench, coverage and mutants, slice first: it is tested where it
 # stands in the top
@@ -54,6 +54,16 @@ functional:
 functional-1.1: eco-sources
 	$(PYTHON) -m unittest discover -s $(ECO_SRC)/model
 	$(SIGNOFF) signoff/padang_mme_1_1.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_padang_mme_1_1
+
+# The flag's run of release 1.1's bench, which sign-off's bench check leaves
+# to the coverage and mutant checks. The bad run gives the patched bench
+# release 1.0's RTL, which has no flag, and must fail.
+bench-nonfinite: eco-sources
+	tests/bench/run_bench.sh nonfinite $(ECO_SRC) $(BUILD)/bench/nonfinite
+
+bench-nonfinite-bad: eco-sources
+	rm -rf $(BUILD)/bench/rtl_1_0 && mkdir -p $(BUILD)/bench/rtl_1_0 && cp -r $(ECO_SRC)/tb $(BUILD)/bench/rtl_1_0/
+	! tests/bench/run_bench.sh nonfinite $(BUILD)/bench/rtl_1_0 $(BUILD)/bench/nonfinite_bad
 
 # Constraints and taps: the placed slice and the synthesized top
 early: slice-views-placed top-synth
