@@ -30,7 +30,8 @@ OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
         top-synth top-floorplan top-scan top-pdn top-place top-congestion top-cts top-route top-eco top-gds \
         slice-signoff top-signoff idle-power vt-share check-floorplan-top \
         scan-shift gate-sim flat-timing hold-buffers scan-enable view-arcs view-arcs-bad view-arcs-top view-arcs-top-bad picture signoff clean \
-        eco-sources eco-synth eco-compare eco-function eco-rounds eco-gds eco-signoff eco-checks signoff-1.1
+        eco-sources eco-synth eco-compare eco-function eco-rounds eco-gds eco-signoff eco-checks signoff-1.1 \
+        eco-floorplan eco-vt-share eco-idle-power eco-scan-shift eco-gate-sim eco-flat-timing
 
 all: slice-place top-place
 
@@ -422,11 +423,17 @@ eco-synth: eco-sources
 ECO_ENV = PROJECT_ROOT=$(PROJECT_ROOT) STAGE_BUILD=$(ECO_TOP) STAGE_DESIGN=padang_mme \
           SLICE_VIEWS=$(PROJECT_ROOT)/$(SLICE)/views STAGE_RECOVER_POWER=1
 
+# The ECO's stages and sign-off have a thread count of their own, pinned as
+# THREADS is: they start from 1.0's databases, which THREADS must rebuild as
+# they were, and the whole-top detailed route is most of their time
+ECO_THREADS := 12
+ECO_OPENROAD = openroad -no_init -no_splash -exit -threads $(ECO_THREADS)
+
 eco-compare: eco-synth top-eco $(CELL_MODELS)
 	$(STAGE) --output $(ECO_TOP)/1_synth.odb --log $(ECO_TOP)/logs/1_synth_odb.log \
 	  $(addprefix --input ,$(ECO_TOP)/1_synth.v $(SLICE_VIEW_FILES) flow/scripts/eco_netlist.tcl flow/scripts/load.tcl) -- \
 	  "$(ECO_ENV) ECO_NETLIST=$(ECO_TOP)/1_synth.v ECO_NETLIST_DB=$(ECO_TOP)/1_synth.odb \
-	   $(OPENROAD) flow/scripts/eco_netlist.tcl"
+	   $(ECO_OPENROAD) flow/scripts/eco_netlist.tcl"
 	$(STAGE) --output $(ECO_TOP)/reports/1_compare.rpt --log $(ECO_TOP)/logs/1_compare.log \
 	  $(addprefix --input ,$(TOP)/1_synth.v $(ECO_TOP)/1_synth.v $(CELL_MODELS) rtl/mme_slice.v \
 	    flow/scripts/eco_modules.py flow/scripts/eco_compare.tcl) -- \
@@ -444,15 +451,15 @@ eco-function: eco-compare
 	  $(addprefix --input ,$(TOP)/8_eco.odb $(TOP)/8_eco.spef $(ECO_TOP)/1_synth.odb $(ECO_TOP)/reports/1_compare.rpt \
 	    flow/scripts/eco_function.tcl $(TOP_INPUTS)) -- \
 	  "$(ECO_ENV) ECO_START=$(TOP)/8_eco ECO_NETLIST_DB=$(ECO_TOP)/1_synth.odb \
-	   ECO_COMPARE_REPORT=$(ECO_TOP)/reports/1_compare.rpt $(OPENROAD) flow/scripts/eco_function.tcl"
+	   ECO_COMPARE_REPORT=$(ECO_TOP)/reports/1_compare.rpt $(ECO_OPENROAD) flow/scripts/eco_function.tcl"
 
 eco-rounds: eco-function
 	$(STAGE) --output $(ECO_TOP)/8_eco.odb --log $(ECO_TOP)/logs/8_eco.log \
 	  $(addprefix --input ,$(ECO_TOP)/9_function.odb $(ECO_TOP)/9_function.spef flow/scripts/eco.tcl flow/scripts/eco_hold.tcl \
 	    $(TOP_INPUTS)) -- \
 	  "cp $(ECO_TOP)/9_function.odb $(ECO_TOP)/7_route.odb && cp $(ECO_TOP)/9_function.spef $(ECO_TOP)/7_route.spef && \
-	   $(ECO_ENV) $(OPENROAD) flow/scripts/eco.tcl && \
-	   $(ECO_ENV) $(OPENROAD) flow/scripts/eco_hold.tcl"
+	   $(ECO_ENV) $(ECO_OPENROAD) flow/scripts/eco.tcl && \
+	   $(ECO_ENV) $(ECO_OPENROAD) flow/scripts/eco_hold.tcl"
 
 eco-gds: eco-rounds slice-gds
 	$(STAGE) --output $(ECO_TOP)/padang_mme.gds --log $(ECO_TOP)/logs/9_gds.log \
@@ -477,26 +484,42 @@ $(SIGNOFF_OUT)/mme_slice/report.json:
 eco-signoff: eco-gds slice-views $(SIGNOFF_OUT)/mme_slice/report.json
 	cmp $(TOP)/power_sources.toml signoff/padang_mme.power.toml || \
 	  { echo "signoff/padang_mme.power.toml differs from the grid's feed points"; exit 1; }
-	$(SIGNOFF) signoff/padang_mme_1_1.toml --out $(ECO_SIGNOFF) $(ECO_SIGNOFF_ARGS)
+	signoff run -j $(ECO_THREADS) signoff/padang_mme_1_1.toml --out $(ECO_SIGNOFF) $(ECO_SIGNOFF_ARGS)
 
-eco-checks: $(CELL_MODELS)
+# Checks on the ECO's database, which can run beside its sign-off
+eco-floorplan: eco-rounds
 	CHECK_DB=$(ECO_TOP)/8_eco.odb CHECK_LEVEL=padang_mme $(OPENROAD) tests/check_floorplan.tcl
+
+eco-vt-share: eco-rounds
 	VT_SLICE=$(VT_SLICE_DB) VT_TOP=$(ECO_TOP)/8_eco.odb $(OPENROAD) tests/vt/check_vt_share.tcl
+
+eco-idle-power: eco-rounds
 	SLICE_DB=$(POWER_SLICE).odb TOP_DB=$(ECO_TOP)/8_eco.odb \
 	  SLICE_SPEF=$(wildcard $(POWER_SLICE).spef) TOP_SPEF=$(ECO_TOP)/8_eco.spef \
 	  POWER_REQUIRE_TREE=1 POWER_BUILD=$(ECO)/power THREADS=4 tests/power/run_idle_power.sh
+
+# Checks on sign-off's netlist and extraction, after the ECO's sign-off run
+eco-scan-shift: $(CELL_MODELS)
 	CELL_MODELS=$(CELL_MODELS) TOP_NETLIST=$(ECO_SIGNOFF)/layout/final.v SCAN_BUILD=$(ECO)/scan \
 	  SCAN_LEVELS=padang_mme THREADS=4 tests/scan/run_scan_shift.sh
+
+eco-gate-sim: $(CELL_MODELS)
 	TOP_NETLIST=$(ECO_SIGNOFF)/layout/final.v GATE_BUILD=$(ECO)/gate GATE_ID=504D0602 tests/gate/run_gate.sh all
+
+eco-flat-timing:
 	FLAT_TOP_SIGNOFF=$(ECO_SIGNOFF) FLAT_BUILD=$(ECO)/flat THREADS=4 tests/timing/run_flat_timing.sh
 
+eco-checks: eco-floorplan eco-vt-share eco-idle-power eco-scan-shift eco-gate-sim eco-flat-timing
+
 # Release 1.1 from its sources: 1.0's stages up to the routed top, the ECO,
-# its sign-off and every project check. The checks run even when the
-# sign-off run fails, since they read its extraction and netlists.
+# its sign-off beside the checks on its database, then the checks on
+# sign-off's netlist and extraction. These run even when the sign-off run
+# fails, since they read what it wrote, and -k lets each report when one
+# before it failed.
 signoff-1.1:
 	status=0; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	$(MAKE) --no-print-directory -k view-arcs eco-checks || status=1; \
+	$(MAKE) --no-print-directory -k eco-signoff eco-floorplan eco-vt-share eco-idle-power view-arcs || status=1; \
+	$(MAKE) --no-print-directory -k eco-scan-shift eco-gate-sim eco-flat-timing || status=1; \
 	exit $$status
 
 
