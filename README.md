@@ -19,7 +19,11 @@ the notes for chip integration are `doc/integration.rst`.
 
 ## Status
 
-Release 1.0 (tag `v1.0`). Both levels end **SIGNOFF PASS** in the signing
+Release 1.0 is commit fcae887, signed by run 20 (below). Release 1.1, the
+non-finite result flag made as an ECO on 1.0's routed top, is not signed
+off yet: see the release section.
+
+Release 1.0: both levels end **SIGNOFF PASS** in the signing
 run (runs/20), one `make signoff` from a clean checkout of commit 3aaf3de
 with an empty `build/`: the slice with 28 checks passed and the top with
 30, the lock and record checks among them, and no sign-off item is
@@ -93,8 +97,8 @@ listed with their runs:
   `u_partial_buffer/read_pointer[1]/SI`. Flat timing reads +3.0 ps and
   +4.2 ps on the same paths, and +5.96 ps at the slice edge.
 - The slices' early derate at the top is a figure measured on the slice's
-  final database: a new slice layout needs `make view-arcs` again, and
-  `make signoff` does not run it. The derate is a single factor on the
+  final database: a new slice layout needs `make view-arcs` again, which
+  `make signoff` and `make signoff-1.1` now run. The derate is a single factor on the
   whole arc, while the gap between early and late arrival is largest on
   the slowest outputs (runs/20). The chip shell of the integration check
   carries the same kind of derate for the top's own views, which
@@ -150,9 +154,20 @@ listed with their runs:
 
 ## Release
 
-Release 1.0 is the commit tagged `v1.0`. Its figures come from the signing
-run (runs/20) of commit 3aaf3de, whose design, constraint and flow files
-the release commit carries unchanged, and from the hand-off build of the
+| release | commit | signing run | state |
+|---|---|---|---|
+| 1.0 | fcae887 | runs/20 (commit 3aaf3de, whose design, constraint and flow files fcae887 carries unchanged); hand-off runs/21; rebuilt from a clean clone in runs/22 and in runs/23 | SIGNOFF PASS at both levels, every project check passed |
+| 1.1 | not yet | runs/23, `make signoff-1.1` from a clean clone | open: the run had not reached the ECO's sign-off |
+
+The `v1.0` tag is not in this repository; the table names each release's
+commit. Release 1.0's `rtl/`, `tb/`, `model/`, `constraints/`, `upf/` and
+1.0's flow scripts are unchanged since fcae887, so `make signoff` still
+rebuilds 1.0. Release 1.1's RTL, testbench and model changes are the
+patches in `eco/` (Padang-MME Specification, section 13), and its slices
+are 1.0's.
+
+Release 1.0's figures come from the signing
+run (runs/20) of commit 3aaf3de and from the hand-off build of the
 same databases (runs/21). To build the hand-off from a clean checkout:
 
     make signoff THREADS=6
@@ -163,6 +178,17 @@ same databases (runs/21). To build the hand-off from a clean checkout:
 `make handoff` writes GDS, netlists, UPF, SPEF, SDC by mode and LEF and
 Liberty by corner under `build/handoff/`, with `MANIFEST.csv`; none of it
 is committed. `doc/integration.rst` is the guide for chip integration.
+
+Release 1.1 builds from a clean checkout with
+
+    make -j3 signoff-1.1 THREADS=6
+    make handoff-1.1 THREADS=6
+    make integration-check-1.1 THREADS=6
+
+`make signoff-1.1` rebuilds 1.0's stages up to the routed top and the
+slices' sign-off run, then the ECO, its sign-off and every project check on
+the ECO's database, netlist and extraction. `make handoff-1.1` writes the
+ECO's top views with 1.0's slice views under `build/handoff_1_1/`.
 
 ## Tools
 
@@ -177,7 +203,7 @@ counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make test` | model tests, testbench and mutants at both levels, the slice through placement, early sign-off at both levels, the slice floorplan check |
+| `make test` | model tests, testbench and mutants at both levels, release 1.1's patched model and bench with the flag's run, the slice through placement, early sign-off at both levels, the slice floorplan check |
 | `make model` | the reference model's own tests |
 | `make cases` | regenerates the test vectors in `tests/cases/` from the model |
 | `make slice-place` | the slice from synthesis to placement, stage by stage |
@@ -195,7 +221,10 @@ counts as signed off.
 | `make picture` | the picture of the routed top above, `runs/padang_mme_routed.png` |
 | `make view-arcs` | after `make signoff`, the slice timed alone at each corner without derates: fails when the top's early derate on the slices is above 0.95 of the smallest early to late arrival at a slice output. `make view-arcs-bad` gives it a derate of 0.95, and fails |
 | `make view-arcs-top` | after `make signoff`, the same for the top's own views at SS and FF, against the integration check's chip shell. `make view-arcs-top-bad` gives it 0.95, and fails |
+| `make signoff-1.1` | release 1.1: 1.0's stages up to the routed top (`THREADS`), the ECO from the patched RTL (`make eco-sources`, `eco-synth`, `eco-compare`, `eco-function`, `eco-rounds`, `eco-gds`, at `ECO_THREADS` = 12), its sign-off (`make eco-signoff`) and every project check on the ECO's database, netlist and extraction (`make eco-checks`), with `make view-arcs` |
+| `make functional-1.1`, `bench-nonfinite` | release 1.1's patched model tests and bench, and the flag's run on its own; `make bench-nonfinite-bad` gives the patched bench 1.0's RTL, and fails |
 | `make handoff` | after `make signoff`, the hand-off views under `build/handoff/` (GDS, netlists, UPF, SPEF, SDC for each mode, LEF and Liberty for each corner) with `MANIFEST.csv`. It rebuilds no stage and stops if a final file is missing |
+| `make handoff-1.1`, `integration-check-1.1` | after `make signoff-1.1`, release 1.1's views under `build/handoff_1_1/` (the ECO's top with 1.0's slices) and their read-back |
 | `make integration-check` | the top's LEF and Liberty read back into a chip shell, with its ports timed against their budgets at SS and FF. `make integration-check-bad` runs it on copies with one port taken out, and fails |
 
 Each flow stage writes a database under `build/` and is redone only when the
@@ -207,13 +236,14 @@ the same `THREADS`, or make redoes the stages.
 
 | folder | contents |
 |---|---|
-| `rtl/` | Verilog, one module per file |
+| `rtl/` | Verilog, one module per file (release 1.0) |
+| `eco/` | release 1.1's patches to the RTL, the testbench and the model, applied to a copy under `build/eco/src` |
 | `tb/` | the top-level testbench |
 | `model/` | the bit-exact reference model, its tests and the vector generator |
-| `tests/` | generated vectors (`tests/cases/`), the floorplan check, idle power, SLVT share, scan shift, gate-level and flat timing runs |
+| `tests/` | generated vectors (`tests/cases/`), the floorplan check, idle power, SLVT share, scan shift, the flag's bench run, gate-level and flat timing runs |
 | `constraints/` | SDC for each level, with every mode |
 | `upf/` | power intent |
-| `flow/` | ORFS synthesis settings and the project's own Tcl stages |
+| `flow/` | ORFS synthesis settings and the project's own Tcl stages, release 1.1's ECO stages among them |
 | `signoff/` | sign-off configurations and the specification's locked limits |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | the table of runs and the record of each deciding run |
