@@ -412,7 +412,7 @@ These figures rest on estimates or leave something out:
   timing (section 6.1) is the project's cross-check.
 * The views' clock-to-output arcs are late arrivals only. The early derates of section 6.1 are
   single factors measured on the final databases by ``make view-arcs`` and
-  ``make view-arcs-top``, which ``make signoff`` does not run.
+  ``make view-arcs-top``. ``make signoff`` runs the first; the second runs by hand.
 * Power comes from the workload run's simulated activity at TT, and every slice copy counts at
   the power of ``u_slice_0``.
 * The IR drop is static, at the workload's power, fed at modelled pads. It leaves out the bumps,
@@ -435,3 +435,35 @@ The following has not been run:
 * Shift-mode timing from the views. The Liberty views are written in func mode only.
 * A chip-level tool other than OpenSTA reading the views.
 * Dynamic IR drop, electromigration and the block's behaviour with ``VDD_SW`` off.
+
+
+7 Release 1.1
+=============
+
+Release 1.1 adds one register field and changes the ``ID`` revision; its ports, pins, outline,
+power intent, clocks, port budgets and slices are release 1.0's. The change is an ECO on release
+1.0's routed top (Padang-MME Specification, section 13).
+
+================  ================================================================================
+item              release 1.1
+================  ================================================================================
+``ID``            0x504D0602: bits [7:0] read 0x02 (0x01 in release 1.0)
+``ERROR[1]``      non-finite result flag, RW1C: set when the result port offers a beat
+                  (``result_valid`` high) in which any of the eight BF16 lanes has an exponent
+                  of all ones (infinity or NaN), whatever ``result_ready`` is; cleared by
+                  writing 1 to bit 1. A set wins over a clear in the same cycle, and a beat held
+                  for several cycles sets it in each. ``rst_n`` clears it; ``reg_rst_n`` and the
+                  slices' power states leave it as it is (Padang-MME Interface, section 5.9)
+``ERROR[0]``      unchanged
+scan              the flag's flop is a scan flop on a core chain, which grows by one flop and
+                  shifts out the complement of what it did in release 1.0
+================  ================================================================================
+
+Software tells the releases apart by ``ID[7:0]``. A driver that wrote 0x3 to ``ERROR`` to clear
+bit 0 in release 1.0, where bit 1 read 0 and ignored writes, now also clears the flag.
+
+The views of release 1.1 are written by ``make handoff-1.1`` under ``build/handoff_1_1/``, in the
+same layout as section 1's: the top's GDS, netlist, SPEF, SDC, LEF and Liberty from the ECO's
+database and its sign-off run, and release 1.0's slice views. Until release 1.1's sign-off run has
+passed, its views are not for use, and the figures of sections 1 to 6 are release 1.0's.
+
