@@ -199,7 +199,7 @@ counts as signed off.
 
 ## Commands
 
-`make test` is the test command; `.ci/run` calls it.
+`make test` is the test command; `.ci/run` calls it as `make -j3 test`, which runs its groups side by side.
 
 | command | what it does |
 |---|---|
