@@ -265,8 +265,10 @@ The change of the architecture made after the first synthesis is listed below.
 The plan for release 1.1 (Padang-MME Specification, section 13), its RTL patch and its ECO
 scripts were reviewed in the same way, with cases worked through them and a simulation of the
 patched register port alone. The findings are listed below. Runs 22 and 23 are named in
-``runs/``: run 22 rebuilt release 1.0 from a clean clone, and run 23 made release 1.1 with
-``make signoff-1.1`` in the same build.
+``runs/``: run 22 rebuilt release 1.0 from a clean clone, and run 23 is ``make signoff-1.1``
+from a clean clone. Run 23 had not reached the ECO stage when this table was last written, so
+every entry that names its ECO, its sign-off or its checks is still to be shown; the entries say
+which.
 
 .. list-table::
    :header-rows: 1
@@ -287,8 +289,9 @@ patched register port alone. The findings are listed below. Runs 22 and 23 are n
        expected rows, and models the flag cycle by cycle where a run reads ``ERROR`` mid-case.
        The run ``test=nonfinite`` checks every outcome of the interface's section 5.9. The gate
        bench takes the ``ID`` value as an argument.
-     - Bench, coverage and mutants of the 1.1 configuration in run 23, with
-       ``test=nonfinite``; ``make functional-1.1`` in CI; the gate runs on the ECO's netlist.
+     - Bench, coverage and mutants of the 1.1 configuration (``signoff --only``, see
+       ``runs/23_release_1_1.rst``); ``make functional-1.1`` and ``make bench-nonfinite`` in CI.
+       The gate runs on the ECO's netlist: not yet run.
    * - E2
      - Detailed routing is not incremental. A trial that kept the other wires re-routed the whole
        top (174,296 vertical and 127,690 horizontal wires in track assignment) and stopped after
@@ -300,14 +303,16 @@ patched register port alone. The findings are listed below. Runs 22 and 23 are n
        which the incremental global route keeps for the untouched nets. Every cell stays where it
        is, and the goal on nets routed again allows the whole top.
      - Run 23's ECO stage (violations by pass) and sign-off's ``routing``, ``drc``, ``lvs`` and
-       ``frozen`` checks, with the ``nets_rerouted`` figure.
+       ``frozen`` checks, with the ``nets_rerouted`` figure: not yet run. A trial of an earlier
+       version of the copy, on another machine's 1.0 database, routed clean (15,986 violations
+       after the first pass, 0 at the end).
    * - E3
      - No make target signed off 1.1, and the project's scripts read 1.0's netlists by default,
        so the shift, four-state and flat timing runs would never see the new flop.
      - medium
      - ``make signoff-1.1`` runs the ECO's sign-off and ``make eco-checks``, which gives each
        script the ECO's netlist, database and extraction in folders of their own.
-     - Run 23.
+     - Run 23: not yet run to its checks.
    * - E4
      - The frozen table kept only pins and outline, and the configuration had no goals, while the
        plan says that every existing cell stays and that goals bound the ECO.
@@ -317,14 +322,15 @@ patched register port alone. The findings are listed below. Runs 22 and 23 are n
        again (45,100).
        A trial on an edited copy of 1.0's database showed that fill is not counted and that an
        unused entry fails the check.
-     - Run 23's ``frozen`` and ``goals`` checks.
+     - Run 23's ``frozen`` and ``goals`` checks: not yet run. The trial on an edited copy is
+       the only run so far.
    * - E5
      - The new flop joins a core chain, which then holds one more flop and shifts out the
        complement of what it shifted out in 1.0. The chain table in the integration notes gives
        1.0's lengths and polarities.
      - medium
      - The integration notes give release 1.1's chain from the ECO's netlist.
-     - Run 23's scan shift on the ECO's netlist.
+     - Run 23's scan shift on the ECO's netlist: not yet run.
    * - E6
      - The copy rebuilds every net between the changed register inputs and the registers and
        ports behind them, even where the layout holds the same logic: the decode of address
@@ -333,14 +339,14 @@ patched register port alone. The findings are listed below. Runs 22 and 23 are n
      - low
      - None. A copy that stops at the wires whose names both netlists share is not sound (E8),
        and 1.0's synthesis named none of these. The duplicates are recorded.
-     - Run 23's ECO log (gates copied).
+     - Run 23's ECO log (gates copied): not yet run. The unrouted trial copied 70 gates.
    * - E7
      - A change that only rewires an input of an instance whose module is unchanged would be
        missed, since the top's proof keeps register pins alone and that module is not compared.
      - low
      - None for this release, which does not rewire so. Sign-off's equivalence check compares the
        whole ECO netlist with the patched synthesis and would fail on it.
-     - Run 23's ``equiv`` check.
+     - Run 23's ``equiv`` check: not yet run.
    * - E8
      - A first version of the copy reused any layout net that carried the name of a patched
        synthesis net. ``read_value[0]`` names the read multiplexer's bit 0 in both netlists, with
@@ -349,7 +355,8 @@ patched register port alone. The findings are listed below. Runs 22 and 23 are n
      - serious
      - The copy stops only at ports and register outputs. The comparison gives no verdict on a
        wire whose name a register pin absorbs, so a shared name proves nothing.
-     - Run 23's ``equiv`` check against the patched synthesis.
+     - Run 23's ``equiv`` check against the patched synthesis: not yet run. An unrouted trial of
+       the fixed copy passed ``equiv`` and ``frozen``.
 
 The review found no fault in the patched register port against the interface's section 5.9 (a
 simulation of the module alone: a set, a held beat, a clear with the beat on offer, each reset
@@ -357,4 +364,4 @@ alone), in the flag's four-state behaviour with ``result_valid`` low, or in the 
 which stays on one leaf of the ungated ``clk`` tree. The specification's statement that the output
 register loads only from the row registers was corrected: it also loads from the skid buffer. The
 review did not check setup, slew and capacitance on the new wires, hold after the new route, or
-drop, which run 23's sign-off covers.
+drop, which run 23's sign-off is to cover.
