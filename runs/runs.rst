@@ -78,6 +78,12 @@ run    commit       level       stage       WNS (ps)   TNS (ps)  hold    overflo
 20     3aaf3de      padang_mme  route       +30.1      0         +9.6    0         0      6,173.1     11 passes; 258 hold
 20     3aaf3de      padang_mme  ECO         +18.9      0         +0.8    --        0      6,173.1     setup round: 1 swap
 20     3aaf3de      padang_mme  sign-off    +21.6      0         +3.0    --        0      6,173.1     PASS: 30 checks; one make
+22     fcae887      mme_slice   sign-off    +39.4      0         +2.2    --        0      4,488.2     PASS: 28 checks; clean clone
+22     fcae887      padang_mme  sign-off    +21.6      0         +3.0    --        0      6,173.1     PASS: 30 checks; clean clone
+23     6fa89d3      mme_slice   sign-off    +38.8      0         +2.1    --        0      4,488.2     PASS: 28 checks; clean clone
+23     6fa89d3      padang_mme  placement   +71.4      0         --      --        --     5,714.0     clean clone; other machine
+23     6fa89d3      padang_mme  clock tree  +2.9       0         +9.3    --        --     6,167.9     1,975 hold cells
+23     6fa89d3      padang_mme  route       +4.9       0         +8.8    0         0      6,210.8     12 passes; 163 hold
 =====  ===========  ==========  ==========  =========  ========  ======  ========  =====  ==========  ===============================
 
 The stage groute is the global route with its repair, and its DRC column
@@ -85,5 +91,7 @@ counts the detailed router's violations after its last pass; in a sign-off row i
 overflow column is its global route's (run 03); the slice's placement rows
 give the global placer's final overflow figure. Runs 04 (testbench, mutants and
 early sign-off), 05 (idle power), 13 (hold buffers), 15, 17 and 21 (hand-off views)
-have no stage figures and are recorded in their own files. A commit of (tree) marks a run on a working tree that was
+have no stage figures and are recorded in their own files. Run 23 is
+release 1.1's build (``make signoff-1.1``); its rows so far are release
+1.0's stages, which it rebuilt on its way to the ECO. A commit of (tree) marks a run on a working tree that was
 changed before the next commit; its record says what changed.
