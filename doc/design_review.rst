@@ -319,7 +319,7 @@ which.
      - medium
      - ``keep`` holds ports, pins, pin order, outline and placement, with the fifteen removed
        gates listed, and three goals bound cells added (80), cells moved (0) and nets routed
-       again (45,100).
+       again (45,400, the whole top's signal nets as two machines built 1.0's final top).
        A trial on an edited copy of 1.0's database showed that fill is not counted and that an
        unused entry fails the check.
      - Run 23's ``frozen`` and ``goals`` checks: not yet run. The trial on an edited copy is

@@ -1071,4 +1071,5 @@ the ports, the pin shapes, the pin order, the outline and the placement of every
 1.0's database; the gates that the change leaves without a load are removed and listed as the
 check's exceptions. Its goals, set from the plan before the run, bound the cells added (at most
 80: 70 gates and one flop in the plan), the cells moved (none) and the nets routed again (at most
-45,100, the whole top's signal nets). Equivalence is proved against the patched RTL's synthesis.
+45,400: the whole top's signal nets, 44,870 or 45,261 in release 1.0's final top as two machines
+built it, and the ECO's own). Equivalence is proved against the patched RTL's synthesis.

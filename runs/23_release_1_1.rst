@@ -84,3 +84,40 @@ route stage: cell area                      6,173.1 um2       6,210.8 um2
 The top's route stage took 2 h 42 min, from 02:19 to 05:01 UTC, and its detailed route 2 h 17 min
 at six threads, with the first pass alone 37 minutes (15,259 violations after it, then 2,420,
 1,939, 111 and 9 on the way to 0).
+
+Release 1.0's top ECO round on this machine ended at setup +4.3 ps at SS and hold +5.0 ps at FF in
+the flow's own timing, with two setup swaps (run 20: +18.9 ps, one swap), as the other machine's
+rebuild did. The slices' and the top's 1.0 sign-off runs were not made in this build: the top's
+1.0 sign-off is not a step of ``make signoff-1.1``, and the slices' run above is the one that
+release 1.1 uses.
+
+The ECO
+=======
+
+``make signoff-1.1`` started at 05:12 UTC at commit 446c9a3. The patched RTL's synthesis (made at
+02:00) was up to date. The comparison found three modules whose synthesis differs: the register
+port, the top and the FP32 adder, which proves equal. Its report leaves 59 wires unproven. The
+ECO stage (``flow/scripts/eco_function.tcl``) then printed::
+
+   eco function: before, setup 6.3 ps, hold 5.0 ps
+   eco function: 3 modules compared, 59 wires unproven
+   eco function: changed next state: u_register_port/read_hold\[0\]$_DFF_P_/D
+   eco function: changed next state: u_register_port/read_hold\[1\]$_DFF_P_/D
+   eco function: new register: u_register_port/nonfinite_flag$_SDFF_PP0_ (DFFHQNx1_ASAP7_75t_R)
+   eco function: 70 gates copied from the patched synthesis
+   eco function: 71 cells placed, farthest 7.14 um from its target
+   eco function: u_register_port/nonfinite_flag$_SDFF_PP0_ clocked from clknet_leaf_10_clk_regs, as u_outlier_dot/accepted\[1\]$_SDFF_PP0_
+   eco function: u_register_port/nonfinite_flag$_SDFF_PP0_ joins the scan chain ahead of u_outlier_dot/accepted\[1\]$_SDFF_PP0_
+   eco function: 171 nets with a new or changed pin
+   eco function: 45261 nets cleared for the detailed route
+
+The fifteen gates that it removed are the fifteen that the sign-off configuration lists under
+``[frozen]``: ``u_power_sequencer/_102_`` and ``u_register_port/_802_`` to ``_807_`` and
+``_868_`` to ``_875_``. The new flop's clock leaf and chain differ from the trial on run 22's
+database, where it was clocked from ``clknet_leaf_3_clk_regs`` ahead of
+``u_slice_clock_control/g_slice[2].hold[3]``: both are found by query, from the database at hand.
+
+The number of signal nets cleared, 45,261, is above the goal of 45,100 that the configuration
+held when the run started, which came from the 44,870 nets of run 22's database. The plan routes
+every signal net again, and this machine's release 1.0 top has 391 more, so the goal was set to
+45,400 (commit after 446c9a3) before the ECO's sign-off run.

@@ -33,7 +33,10 @@ reason = "release 1.1 is a functional ECO on release 1.0's routed top; the remov
 
 # The ECO's plan: 70 gates and one flop copied from the patched synthesis,
 # no existing cell moved, and every signal net routed again, since the
-# detailed router re-routes a routed top as a whole
+# detailed router re-routes a routed top as a whole. 1.0's final top holds
+# 44,870 routed signal nets in one machine's build and 45,261 in another's
+# (its route stage adds different hold cells), and the ECO adds about 70
+# nets; the bound allows the larger with those.
 [[goal]]
 figure = "cells_added"
 max    = 80
@@ -44,7 +47,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 45100
+max    = 45400
 
 # The flag's run, beside the twelve runs of 1.0's bench
 [[extra_bench]]
