@@ -86,7 +86,8 @@ at six threads, with the first pass alone 37 minutes (15,259 violations after it
 1,939, 111 and 9 on the way to 0).
 
 Release 1.0's top ECO round on this machine ended at setup +4.3 ps at SS and hold +5.0 ps at FF in
-the flow's own timing, with two setup swaps (run 20: +18.9 ps, one swap), as the other machine's
+the flow's own timing, after 14,000 SLVT cells became LVT, 19 launch clock buffers were slowed for
+hold and two cells were swapped for setup (run 20: +18.9 ps, one setup swap), as the other machine's
 rebuild did. The slices' and the top's 1.0 sign-off runs were not made in this build: the top's
 1.0 sign-off is not a step of ``make signoff-1.1``, and the slices' run above is the one that
 release 1.1 uses.
@@ -120,4 +121,31 @@ database, where it was clocked from ``clknet_leaf_3_clk_regs`` ahead of
 The number of signal nets cleared, 45,261, is above the goal of 45,100 that the configuration
 held when the run started, which came from the 44,870 nets of run 22's database. The plan routes
 every signal net again, and this machine's release 1.0 top has 391 more, so the goal was set to
-45,400 (commit after 446c9a3) before the ECO's sign-off run.
+45,400 (commit 318c249) before the ECO's sign-off run.
+
+Where the run stopped
+=====================
+
+The ECO stage cleared the wires and started the whole-top detailed route at 12 threads at about
+05:25 UTC; its first pass had 6,684 violations at 60% after 9.5 minutes. The run was stopped
+during that route, at the end of the working session, so this record has no figure after the
+ECO's edits. What was not run:
+
+* the rest of the ECO stage: the detailed route, the fill, the extraction and the stage's slack
+  after the edits;
+* the ECO rounds of release 1.0 on the ECO's database, its GDS and its sign-off run;
+* the project checks on the ECO's database, netlist and extraction: floorplan, SLVT share, idle
+  power, scan shift through every chain, the four-state reset and isolation runs, flat timing and
+  skew, and ``make view-arcs``;
+* ``make handoff-1.1`` and ``make integration-check-1.1``;
+* release 1.0's top sign-off run on this build.
+
+What ran on release 1.1's sources outside this build: ``signoff run
+signoff/padang_mme_1_1.toml --only lock,design,bench,coverage,mutants`` on commit 7e00bd8, in the
+project's working build, passed every group it ran: the lock compared, the twelve bench runs on
+the patched RTL (16 items), lines and branches 100%, mutants 90.0% (27 of 30) over all and 95.0%
+(19 of 20) on control, with the flag's run as an extra bench in the last two. The survivors are
+those of release 1.0 (a slice clock gate's activity term, a PE row gate's enable and one
+isolation clamp held at 1, and the ``~credit`` term of a slice's busy flag held at 0). CI on a
+clean clone of commit 7e00bd8, with an empty HOME, passed in 19 min 57 s with this run's route
+beside it, the flag's run among its tests.

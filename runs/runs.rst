@@ -84,6 +84,8 @@ run    commit       level       stage       WNS (ps)   TNS (ps)  hold    overflo
 23     6fa89d3      padang_mme  placement   +71.4      0         --      --        --     5,714.0     clean clone; other machine
 23     6fa89d3      padang_mme  clock tree  +2.9       0         +9.3    --        --     6,167.9     1,975 hold cells
 23     6fa89d3      padang_mme  route       +4.9       0         +8.8    0         0      6,210.8     12 passes; 163 hold
+23     6fa89d3      padang_mme  ECO         +4.3       0         +5.0    --        0      6,210.8     1.0's round: 2 setup swaps
+23     446c9a3      padang_mme  1.1 ECO     +6.3       0         +5.0    --        --     6,210.8     before the edits; stopped in route
 =====  ===========  ==========  ==========  =========  ========  ======  ========  =====  ==========  ===============================
 
 The stage groute is the global route with its repair, and its DRC column

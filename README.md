@@ -86,8 +86,29 @@ run in the same build afterwards (runs/21), the two rows above it from
 | chip shell's early derate on the engine | at most 0.95 of early/late alone | 0.840/0.8895 SS, 0.845/0.8969 FF (runs/21) | `make view-arcs-top` | met |
 | hand-off read back | ports timed against budgets | 758 of 797 bits; setup +63.3 ps at SS, hold +40.9 ps at FF (runs/21) | `make integration-check` | met |
 
-Nothing is open against the specification's targets. Known weaknesses,
-listed with their runs:
+Nothing is open against the specification's targets for release 1.0.
+Release 1.1 is open (see the release section). Known weaknesses, listed
+with their runs:
+
+- Release 1.1's ECO routes the whole top again in detail: the detailed
+  router of this OpenROAD recomputes every pin's access on a routed
+  database and stopped with DRT-1231 on an untouched pin when the other
+  wires were kept (design review, E2). Every cell, the clock tree's
+  buffers and the grid stay, but every signal wire is new, so the ECO's
+  timing and routing are a new route's, not 1.0's. Run 23's top route
+  took 2 h 17 min at six threads on its machine; the ECO's route runs at
+  12.
+- The ECO copies the whole cone between the changed register inputs and
+  the registers and ports behind them, so some of 1.0's logic is
+  duplicated (E6), and it would miss a change that only rewires an
+  unchanged module's input (E7); sign-off's equivalence check is the
+  backstop for both.
+- Sign-off's bench check allows twelve runs, so release 1.1's flag run is
+  an extra bench, which the coverage and mutant checks run and the bench
+  check does not; `make bench-nonfinite` runs it on its own in CI.
+- On a machine of run 23's kind, release 1.0's stages took 4 h 50 min
+  before the ECO could start (runs/23), so `make signoff-1.1` from a
+  clean checkout takes longer than one working session there.
 
 - Hold is thin: +3.0 ps on the top and +2.2 ps on the slice at FF, inside
   the 8 ps of uncertainty (runs/20). The top's worst hold path is
@@ -157,7 +178,7 @@ listed with their runs:
 | release | commit | signing run | state |
 |---|---|---|---|
 | 1.0 | fcae887 | runs/20 (commit 3aaf3de, whose design, constraint and flow files fcae887 carries unchanged); hand-off runs/21; rebuilt from a clean clone in runs/22 and in runs/23 | SIGNOFF PASS at both levels, every project check passed |
-| 1.1 | not yet | runs/23, `make signoff-1.1` from a clean clone | open: the run had not reached the ECO's sign-off |
+| 1.1 | none yet | runs/23, `make signoff-1.1` from a clean clone, not finished | open: no sign-off run of the ECO yet |
 
 The `v1.0` tag is not in this repository; the table names each release's
 commit. Release 1.0's `rtl/`, `tb/`, `model/`, `constraints/`, `upf/` and
@@ -165,6 +186,20 @@ commit. Release 1.0's `rtl/`, `tb/`, `model/`, `constraints/`, `upf/` and
 rebuilds 1.0. Release 1.1's RTL, testbench and model changes are the
 patches in `eco/` (Padang-MME Specification, section 13), and its slices
 are 1.0's.
+
+Release 1.1 has no table of targets against measured results yet. Run 23
+(runs/23) rebuilt release 1.0's stages from a clean clone on a machine of
+another kind, where the slices' sign-off run passed with setup +38.8 ps and
+hold +2.1 ps, and started the ECO: 70 gates and the flag's flop copied in,
+15 gates removed, 71 cells placed at most 7.14 um from their targets, no
+existing cell moved, and every signal net cleared for the whole-top
+detailed route. The run stopped in that route. The ECO's routing, its
+rounds, its GDS, its sign-off and the project checks on its netlist have
+not been run; what has run on release 1.1's sources is the patched model's
+tests, the twelve bench runs and the flag's run on the patched RTL, and
+the patched top's coverage (lines and branches 100%) and mutants (27 of 30
+and 19 of 20, the survivors those of 1.0), from `signoff --only` on commit
+7e00bd8 (runs/23).
 
 Release 1.0's figures come from the signing
 run (runs/20) of commit 3aaf3de and from the hand-off build of the
