@@ -266,9 +266,8 @@ The plan for release 1.1 (Padang-MME Specification, section 13), its RTL patch a
 scripts were reviewed in the same way, with cases worked through them and a simulation of the
 patched register port alone. The findings are listed below. Runs 22 and 23 are named in
 ``runs/``: run 22 rebuilt release 1.0 from a clean clone, and run 23 is ``make signoff-1.1``
-from a clean clone. Run 23 had not reached the ECO stage when this table was last written, so
-every entry that names its ECO, its sign-off or its checks is still to be shown; the entries say
-which.
+from a clean clone. Run 23 stopped in the ECO stage's detailed route, so every entry that names
+its routed ECO, its sign-off or its checks is still to be shown; the entries say which.
 
 .. list-table::
    :header-rows: 1
@@ -339,7 +338,7 @@ which.
      - low
      - None. A copy that stops at the wires whose names both netlists share is not sound (E8),
        and 1.0's synthesis named none of these. The duplicates are recorded.
-     - Run 23's ECO log (gates copied): not yet run. The unrouted trial copied 70 gates.
+     - Run 23's ECO log: 70 gates copied, as in the unrouted trial.
    * - E7
      - A change that only rewires an input of an instance whose module is unchanged would be
        missed, since the top's proof keeps register pins alone and that module is not compared.
@@ -356,7 +355,8 @@ which.
      - The copy stops only at ports and register outputs. The comparison gives no verdict on a
        wire whose name a register pin absorbs, so a shared name proves nothing.
      - Run 23's ``equiv`` check against the patched synthesis: not yet run. An unrouted trial of
-       the fixed copy passed ``equiv`` and ``frozen``.
+       the fixed copy passed ``equiv`` and ``frozen``, and run 23's ECO removed the same fifteen
+       gates.
 
 The review found no fault in the patched register port against the interface's section 5.9 (a
 simulation of the module alone: a set, a held beat, a clear with the beat on offer, each reset

@@ -20,8 +20,10 @@ was started in two ``make`` commands in the same clone and build:
 1. ``make -j3 THREADS=6 top-eco slice-signoff`` at commit 6fa89d3, from 00:22 UTC: release 1.0's
    stages up to the top's ECO round, and the slices' sign-off run. ``make THREADS=6 eco-synth``
    ran beside it from 02:00, at commit b3b9cee.
-2. ``make -j3 signoff-1.1 THREADS=6 ECO_SIGNOFF_ARGS=--record`` after the first ended, with the
-   clone pulled to the head of the branch.
+2. ``make -j3 signoff-1.1 THREADS=6 ECO_SIGNOFF_ARGS=--record`` after the first ended, at
+   05:12 UTC, with the clone pulled to commit 446c9a3. At 05:29 the clone was pulled to commit
+   318c249, which changed the goal on nets routed again and documents only, none of them an input
+   of a stage that was running or had run.
 
 No file that a release 1.0 stage reads changed between the two commits (``git diff`` of
 ``rtl/``, ``tb/``, ``model/``, ``constraints/``, ``upf/``, ``flow/`` but the new ECO scripts,
