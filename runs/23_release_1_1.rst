@@ -129,9 +129,9 @@ Where the run stopped
 =====================
 
 The ECO stage cleared the wires and started the whole-top detailed route at 12 threads at about
-05:25 UTC; its first pass had 6,684 violations at 60% after 9.5 minutes. The run was stopped
-during that route, at the end of the working session, so this record has no figure after the
-ECO's edits. What was not run:
+05:25 UTC. Its first pass ended with 15,485 violations (the route stage's ended with 15,259), and
+at 06:05 the second pass was at 70% with 8,422. The run was stopped during that route, so this
+record has no figure after the ECO's edits. What was not run:
 
 * the rest of the ECO stage: the detailed route, the fill, the extraction and the stage's slack
   after the edits;
@@ -150,4 +150,5 @@ the patched RTL (16 items), lines and branches 100%, mutants 90.0% (27 of 30) ov
 those of release 1.0 (a slice clock gate's activity term, a PE row gate's enable and one
 isolation clamp held at 1, and the ``~credit`` term of a slice's busy flag held at 0). CI on a
 clean clone of commit 7e00bd8, with an empty HOME, passed in 19 min 57 s with this run's route
-beside it, the flag's run among its tests.
+beside it, the flag's run among its tests, and on commit 705b794 in 24 min 35 s with the ECO's
+route beside it.
