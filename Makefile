@@ -31,7 +31,7 @@ OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
         slice-signoff top-signoff idle-power vt-share check-floorplan-top \
         scan-shift gate-sim flat-timing hold-buffers scan-enable view-arcs view-arcs-bad view-arcs-top view-arcs-top-bad picture signoff clean \
         eco-sources eco-synth eco-compare eco-function eco-rounds eco-gds eco-signoff eco-checks signoff-1.1 \
-        eco-floorplan eco-vt-share eco-idle-power eco-scan-shift eco-gate-sim eco-flat-timing
+        eco-floorplan eco-vt-share eco-idle-power eco-scan-shift eco-gate-sim eco-flat-timing eco-closure-bad
 
 all: slice-place top-place
 
@@ -453,13 +453,33 @@ eco-function: eco-compare
 	  "$(ECO_ENV) ECO_START=$(TOP)/8_eco ECO_NETLIST_DB=$(ECO_TOP)/1_synth.odb \
 	   ECO_COMPARE_REPORT=$(ECO_TOP)/reports/1_compare.rpt $(ECO_OPENROAD) flow/scripts/eco_function.tcl"
 
+# The last setup misses by flavour, timed as sign-off times them: sign-off's
+# own extraction of the rounds' database (signoff run --only parasitics, in a
+# folder of its own), one corner and one mode a session (eco_closure.tcl):
+# step, sign-off corner, flow corner, mode
+eco_closure = $(ECO_ENV) ECO_CLOSURE_STEP=$(1) SIGNOFF_CORNER=$(2) STAGE_CORNERS=$(3) SIGNOFF_MODE=$(4) \
+              ECO_CLOSURE_SPEF=$(ECO_TOP)/extraction/parasitics/$(2).spef $(ECO_OPENROAD) flow/scripts/eco_closure.tcl
+
 eco-rounds: eco-function
 	$(STAGE) --output $(ECO_TOP)/8_eco.odb --log $(ECO_TOP)/logs/8_eco.log \
 	  $(addprefix --input ,$(ECO_TOP)/9_function.odb $(ECO_TOP)/9_function.spef flow/scripts/eco.tcl flow/scripts/eco_hold.tcl \
+	    flow/scripts/eco_closure.tcl signoff/padang_mme_1_1.toml signoff/padang_mme.limits.toml signoff/padang_mme.power.toml \
 	    $(TOP_INPUTS)) -- \
 	  "cp $(ECO_TOP)/9_function.odb $(ECO_TOP)/7_route.odb && cp $(ECO_TOP)/9_function.spef $(ECO_TOP)/7_route.spef && \
 	   $(ECO_ENV) $(ECO_OPENROAD) flow/scripts/eco.tcl && \
-	   $(ECO_ENV) $(ECO_OPENROAD) flow/scripts/eco_hold.tcl"
+	   $(ECO_ENV) $(ECO_OPENROAD) flow/scripts/eco_hold.tcl && \
+	   signoff run -j $(ECO_THREADS) signoff/padang_mme_1_1.toml --only parasitics --out $(ECO_TOP)/extraction && \
+	   rm -f $(ECO_TOP)/reports/8_eco_closure.tsv && \
+	   $(call eco_closure,setup,SS,slow,func) && \
+	   $(call eco_closure,setup,SS,slow,slices_off) && \
+	   $(call eco_closure,setup,SS,slow,shift) && \
+	   $(call eco_closure,hold,FF,fast,func) && \
+	   $(call eco_closure,hold,FF,fast,slices_off) && \
+	   $(call eco_closure,hold,FF,fast,shift)"
+
+# The closure's hold step with a floor of 10 ps, above the ECO's hold: fails
+eco-closure-bad: eco-rounds
+	ECO_CLOSURE_FLOOR=10.0 $(call eco_closure,hold,FF,fast,func)
 
 eco-gds: eco-rounds slice-gds
 	$(STAGE) --output $(ECO_TOP)/padang_mme.gds --log $(ECO_TOP)/logs/9_gds.log \
@@ -527,7 +547,7 @@ signoff-1.1:
 # Hand-off views, after make signoff
 # ----------------------------------------------------------------------------
 
-.PHONY: handoff integration-check integration-check-bad handoff-1.1 integration-check-1.1
+.PHONY: handoff handoff-1.0 integration-check integration-check-1.0 integration-check-bad handoff-1.1 integration-check-1.1
 
 # The hand-off reads the final databases and sign-off's extraction and
 # rebuilds neither. No flow stage is a prerequisite, so a missing input stops
@@ -584,7 +604,10 @@ define handoff_model
 	   $(OPENROAD) flow/scripts/handoff_model.tcl"
 endef
 
-handoff:
+# Both releases' views: 1.0's after make signoff, 1.1's after make signoff-1.1
+handoff: handoff-1.0 handoff-1.1
+
+handoff-1.0:
 	$(MANIFEST) check $(addprefix --input ,$(HANDOFF_INPUTS)) $(addprefix --source ,$(HANDOFF_SOURCES))
 	@mkdir -p $(addprefix $(HANDOFF)/,gds netlist upf spef sdc lef lib logs)
 	$(call handoff_copy,$(TOP)/padang_mme.gds,gds/padang_mme.gds)
@@ -621,7 +644,9 @@ handoff:
 # copies of those views, and must end in a failure.
 INTEGRATION ?= $(BUILD)/integration
 
-integration-check:
+integration-check: integration-check-1.0 integration-check-1.1
+
+integration-check-1.0:
 	$(PYTHON) tests/integration/check_integration.py --handoff $(HANDOFF) --out $(INTEGRATION)/views --threads 4
 
 # Release 1.1's views: the ECO's top with 1.0's slices, after make signoff-1.1.
@@ -630,10 +655,10 @@ handoff-1.1:
 	mkdir -p $(BUILD)/signoff_1_1
 	ln -sfn ../signoff/mme_slice $(BUILD)/signoff_1_1/mme_slice
 	ln -sfn ../signoff/padang_mme_1_1 $(BUILD)/signoff_1_1/padang_mme
-	$(MAKE) --no-print-directory handoff TOP=$(ECO_TOP) HANDOFF=$(BUILD)/handoff_1_1 SIGNOFF_OUT=$(BUILD)/signoff_1_1
+	$(MAKE) --no-print-directory handoff-1.0 TOP=$(ECO_TOP) HANDOFF=$(BUILD)/handoff_1_1 SIGNOFF_OUT=$(BUILD)/signoff_1_1
 
 integration-check-1.1:
-	$(MAKE) --no-print-directory integration-check HANDOFF=$(BUILD)/handoff_1_1 INTEGRATION=$(BUILD)/integration_1_1
+	$(MAKE) --no-print-directory integration-check-1.0 HANDOFF=$(BUILD)/handoff_1_1 INTEGRATION=$(BUILD)/integration_1_1
 
 integration-check-bad:
 	$(PYTHON) tests/integration/remove_port.py --handoff $(HANDOFF) --out $(INTEGRATION)/bad_views --port result_valid

@@ -258,9 +258,8 @@ counts as signed off.
 | `make view-arcs-top` | after `make signoff`, the same for the top's own views at SS and FF, against the integration check's chip shell. `make view-arcs-top-bad` gives it 0.95, and fails |
 | `make signoff-1.1` | release 1.1: 1.0's stages up to the routed top (`THREADS`), the ECO from the patched RTL (`make eco-sources`, `eco-synth`, `eco-compare`, `eco-function`, `eco-rounds`, `eco-gds`, at `ECO_THREADS` = 12), its sign-off (`make eco-signoff`) and every project check on the ECO's database, netlist and extraction (`make eco-checks`), with `make view-arcs` |
 | `make functional-1.1`, `bench-nonfinite` | release 1.1's patched model tests and bench, and the flag's run on its own; `make bench-nonfinite-bad` gives the patched bench 1.0's RTL, and fails |
-| `make handoff` | after `make signoff`, the hand-off views under `build/handoff/` (GDS, netlists, UPF, SPEF, SDC for each mode, LEF and Liberty for each corner) with `MANIFEST.csv`. It rebuilds no stage and stops if a final file is missing |
-| `make handoff-1.1`, `integration-check-1.1` | after `make signoff-1.1`, release 1.1's views under `build/handoff_1_1/` (the ECO's top with 1.0's slices) and their read-back |
-| `make integration-check` | the top's LEF and Liberty read back into a chip shell, with its ports timed against their budgets at SS and FF. `make integration-check-bad` runs it on copies with one port taken out, and fails |
+| `make handoff` | after `make signoff` and `make signoff-1.1`, both releases' hand-off views: `make handoff-1.0` writes 1.0's under `build/handoff/` (GDS, netlists, UPF, SPEF, SDC for each mode, LEF and Liberty for each corner) with `MANIFEST.csv`, `make handoff-1.1` release 1.1's under `build/handoff_1_1/` (the ECO's top with 1.0's slices). It rebuilds no stage and stops if a final file or sign-off report is missing |
+| `make integration-check` | each release's top LEF and Liberty read back into a chip shell, with its ports timed against their budgets at SS and FF (`make integration-check-1.0`, `integration-check-1.1`). `make integration-check-bad` runs it on copies of 1.0's views with one port taken out, and fails |
 
 Each flow stage writes a database under `build/` and is redone only when the
 content of its inputs changes. The thread count is pinned in the Makefile,
