@@ -266,8 +266,8 @@ The plan for release 1.1 (Padang-MME Specification, section 13), its RTL patch a
 scripts were reviewed in the same way, with cases worked through them and a simulation of the
 patched register port alone. The findings are listed below. Runs 22 and 23 are named in
 ``runs/``: run 22 rebuilt release 1.0 from a clean clone, and run 23 is ``make signoff-1.1``
-from a clean clone. Run 23 stopped in the ECO stage's detailed route, so every entry that names
-its routed ECO, its sign-off or its checks is still to be shown; the entries say which.
+from a clean clone, whose second sign-off run of the ECO (commit b38b73d) ended SIGNOFF PASS
+with every project check passed.
 
 .. list-table::
    :header-rows: 1
@@ -290,7 +290,8 @@ its routed ECO, its sign-off or its checks is still to be shown; the entries say
        bench takes the ``ID`` value as an argument.
      - Bench, coverage and mutants of the 1.1 configuration (``signoff --only``, see
        ``runs/23_release_1_1.rst``); ``make functional-1.1`` and ``make bench-nonfinite`` in CI.
-       The gate runs on the ECO's netlist: not yet run.
+       Run 23's four-state reset and isolation runs on the ECO's netlist with ``ID`` 0x504D0602:
+       passed.
    * - E2
      - Detailed routing is not incremental. A trial that kept the other wires re-routed the whole
        top (174,296 vertical and 127,690 horizontal wires in track assignment) and stopped after
@@ -301,17 +302,16 @@ its routed ECO, its sign-off or its checks is still to be shown; the entries say
        database, so the ECO clears every signal wire and routes the top again from its guides,
        which the incremental global route keeps for the untouched nets. Every cell stays where it
        is, and the goal on nets routed again allows the whole top.
-     - Run 23's ECO stage (violations by pass) and sign-off's ``routing``, ``drc``, ``lvs`` and
-       ``frozen`` checks, with the ``nets_rerouted`` figure: not yet run. A trial of an earlier
-       version of the copy, on another machine's 1.0 database, routed clean (15,986 violations
-       after the first pass, 0 at the end).
+     - Run 23's ECO stage routed clean in ten passes (15,485 violations after the first), and
+       its sign-off passed ``routing``, ``drc``, ``lvs`` and ``frozen``, with
+       ``nets_rerouted`` 24,507.
    * - E3
      - No make target signed off 1.1, and the project's scripts read 1.0's netlists by default,
        so the shift, four-state and flat timing runs would never see the new flop.
      - medium
      - ``make signoff-1.1`` runs the ECO's sign-off and ``make eco-checks``, which gives each
        script the ECO's netlist, database and extraction in folders of their own.
-     - Run 23: not yet run to its checks.
+     - Run 23: ``make signoff-1.1`` ran the sign-off and every check on the ECO; all passed.
    * - E4
      - The frozen table kept only pins and outline, and the configuration had no goals, while the
        plan says that every existing cell stays and that goals bound the ECO.
@@ -321,15 +321,16 @@ its routed ECO, its sign-off or its checks is still to be shown; the entries say
        again (45,400, the whole top's signal nets as two machines built 1.0's final top).
        A trial on an edited copy of 1.0's database showed that fill is not counted and that an
        unused entry fails the check.
-     - Run 23's ``frozen`` and ``goals`` checks: not yet run. The trial on an edited copy is
-       the only run so far.
+     - Run 23's ``frozen`` (0 changes to ports, pins, pin order, outline and placement) and
+       ``goals`` (71 cells added, 0 moved, 24,507 nets routed again): passed.
    * - E5
      - The new flop joins a core chain, which then holds one more flop and shifts out the
        complement of what it shifted out in 1.0. The chain table in the integration notes gives
        1.0's lengths and polarities.
      - medium
      - The integration notes give release 1.1's chain from the ECO's netlist.
-     - Run 23's scan shift on the ECO's netlist: not yet run.
+     - Run 23's scan shift on the ECO's netlist: 17 chains passed; core 13 holds 2,686 flops
+       with even parity. The integration notes' section 7 gives it.
    * - E6
      - The copy rebuilds every net between the changed register inputs and the registers and
        ports behind them, even where the layout holds the same logic: the decode of address
@@ -338,14 +339,16 @@ its routed ECO, its sign-off or its checks is still to be shown; the entries say
      - low
      - None. A copy that stops at the wires whose names both netlists share is not sound (E8),
        and 1.0's synthesis named none of these. The duplicates are recorded.
-     - Run 23's ECO log: 70 gates copied, as in the unrouted trial.
+     - Run 23's ECO log: 70 gates copied, as in the unrouted trial; sign-off's ``cells_added``
+       is 71 with the flop.
    * - E7
      - A change that only rewires an input of an instance whose module is unchanged would be
        missed, since the top's proof keeps register pins alone and that module is not compared.
      - low
      - None for this release, which does not rewire so. Sign-off's equivalence check compares the
        whole ECO netlist with the patched synthesis and would fail on it.
-     - Run 23's ``equiv`` check: not yet run.
+     - Run 23's ``equiv`` check against the patched synthesis: passed. No test rewires an
+       unchanged module's input, so the miss itself was not shown.
    * - E8
      - A first version of the copy reused any layout net that carried the name of a patched
        synthesis net. ``read_value[0]`` names the read multiplexer's bit 0 in both netlists, with
@@ -354,9 +357,25 @@ its routed ECO, its sign-off or its checks is still to be shown; the entries say
      - serious
      - The copy stops only at ports and register outputs. The comparison gives no verdict on a
        wire whose name a register pin absorbs, so a shared name proves nothing.
-     - Run 23's ``equiv`` check against the patched synthesis: not yet run. An unrouted trial of
-       the fixed copy passed ``equiv`` and ``frozen``, and run 23's ECO removed the same fifteen
-       gates.
+     - Run 23's ``equiv`` check against the patched synthesis: passed, with the same fifteen
+       gates removed as in the unrouted trial.
+
+   * - E9
+     - The ECO's rounds (release 1.0's ``eco.tcl`` and ``eco_hold.tcl``) time the flow's session,
+       which reads the SDC before the parasitics and holds two corners, so the port budgets'
+       reference register is chosen on clock arrivals without wires. Run 23's first sign-off of
+       the ECO failed ``slack`` on the output ``weight_ready``: -0.46 ps at SS in func and
+       -0.08 ps in slices_off, against the clock pin of
+       ``u_outlier_dot/u_input_buffer/spare_entry[109]``, where the rounds had read +12.0 ps
+       against another register's. Flat timing on that netlist read -6.0 ps.
+     - serious
+     - A closure step ends the rounds (``flow/scripts/eco_closure.tcl``, Padang-MME
+       Specification, section 13.2): sign-off's own extraction, one corner and mode a session,
+       the parasitics read before the SDC, flavour swaps of the same size on the worst path's
+       combinational cells below 3 ps of setup, and a hold floor of 0 ps at FF in every mode.
+       It reproduced sign-off's -0.46 ps before its one swap. ``make eco-closure-bad`` sets
+       the floor to 10 ps and fails.
+     - Run 23's second sign-off of the ECO and its flat timing (``runs/23_release_1_1.rst``).
 
 The review found no fault in the patched register port against the interface's section 5.9 (a
 simulation of the module alone: a set, a held beat, a clear with the beat on offer, each reset
@@ -364,4 +383,4 @@ alone), in the flag's four-state behaviour with ``result_valid`` low, or in the 
 which stays on one leaf of the ungated ``clk`` tree. The specification's statement that the output
 register loads only from the row registers was corrected: it also loads from the skid buffer. The
 review did not check setup, slew and capacitance on the new wires, hold after the new route, or
-drop, which run 23's sign-off is to cover.
+drop; run 23's sign-off covered them, and its first run found E9.

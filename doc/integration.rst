@@ -455,15 +455,20 @@ item              release 1.1
                   for several cycles sets it in each. ``rst_n`` clears it; ``reg_rst_n`` and the
                   slices' power states leave it as it is (Padang-MME Interface, section 5.9)
 ``ERROR[0]``      unchanged
-scan              the flag's flop is a scan flop on a core chain, which grows by one flop and
-                  shifts out the complement of what it did in release 1.0
+scan              the flag's flop is a scan flop on core chain 13 (``scan_in[13]`` to
+                  ``scan_out[13]``), which holds 2,686 flops (372 in the top segment) and now
+                  shifts out the bits shifted in, where release 1.0's 2,685 gave their
+                  complement. The other chains are release 1.0's (section 5)
 ================  ================================================================================
 
 Software tells the releases apart by ``ID[7:0]``. A driver that wrote 0x3 to ``ERROR`` to clear
 bit 0 in release 1.0, where bit 1 read 0 and ignored writes, now also clears the flag.
 
-The views of release 1.1 are written by ``make handoff-1.1`` under ``build/handoff_1_1/``, in the
-same layout as section 1's: the top's GDS, netlist, SPEF, SDC, LEF and Liberty from the ECO's
-database and its sign-off run, and release 1.0's slice views. Until release 1.1's sign-off run has
-passed, its views are not for use, and the figures of sections 1 to 6 are release 1.0's.
-
+The views of release 1.1 are written by ``make handoff-1.1`` (a part of ``make handoff``) under
+``build/handoff_1_1/``, in the same layout as section 1's: the top's GDS, netlist, SPEF, SDC, LEF
+and Liberty from the ECO's database and its sign-off run, and release 1.0's slice views. Release
+1.1 was signed off by run 23 (``runs/23_release_1_1.rst``): SIGNOFF PASS of the ECO with its
+frozen checks, setup +7.5 ps at SS and hold +5.0 ps at FF, port registers within 35.8 ps of the
+mean, and every project check passed, the scan shift of all 17 top chains among them. The ECO
+routed every signal wire of the top again, so the chip's own extraction and timing of the top must
+come from release 1.1's views, not 1.0's. The figures of sections 1 to 6 are release 1.0's.

@@ -1056,7 +1056,19 @@ The ECO runs on the database that release 1.0's sign-off reads, in these steps.
    point of a pin that the ECO did not touch, which stops it (DRT-1231). So every signal wire is
    cleared and the whole top, clock nets included, is routed again in detail from its guides; the
    clock buffers, the power grid and every cell stay. Release 1.0's own ECO rounds for slew, hold and setup follow,
-   and then the extraction and the GDS.
+   and then the extraction.
+7. A closure step times the database as sign-off does: sign-off's own extraction of it (``signoff
+   run --only parasitics``), one corner and one mode a session, and the parasitics read before
+   the SDC, so that the port budgets take the same reference register as sign-off's. At SS, each
+   endpoint under 3 ps of setup gets faster flavours of the same size on the combinational cells
+   of its worst path (no register, no wire and no cell position changes), and then the worst hold
+   at FF must stay at 0 ps or more in every mode. The GDS follows.
+
+Step 7 exists because release 1.0's rounds time the flow's session, which holds two corners and
+reads the SDC before the parasitics; there the port budgets' reference register is chosen on
+clock arrivals without wires. In run 23 the first sign-off of the ECO missed the output
+``weight_ready`` by 0.46 ps at SS, where the flow's rounds read +12.0 ps against another reference
+register; one buffer made faster, from RVT to LVT, gave it +15.2 ps.
 
 The comparison proves the modules whose synthesis differs, which for this change are
 ``register_port``, the top and the FP32 adder. The adder's RTL is unchanged, but its synthesized

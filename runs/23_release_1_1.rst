@@ -23,7 +23,12 @@ was started in two ``make`` commands in the same clone and build:
 2. ``make -j3 signoff-1.1 THREADS=6 ECO_SIGNOFF_ARGS=--record`` after the first ended, at
    05:12 UTC, with the clone pulled to commit 446c9a3. At 05:29 the clone was pulled to commit
    318c249, which changed the goal on nets routed again and documents only, none of them an input
-   of a stage that was running or had run.
+   of a stage that was running or had run. That session's stop ended it in the ECO's route.
+3. The same command again at 06:22 UTC in the next session, at commit 805124f (records only),
+   which ran the ECO stage from its start and the ECO's first sign-off.
+4. ``make eco-gds THREADS=6`` at 08:23 UTC at commit b38b73d, which added the closure step to the
+   ECO's rounds, then ``make -j3 signoff-1.1 THREADS=6 ECO_SIGNOFF_ARGS=--record`` at 08:37, the
+   run that signs release 1.1 off, and ended at 09:38 UTC with no error in its log.
 
 No file that a release 1.0 stage reads changed between the two commits (``git diff`` of
 ``rtl/``, ``tb/``, ``model/``, ``constraints/``, ``upf/``, ``flow/`` but the new ECO scripts,
@@ -125,30 +130,140 @@ held when the run started, which came from the 44,870 nets of run 22's database.
 every signal net again, and this machine's release 1.0 top has 391 more, so the goal was set to
 45,400 (commit 318c249) before the ECO's sign-off run.
 
-Where the run stopped
-=====================
+The ECO's route and rounds
+==========================
 
-The ECO stage cleared the wires and started the whole-top detailed route at 12 threads at about
-05:25 UTC. Its first pass ended with 15,485 violations (the route stage's ended with 15,259), and
-at 06:05 the second pass was at 70% with 8,422. The run was stopped during that route, so this
-record has no figure after the ECO's edits. What was not run:
+The first session's stop ended the run during the ECO stage's detailed route. The next session
+found the clone and its build as they were, pulled the clone to commit 805124f (records only) and
+started the same command again at 06:22 UTC: ``make -j3 signoff-1.1 THREADS=6
+ECO_SIGNOFF_ARGS=--record``. Every stage before the ECO stage was up to date by its inputs'
+content; the ECO stage, which had written no output, ran again from its start and printed the
+same lines as above, up to ``45261 nets cleared``.
 
-* the rest of the ECO stage: the detailed route, the fill, the extraction and the stage's slack
-  after the edits;
-* the ECO rounds of release 1.0 on the ECO's database, its GDS and its sign-off run;
-* the project checks on the ECO's database, netlist and extraction: floorplan, SLVT share, idle
-  power, scan shift through every chain, the four-state reset and isolation runs, flat timing and
-  skew, and ``make view-arcs``;
-* ``make handoff-1.1`` and ``make integration-check-1.1``;
-* release 1.0's top sign-off run on this build.
+The whole-top detailed route at 12 threads took ten passes, from 15,485 violations after the
+first to 2,509, 1,851, 168, 27, 16, 13, 13, 10 and 0, in about 70 minutes (06:26 to 07:36 UTC).
+The stage then printed ``eco function: after, setup 6.7 ps, hold 5.0 ps`` (the flow's timing at SS
+and FF, against +6.3 ps and +5.0 ps before the edits). Release 1.0's rounds on it changed nothing:
+259 SLVT cells were tried for LVT and the first batch was undone; no pin over its slew limit; no
+endpoint under 5 ps of hold or 0 ps of setup in the flow's timing.
 
-What ran on release 1.1's sources outside this build: ``signoff run
-signoff/padang_mme_1_1.toml --only lock,design,bench,coverage,mutants`` on commit 7e00bd8, in the
-project's working build, passed every group it ran: the lock compared, the twelve bench runs on
-the patched RTL (16 items), lines and branches 100%, mutants 90.0% (27 of 30) over all and 95.0%
-(19 of 20) on control, with the flag's run as an extra bench in the last two. The survivors are
-those of release 1.0 (a slice clock gate's activity term, a PE row gate's enable and one
-isolation clamp held at 1, and the ``~credit`` term of a slice's busy flag held at 0). CI on a
-clean clone of commit 7e00bd8, with an empty HOME, passed in 19 min 57 s with this run's route
-beside it, the flag's run among its tests, and on commit 705b794 in 24 min 35 s with the ECO's
-route beside it.
+The first sign-off of the ECO
+=============================
+
+The GDS followed at 07:41 and the ECO's sign-off run at -j 12. It ended ``SIGNOFF FAIL
+padang_mme_1_1 (not signed off): 29 passed; failed: slack``::
+
+   fail output_setup/func/SS: -0.000456 ns (at least 0), u_core_reset_sync/u_stage_two/QN to weight_ready; 1 of 167 endpoints miss
+   fail output_setup/slices_off/SS: -7.9e-05 ns (at least 0), u_core_reset_sync/u_stage_two/QN to weight_ready; 1 of 167 endpoints miss
+
+Every other group passed, ``frozen``, ``goals``, ``equiv``, ``routing``, ``drc`` and ``lvs``
+among them. The project checks that ``make signoff-1.1`` runs after it passed on that netlist
+(floorplan, SLVT share, idle power, scan shift, four-state reset and isolation) but flat timing,
+which read ``weight_ready`` at -6.0 ps at SS in func and -0.1 ps in slices_off. Its
+``--record`` had written the failing run's figures to the clone's ``runs/signoff.csv``; they were
+taken out again before the second run.
+
+The cause: the output budget's reference register comes from ``at_mean_arrival`` when the SDC is
+read. Sign-off reads the parasitics first and holds one corner, and took the clock pin of
+``u_outlier_dot/u_input_buffer/spare_entry[109]``. Release 1.0's rounds read the SDC before the
+parasitics in a session of two corners, and took ``u_operand_distribution/g_copy[5].copy_common[14]``,
+whose clock arrives 12.5 ps later, so they read the same path at +12.0 ps. The path's arrival,
+976.38 ps, is the same in both. In release 1.0's top this output had enough margin for the
+difference not to show; the ECO's new route cost it more than that.
+
+The closure step
+================
+
+Commit b38b73d added a closure step at the end of the ECO's rounds (``flow/scripts/eco_closure.tcl``,
+Padang-MME Specification, section 13.2): sign-off's own extraction of the rounds' database
+(``signoff run --only parasitics``, in ``build/eco/padang_mme/extraction``), then one corner and
+mode a session with the parasitics read before the SDC. On run 23's database it reproduced
+sign-off's -0.4563 ps to the hundredth, and printed::
+
+   eco closure: func at SS, before, setup -0.5 ps
+   eco closure: round 1, 1 endpoints under 3.0 ps of setup
+   eco closure: wire2574 BUFx16f_ASAP7_75t_R to BUFx16f_ASAP7_75t_L, weight_ready -0.46 to 15.18 ps
+   eco closure: func at SS, 1 cells made faster, setup 7.5 ps
+   eco closure: slices_off at SS, 0 cells made faster, setup 7.9 ps
+   eco closure: shift at SS, 0 cells made faster, setup 732.3 ps
+   eco closure: func at FF, hold 5.0 ps
+   eco closure: slices_off at FF, hold 5.0 ps
+   eco closure: shift at FF, hold 8.7 ps
+
+``make eco-closure-bad``, the hold step with a floor of 10 ps, failed as it must (``eco closure:
+FAIL: hold below 10.0 ps in func at FF``). The shift figure of the setup step (+732.3 ps) is not
+sign-off's (+336.0 ps), so the step is not a stand-in for sign-off in shift mode; only func and
+slices_off bind there.
+
+The clone was pulled to b38b73d and ``make eco-gds THREADS=6`` redid the rounds with the step
+(08:23 to 08:36 UTC) and the GDS. Then ``make -j3 signoff-1.1 THREADS=6 ECO_SIGNOFF_ARGS=--record``
+ran again at 08:37 and found every stage up to date.
+
+Release 1.1 sign-off
+====================
+
+The ECO's second sign-off run ended at 09:27 UTC::
+
+   SIGNOFF PASS padang_mme_1_1: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+``record`` is not applicable on a configuration's first recorded run: it wrote 17 figures, now in
+``runs/signoff.csv``. The ECO's figures and the tool's own lines:
+
+==============================  ==============================================================
+figure                          run 23, second sign-off
+==============================  ==============================================================
+``cells_added``                 71 (at most 80): 70 gates and the flag's flop
+``cells_removed``               15, the ``[frozen]`` except list
+``cells_resized``               1 (``wire2574``, by the closure step)
+``cells_moved``                 0 (at most 0); ``frozen`` placement "0 changes"
+``nets_rerouted``               24,507 (at most 45,400)
+setup, before and after         +6.3 ps before the edits and +6.7 ps after the route in the
+                                flow's timing; sign-off +7.5 ps at SS,
+                                ``u_core_reset_sync/u_stage_two/QN`` to ``act_ready``
+                                (release 1.0 on this build: +14.3 ps)
+hold                            +5.0 ps at FF, ``u_outlier_dot/u_unit_b/partial_carry[79]`` to
+                                ``partial_save[81]/SI`` (release 1.0 on this build: +4.9 ps)
+worst setup to a register       +14.6 ps, ``act_data[7]`` to
+                                ``u_operand_input/u_act_buffer/entry_1[7]/D``
+clock-pin slew at TT            52.8 ps, 0 of 6,044 pins over 60
+port registers from the mean    35.8 ps at SS, 27.2 ps at TT, 22.8 ps at FF (limit 53.3)
+slew, capacitance               286.7 ps at SS (limit 320); 20.50 fF (limit 23.04)
+IR drop                         VDD 0.973%, VSS 1.169%, VDD_SW 0.508% (limit 2.1%)
+routing, DRC, LVS               0 markers; 0 of 45,475 signal nets open
+power                           88.29 mW on the workload; throughput 382.506 MACs per cycle
+synthesized cells               37,413; cell area 6,215.6 um2; wire 359,108 um
+bench, coverage, mutants        16 of 16 bench items; lines and branches 100%; mutants 90.0%
+                                and 95.0% on control
+==============================  ==============================================================
+
+The project's checks on the ECO, in the same command:
+
+===========================  ===================================================================
+check                        result
+===========================  ===================================================================
+floorplan                    PASS: keep-outs, pin sides, slice pins, orientation, channels
+                             8.208 um, chains (0 of 6,003 SDFH flops with an undriven SI), layers
+SLVT share                   PASS: top 2.57%, engine 22.59%, slice 26.10% (limit 32%)
+idle power                   PASS: 2.05% of full load (limit 15%), both trees built
+view-arcs                    PASS: smallest early/late 0.9181 SS, 0.9350 TT, 0.9450 FF
+scan shift                   PASS: 17 chains; core 13 has 2,686 flops with even parity (1.0:
+                             2,685, odd), the others as in release 1.0
+four-state reset, isolation  PASS x_reset and isolation, ``ID`` 0x504D0602
+flat timing                  PASS: func setup +2.0 ps at SS, hold +4.1 ps at FF; shift +336.0,
+                             +4.1 ps; slices_off +7.9, +5.0 ps; skew 80.9 ps at SS, 67.1 ps at FF
+===========================  ===================================================================
+
+Flat timing's func setup, +2.0 ps, is on an output port budget again: flat timing counts the
+budgets from the mean over every register, the slices' included, so its reference differs from
+sign-off's. The closure step aims at sign-off's figure with 3 ps to spare and does not time the
+flat netlist.
+
+Release 1.0 on this build
+=========================
+
+The top's release 1.0 sign-off run was made in the same build, from 06:26 UTC beside the ECO's
+route (``signoff run -j 6 signoff/padang_mme.toml``, at a lower priority): ``SIGNOFF PASS
+padang_mme: 30 passed``, the record compared (19 of 19), setup +14.3 ps, hold +4.9 ps, clock-pin
+slew 56.6 ps, port registers 36.2 ps from the mean, VSS drop 1.169%. These equal, to the digits
+reported, the figures of the rebuild of commit fcae887 on another machine named above, so run 23's
+machine gives that rebuild's results, not run 20's.

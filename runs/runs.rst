@@ -86,6 +86,11 @@ run    commit       level       stage       WNS (ps)   TNS (ps)  hold    overflo
 23     6fa89d3      padang_mme  route       +4.9       0         +8.8    0         0      6,210.8     12 passes; 163 hold
 23     6fa89d3      padang_mme  ECO         +4.3       0         +5.0    --        0      6,210.8     1.0's round: 2 setup swaps
 23     446c9a3      padang_mme  1.1 ECO     +6.3       0         +5.0    --        --     6,210.8     before the edits; stopped in route
+23     805124f      padang_mme  sign-off    +14.3      0         +4.9    --        0      6,210.8     PASS: 30 checks; release 1.0
+23     805124f      padang_mme  1.1 ECO     +6.7       0         +5.0    --        0      6,215.6     routed: 10 passes
+23     805124f      1.1 ECO     sign-off    -0.5       -0.5      +5.0    --        0      6,215.6     FAIL: slack (weight_ready)
+23     b38b73d      1.1 ECO     closure     +7.5       0         +5.0    --        0      6,215.6     1 swap, sign-off's extraction
+23     b38b73d      1.1 ECO     sign-off    +7.5       0         +5.0    --        0      6,215.6     PASS: 30 checks; --record
 =====  ===========  ==========  ==========  =========  ========  ======  ========  =====  ==========  ===============================
 
 The stage groute is the global route with its repair, and its DRC column
@@ -94,6 +99,9 @@ overflow column is its global route's (run 03); the slice's placement rows
 give the global placer's final overflow figure. Runs 04 (testbench, mutants and
 early sign-off), 05 (idle power), 13 (hold buffers), 15, 17 and 21 (hand-off views)
 have no stage figures and are recorded in their own files. Run 23 is
-release 1.1's build (``make signoff-1.1``); its rows so far are release
-1.0's stages, which it rebuilt on its way to the ECO. A commit of (tree) marks a run on a working tree that was
+release 1.1's build (``make signoff-1.1``): its first rows are release
+1.0's stages, which it rebuilt on its way to the ECO, and the rows marked
+1.1 ECO are the ECO's top (configuration ``padang_mme_1_1``); its 1.1 ECO
+rows give the flow's slack after the edits and the closure step's figure at
+SS, and the sign-off rows sign-off's own. A commit of (tree) marks a run on a working tree that was
 changed before the next commit; its record says what changed.

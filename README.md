@@ -20,8 +20,9 @@ the notes for chip integration are `doc/integration.rst`.
 ## Status
 
 Release 1.0 is commit fcae887, signed by run 20 (below). Release 1.1, the
-non-finite result flag made as an ECO on 1.0's routed top, is not signed
-off yet: see the release section.
+non-finite result flag made as an ECO on 1.0's routed top, is signed off by
+run 23 (`make signoff-1.1` from a clean clone, at commit b38b73d): its
+table is in the release section.
 
 Release 1.0: both levels end **SIGNOFF PASS** in the signing
 run (runs/20), one `make signoff` from a clean checkout of commit 3aaf3de
@@ -86,18 +87,18 @@ run in the same build afterwards (runs/21), the two rows above it from
 | chip shell's early derate on the engine | at most 0.95 of early/late alone | 0.840/0.8895 SS, 0.845/0.8969 FF (runs/21) | `make view-arcs-top` | met |
 | hand-off read back | ports timed against budgets | 758 of 797 bits; setup +63.3 ps at SS, hold +40.9 ps at FF (runs/21) | `make integration-check` | met |
 
-Nothing is open against the specification's targets for release 1.0.
-Release 1.1 is open (see the release section). Known weaknesses, listed
-with their runs:
+Nothing is open against the specification's targets for release 1.0 or
+release 1.1. Known weaknesses, listed with their runs:
 
 - Release 1.1's ECO routes the whole top again in detail: the detailed
   router of this OpenROAD recomputes every pin's access on a routed
   database and stopped with DRT-1231 on an untouched pin when the other
   wires were kept (design review, E2). Every cell, the clock tree's
   buffers and the grid stay, but every signal wire is new, so the ECO's
-  timing and routing are a new route's, not 1.0's. Run 23's top route
-  took 2 h 17 min at six threads on its machine; the ECO's route runs at
-  12.
+  timing and routing are a new route's, not 1.0's: sign-off counts 24,507
+  nets whose wires differ from 1.0's. Run 23's top route took 2 h 17 min
+  at six threads on its machine; the ECO's took ten passes and about
+  70 minutes at 12.
 - The ECO copies the whole cone between the changed register inputs and
   the registers and ports behind them, so some of 1.0's logic is
   duplicated (E6), and it would miss a change that only rewires an
@@ -107,8 +108,18 @@ with their runs:
   an extra bench, which the coverage and mutant checks run and the bench
   check does not; `make bench-nonfinite` runs it on its own in CI.
 - On a machine of run 23's kind, release 1.0's stages took 4 h 50 min
-  before the ECO could start (runs/23), so `make signoff-1.1` from a
-  clean checkout takes longer than one working session there.
+  before the ECO could start, and the ECO, its two sign-off runs' worth
+  of work and the checks about 3 h more (runs/23), so `make signoff-1.1`
+  from a clean checkout takes longer than one working session there; run
+  23 ran in three sessions' commands in one clone and build.
+- Release 1.1's setup margin is thin on output port budgets: +7.5 ps at
+  SS to `act_ready` in sign-off and +2.0 ps in flat timing, whose budgets
+  count from the mean over every register, the slices' included. The
+  closure step aims at sign-off's figure with 3 ps to spare and does not
+  time the flat netlist; its shift-mode figure is not sign-off's (runs/23).
+- The closure step reads sign-off's extraction (`signoff run --only
+  parasitics`), so the ECO's rounds depend on the `signoff` command being
+  installed.
 
 - Hold is thin: +3.0 ps on the top and +2.2 ps on the slice at FF, inside
   the 8 ps of uncertainty (runs/20). The top's worst hold path is
@@ -178,7 +189,7 @@ with their runs:
 | release | commit | signing run | state |
 |---|---|---|---|
 | 1.0 | fcae887 | runs/20 (commit 3aaf3de, whose design, constraint and flow files fcae887 carries unchanged); hand-off runs/21; rebuilt from a clean clone in runs/22 and in runs/23 | SIGNOFF PASS at both levels, every project check passed |
-| 1.1 | none yet | runs/23, `make signoff-1.1` from a clean clone, not finished | open: no sign-off run of the ECO yet |
+| 1.1 | the commit that carries run 23's record | runs/23 (commit b38b73d, whose design, constraint, flow and sign-off files the release commit carries unchanged), `make signoff-1.1` from a clean clone | SIGNOFF PASS of the ECO's configuration with its `[frozen]` checks and goals, the slices' 1.0 run, every project check passed |
 
 The `v1.0` tag is not in this repository; the table names each release's
 commit. Release 1.0's `rtl/`, `tb/`, `model/`, `constraints/`, `upf/` and
@@ -187,19 +198,42 @@ rebuilds 1.0. Release 1.1's RTL, testbench and model changes are the
 patches in `eco/` (Padang-MME Specification, section 13), and its slices
 are 1.0's.
 
-Release 1.1 has no table of targets against measured results yet. Run 23
-(runs/23) rebuilt release 1.0's stages from a clean clone on a machine of
-another kind, where the slices' sign-off run passed with setup +38.8 ps and
-hold +2.1 ps, and started the ECO: 70 gates and the flag's flop copied in,
-15 gates removed, 71 cells placed at most 7.14 um from their targets, no
-existing cell moved, and every signal net cleared for the whole-top
-detailed route. The run stopped in that route. The ECO's routing, its
-rounds, its GDS, its sign-off and the project checks on its netlist have
-not been run; what has run on release 1.1's sources is the patched model's
-tests, the twelve bench runs and the flag's run on the patched RTL, and
-the patched top's coverage (lines and branches 100%) and mutants (27 of 30
-and 19 of 20, the survivors those of 1.0), from `signoff --only` on commit
-7e00bd8 (runs/23).
+Release 1.1's figures come from run 23 (runs/23): `make signoff-1.1` from a
+clean clone, whose last command, `make -j3 signoff-1.1 THREADS=6
+ECO_SIGNOFF_ARGS=--record` at commit b38b73d, ran the ECO's sign-off and
+every project check on the ECO (08:37 to 09:38 UTC). Release 1.0's stages
+in that build came from the same clone on the same machine (runs/23). The
+slices are release 1.0's, and so is their sign-off run, which passed again
+in that build with setup +38.8 ps and hold +2.1 ps.
+
+| target | limit | measured (run 23) | check | state |
+|---|---|---|---|---|
+| top sign-off | SIGNOFF PASS | PASS, 30 checks (`frozen`, `goals` and `equiv` against the patched synthesis among them) | `signoff` | met |
+| ECO: cells added, moved | at most 80; 0 | 71 (70 gates and the flag's flop); 0, with 15 gates removed as listed | `goals`, `frozen` | met |
+| ECO: nets routed again | at most 45,400 | 24,507 | `goals` | met |
+| ports, pins, pin order, outline | unchanged from 1.0's final top | 0 changes | `frozen` | met |
+| top setup and hold | slack at least 0 | setup +7.5 ps at SS (`act_ready`), hold +5.0 ps at FF, every mode | `slack` | met |
+| top port registers | within 53.3 ps of the mean | 35.8 ps at SS, 22.8 ps at FF | `clocks` | met |
+| top clock-pin slew | at most 60 ps at TT | 52.8 ps | `clocks` | met |
+| top slew and capacitance | 320 ps, 23.04 fF | 286.7 ps at SS; 20.50 fF | `electrical` | met |
+| top routing, DRC and LVS | no marker, no open or short | none | `routing`, `drc`, `lvs` | met |
+| top IR drop | 2.1% | VDD 0.973%, VSS 1.169%, VDD_SW 0.508% | `ir` | met |
+| throughput at K = 1,024 | at least 382.5 MACs per cycle | 382.506 | `goals` | met |
+| gate simulation, mutants, coverage | pass | gatesim 24 of 24; mutants 27/30 and 19/20, the survivors 1.0's; lines and branches 100% | `gatesim`, `mutants`, `coverage` | met |
+| the flag's bench run | pass | passes in `make bench-nonfinite` (CI); sign-off's coverage and mutant checks run it as an extra bench | tests/bench | met |
+| flat timing across the hierarchy | slack at least 0 | func: setup +2.0 ps at SS, hold +4.1 ps at FF; shift: +336.0, +4.1 ps; slices_off: +7.9, +5.0 ps | tests/timing | met |
+| flat skew across the hierarchy | at most 100 ps | 80.9 ps at SS, 67.1 ps at FF | tests/timing | met |
+| SLVT share | at most 32% of cells | top 2.57%, engine 22.59%, slice 26.10% | tests/vt | met |
+| idle power (D5) | at most 15% of full load | 2.05% at TT, both trees built | tests/power | met |
+| scan shift, every chain | pass | 17 top chains; core 13 holds the flag's flop (2,686 flops) | tests/scan | met |
+| four-state reset and isolation (D8) | pass, `ID` 0x504D0602 | pass | tests/gate | met |
+| floorplan | utilization, keep-outs, pins, chains, layers | pass | tests/check_floorplan.tcl | met |
+| slices' early derate at the top | at most 0.95 of early/late alone | 0.9181 SS, 0.9350 TT, 0.9450 FF | `make view-arcs` | met |
+
+The first sign-off run of the ECO in run 23 failed `slack` by 0.46 ps on
+the output `weight_ready` (design review, E9). The ECO's rounds now end with
+a closure step timed as sign-off times (Padang-MME Specification, section
+13.2), which made one buffer faster by flavour; the second run passed.
 
 Release 1.0's figures come from the signing
 run (runs/20) of commit 3aaf3de and from the hand-off build of the
