@@ -97,64 +97,120 @@ puts "eco closure: $mode at $corner, before, setup [picoseconds [sta::worst_slac
 
 set report [open $build/reports/8_eco_closure.tsv a]
 set swaps 0
-for {set round 1} {$round <= 4} {incr round} {
-  set found {}
-  foreach end [find_timing_paths -path_delay max -slack_max $setup_goal \
-                 -group_path_count 200 -endpoint_path_count 1] {
-    # The path's combinational driving pins, slowest stage first
-    set stages {}
-    set previous ""
-    foreach point [get_property $end points] {
-      set pin     [get_property $point pin]
-      set arrival [get_property $point arrival]
-      if {$previous ne "" && [llength [get_pins -quiet [get_full_name $pin]]]
-          && [get_property $pin direction] eq "output"} {
-        set cell [get_cells -of_objects $pin]
-        set inst [$block findInst [get_full_name $cell]]
-        if {$inst ne "NULL" && ![[$inst getMaster] isSequential]} {
-          lappend stages [list [get_full_name $cell] [expr {$arrival - $previous}]]
-        }
-      }
-      set previous $arrival
-    }
-    lappend found [list [get_full_name [get_property $end endpoint]] [lsort -real -decreasing -index 1 $stages]]
-  }
-  puts "eco closure: round $round, [llength $found] endpoints under $setup_goal ps of setup"
 
-  set changed 0
-  foreach item $found {
-    lassign $item endpoint stages
-    foreach stage $stages {
-      set name [lindex $stage 0]
-      set cell [$block findInst $name]
-      set master [[$cell getMaster] getName]
-      set faster [faster_flavour $master]
-      if {$faster eq "" || [$library findMaster $faster] eq "NULL"} {
-        continue
-      }
-      set setup_before    [sta::worst_slack_cmd max]
-      set endpoint_before [endpoint_slack $endpoint]
-      $cell swapMaster [$library findMaster $faster]
-      set setup_after    [sta::worst_slack_cmd max]
-      set endpoint_after [endpoint_slack $endpoint]
-      if {$endpoint_after > $endpoint_before && $setup_after >= $setup_before} {
-        puts [format "eco closure: %s %s to %s, %s %.2f to %.2f ps" $name $master $faster \
-                $endpoint $endpoint_before $endpoint_after]
-        puts $report [join [list $mode $name $master $faster $endpoint \
-                              [format %.2f $endpoint_before] [format %.2f $endpoint_after]] \t]
-        incr swaps
-        incr changed
-        if {$endpoint_after >= $setup_goal} {
-          break
+# Rounds of swaps on the worst path of each endpoint under the goal, among
+# the endpoints that 'to' names (all when empty); 'offset' is subtracted from
+# each endpoint's slack before it is compared with the goal.
+proc swap_rounds {goal to offset} {
+  global block library report mode swaps
+  for {set round 1} {$round <= 4} {incr round} {
+    set found {}
+    set limit [expr {$goal + $offset}]
+    if {[llength $to]} {
+      set ends [find_timing_paths -path_delay max -slack_max $limit -to $to \
+                  -group_path_count 200 -endpoint_path_count 1]
+    } else {
+      set ends [find_timing_paths -path_delay max -slack_max $limit \
+                  -group_path_count 200 -endpoint_path_count 1]
+    }
+    foreach end $ends {
+      # The path's combinational driving pins, slowest stage first
+      set stages {}
+      set previous ""
+      foreach point [get_property $end points] {
+        set pin     [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {$previous ne "" && [llength [get_pins -quiet [get_full_name $pin]]]
+            && [get_property $pin direction] eq "output"} {
+          set cell [get_cells -of_objects $pin]
+          set inst [$block findInst [get_full_name $cell]]
+          if {$inst ne "NULL" && ![[$inst getMaster] isSequential]} {
+            lappend stages [list [get_full_name $cell] [expr {$arrival - $previous}]]
+          }
         }
-      } else {
-        $cell swapMaster [$library findMaster $master]
+        set previous $arrival
+      }
+      lappend found [list [get_full_name [get_property $end endpoint]] [lsort -real -decreasing -index 1 $stages]]
+    }
+    puts "eco closure: round $round, [llength $found] endpoints under $goal ps of setup (offset $offset ps)"
+
+    set changed 0
+    foreach item $found {
+      lassign $item endpoint stages
+      foreach stage $stages {
+        set name [lindex $stage 0]
+        set cell [$block findInst $name]
+        set master [[$cell getMaster] getName]
+        set faster [faster_flavour $master]
+        if {$faster eq "" || [$library findMaster $faster] eq "NULL"} {
+          continue
+        }
+        set setup_before    [sta::worst_slack_cmd max]
+        set endpoint_before [endpoint_slack $endpoint]
+        $cell swapMaster [$library findMaster $faster]
+        set setup_after    [sta::worst_slack_cmd max]
+        set endpoint_after [endpoint_slack $endpoint]
+        if {$endpoint_after > $endpoint_before && $setup_after >= $setup_before} {
+          puts [format "eco closure: %s %s to %s, %s %.2f to %.2f ps" $name $master $faster \
+                  $endpoint $endpoint_before $endpoint_after]
+          puts $report [join [list $mode $name $master $faster $endpoint \
+                                [format %.2f $endpoint_before] [format %.2f $endpoint_after]] \t]
+          incr swaps
+          incr changed
+          if {$endpoint_after - $offset >= $goal} {
+            break
+          }
+        } else {
+          $cell swapMaster [$library findMaster $master]
+        }
       }
     }
+    if {$changed == 0} {
+      break
+    }
   }
-  if {$changed == 0} {
-    break
+}
+
+swap_rounds $setup_goal {} 0.0
+
+# The hand-off's chip shell (tests/integration) times the clk output ports
+# against a chip register at the mean clock arrival of the top's registers,
+# while sign-off's budgets count from the register nearest that mean
+# (at_mean_arrival), whose capture edge comes later. On run 23's ECO the
+# shell read act_ready at -27.4 ps where sign-off read +7.5 ps. An output
+# delay with a reference pin counts from that pin's late arrival, so the clk
+# outputs keep port_goal over the shell's reference too: their slack here,
+# less the reference register's late clock arrival over the mean arrival.
+# The shell reads the view's arcs, which came out up to 7 ps slower than
+# the paths here on run 23's ECO; port_goal covers that.
+set port_goal 10.0
+if {$mode ne "shift"} {
+  set reference ""
+  foreach key [array names ::clock_arrival::chosen clk,*] {
+    set reference $::clock_arrival::chosen($key)
   }
+  if {$reference eq ""} {
+    puts "eco closure: FAIL: no budget reference register for clk"
+    exit 1
+  }
+  set capture {}
+  dict for {key time} [::clock_arrival::edges [lindex [$reference vertices] 0] rise max] {
+    if {[lindex $key 0] eq "clk"} {
+      lappend capture [sta::time_sta_ui $time]
+    }
+  }
+  if {![llength $capture]} {
+    puts "eco closure: FAIL: no capture arrival at [sta::get_full_name $reference]"
+    exit 1
+  }
+  set offset [expr {[tcl::mathfunc::max {*}$capture] - [mean_clock_arrival clk]}]
+  puts [format "eco closure: %s at %s, budget reference %s, late arrival %.1f ps, mean %.1f ps, offset %.1f ps" \
+          $mode $corner [sta::get_full_name $reference] [tcl::mathfunc::max {*}$capture] [mean_clock_arrival clk] $offset]
+  set outputs {}
+  foreach port [all_outputs] {
+    lappend outputs $port
+  }
+  swap_rounds $port_goal $outputs [expr {max($offset, 0.0)}]
 }
 close $report
 set setup [picoseconds [sta::worst_slack_cmd max]]

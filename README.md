@@ -240,13 +240,14 @@ run (runs/20) of commit 3aaf3de and from the hand-off build of the
 same databases (runs/21). To build the hand-off from a clean checkout:
 
     make signoff THREADS=6
-    make handoff THREADS=6
-    make integration-check THREADS=6
+    make handoff-1.0 THREADS=6
+    make integration-check-1.0 THREADS=6
     make view-arcs view-arcs-top THREADS=6
 
-`make handoff` writes GDS, netlists, UPF, SPEF, SDC by mode and LEF and
+`make handoff-1.0` writes GDS, netlists, UPF, SPEF, SDC by mode and LEF and
 Liberty by corner under `build/handoff/`, with `MANIFEST.csv`; none of it
-is committed. `doc/integration.rst` is the guide for chip integration.
+is committed. After both `make signoff` and `make signoff-1.1` in one
+build, `make handoff` and `make integration-check` do both releases. `doc/integration.rst` is the guide for chip integration.
 
 Release 1.1 builds from a clean checkout with
 
