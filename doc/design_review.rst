@@ -266,8 +266,8 @@ The plan for release 1.1 (Padang-MME Specification, section 13), its RTL patch a
 scripts were reviewed in the same way, with cases worked through them and a simulation of the
 patched register port alone. The findings are listed below. Runs 22 and 23 are named in
 ``runs/``: run 22 rebuilt release 1.0 from a clean clone, and run 23 is ``make signoff-1.1``
-from a clean clone, whose second sign-off run of the ECO (commit b38b73d) ended SIGNOFF PASS
-with every project check passed.
+from a clean clone, whose third sign-off run of the ECO (commit 4167633) ended SIGNOFF PASS
+with every project check passed and the integration check passed on its views.
 
 .. list-table::
    :header-rows: 1
@@ -376,6 +376,19 @@ with every project check passed.
        It reproduced sign-off's -0.46 ps before its one swap. ``make eco-closure-bad`` sets
        the floor to 10 ps and fails.
      - Run 23's second sign-off of the ECO and its flat timing (``runs/23_release_1_1.rst``).
+   * - E10
+     - Sign-off counts an output budget from the late clock arrival of the register nearest the
+       mean arrival, the hand-off's chip shell from the mean arrival itself, 28.3 ps earlier at SS
+       on the ECO. Run 23's second sign-off passed with ``act_ready`` at +7.5 ps, and
+       ``make integration-check-1.1`` on its views read ``act_ready`` at -27.4 ps and
+       ``weight_ready`` at -20.1 ps. Release 1.0's outputs had the margin (+11.7 ps in the shell
+       on run 23's build).
+     - serious
+     - The closure step also holds the ``clk`` outputs 10 ps over the shell's reference: their
+       slack less the reference register's late arrival over the mean. A trial on the second
+       database made five cells faster and the shell passed at +7.0 ps.
+     - Run 23's third sign-off (``act_ready`` +42.0 ps) and ``make integration-check-1.1`` on
+       its views: passed, +7.0 ps at SS on ``act_ready`` (``runs/23_release_1_1.rst``).
 
 The review found no fault in the patched register port against the interface's section 5.9 (a
 simulation of the module alone: a set, a held beat, a clear with the beat on offer, each reset

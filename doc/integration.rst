@@ -468,7 +468,8 @@ The views of release 1.1 are written by ``make handoff-1.1`` (a part of ``make h
 ``build/handoff_1_1/``, in the same layout as section 1's: the top's GDS, netlist, SPEF, SDC, LEF
 and Liberty from the ECO's database and its sign-off run, and release 1.0's slice views. Release
 1.1 was signed off by run 23 (``runs/23_release_1_1.rst``): SIGNOFF PASS of the ECO with its
-frozen checks, setup +7.5 ps at SS and hold +5.0 ps at FF, port registers within 35.8 ps of the
-mean, and every project check passed, the scan shift of all 17 top chains among them. The ECO
-routed every signal wire of the top again, so the chip's own extraction and timing of the top must
+frozen checks, setup +14.2 ps at SS (outputs +42.0 ps) and hold +5.0 ps at FF, port registers
+within 35.8 ps of the mean, and every project check passed, the scan shift of all 17 top chains
+among them. ``make integration-check-1.1`` passed on its views: 758 of 797 port bits timed, worst
+setup +7.0 ps at SS on ``act_ready`` and worst hold +39.8 ps at FF. The ECO routed every signal wire of the top again, so the chip's own extraction and timing of the top must
 come from release 1.1's views, not 1.0's. The figures of sections 1 to 6 are release 1.0's.

@@ -1061,14 +1061,20 @@ The ECO runs on the database that release 1.0's sign-off reads, in these steps.
    run --only parasitics``), one corner and one mode a session, and the parasitics read before
    the SDC, so that the port budgets take the same reference register as sign-off's. At SS, each
    endpoint under 3 ps of setup gets faster flavours of the same size on the combinational cells
-   of its worst path (no register, no wire and no cell position changes), and then the worst hold
-   at FF must stay at 0 ps or more in every mode. The GDS follows.
+   of its worst path (no register, no wire and no cell position changes). The ``clk`` output ports
+   must also keep 10 ps over a capture at the mean clock arrival of the top's registers, which is
+   how the hand-off's chip shell times them: their slack, less the budget reference register's
+   late clock arrival over that mean. The worst hold at FF must then stay at 0 ps or more in every
+   mode. The GDS follows.
 
 Step 7 exists because release 1.0's rounds time the flow's session, which holds two corners and
 reads the SDC before the parasitics; there the port budgets' reference register is chosen on
 clock arrivals without wires. In run 23 the first sign-off of the ECO missed the output
 ``weight_ready`` by 0.46 ps at SS, where the flow's rounds read +12.0 ps against another reference
-register; one buffer made faster, from RVT to LVT, gave it +15.2 ps.
+register; one buffer made faster, from RVT to LVT, gave it +15.2 ps. The views of that second
+database then failed the integration check: the chip shell captures the outputs at the mean clock
+arrival, 28.3 ps before the budget reference register's late arrival, and read ``act_ready`` at
+-27.4 ps and ``weight_ready`` at -20.1 ps, which the port criterion of step 7 covers.
 
 The comparison proves the modules whose synthesis differs, which for this change are
 ``register_port``, the top and the FP32 adder. The adder's RTL is unchanged, but its synthesized

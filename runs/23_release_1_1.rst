@@ -27,10 +27,16 @@ was started in two ``make`` commands in the same clone and build:
 3. The same command again at 06:22 UTC in the next session, at commit 805124f (records only),
    which ran the ECO stage from its start and the ECO's first sign-off.
 4. ``make eco-gds THREADS=6`` at 08:23 UTC at commit b38b73d, which added the closure step to the
-   ECO's rounds, then ``make -j3 signoff-1.1 THREADS=6 ECO_SIGNOFF_ARGS=--record`` at 08:37, the
-   run that signs release 1.1 off, and ended at 09:38 UTC with no error in its log.
+   ECO's rounds, then ``make -j3 signoff-1.1 THREADS=6 ECO_SIGNOFF_ARGS=--record`` at 08:37: the
+   second sign-off, which passed, and ended at 09:38 UTC with no error in its log; its views
+   then failed the integration check.
+5. ``make eco-gds THREADS=6 && make -j3 signoff-1.1 THREADS=6 ECO_SIGNOFF_ARGS=--record`` at
+   10:17 UTC at commit 4167633, which gave the closure step its criterion on output ports: the
+   third sign-off, which signs release 1.1 off, ended at 11:45 UTC with no error in its log; then
+   ``make handoff-1.1`` and ``make integration-check-1.1``. Beside it, ``make handoff`` of both
+   releases and release 1.0's checks had run on the same build (below).
 
-No file that a release 1.0 stage reads changed between the two commits (``git diff`` of
+No file that a release 1.0 stage reads changed between these commits (``git diff`` of
 ``rtl/``, ``tb/``, ``model/``, ``constraints/``, ``upf/``, ``flow/`` but the new ECO scripts,
 and the sign-off configurations of 1.0), so the second command found release 1.0's stages up to
 date by their inputs' content and did not redo them.
@@ -199,32 +205,73 @@ The clone was pulled to b38b73d and ``make eco-gds THREADS=6`` redid the rounds 
 (08:23 to 08:36 UTC) and the GDS. Then ``make -j3 signoff-1.1 THREADS=6 ECO_SIGNOFF_ARGS=--record``
 ran again at 08:37 and found every stage up to date.
 
-Release 1.1 sign-off
-====================
+The second sign-off
+===================
 
-The ECO's second sign-off run ended at 09:27 UTC::
+The ECO's second sign-off run ended at 09:27 UTC with ``SIGNOFF PASS padang_mme_1_1: 30 passed``:
+setup +7.5 ps at SS (``u_core_reset_sync/u_stage_two/QN`` to ``act_ready``), hold +5.0 ps at FF,
+71 cells added, 15 removed, 1 resized, 0 moved and 24,507 nets routed again. Every project check
+that ``make signoff-1.1`` runs passed on it, flat timing with func setup +2.0 ps at SS. Its
+``--record`` rows were later taken out again (commit 4167633), since the database changed.
+
+``make handoff`` (both releases, exit 0) then wrote its views, and ``make integration-check-1.1``
+failed on them::
+
+   FAIL integration_check: ss: setup slack of act_ready is -27.4 ps
+   FAIL integration_check: ss: setup slack of weight_ready is -20.1 ps
+
+The chip shell captures the outputs at the mean clock arrival of the top's registers. Sign-off's
+budget counts from the late arrival of the register nearest that mean,
+``u_outlier_dot/u_input_buffer/spare_entry[109]``, 28.3 ps later at SS (421.2 against 392.9 ps in
+the closure step's session), and the view's arcs read about 7 ps slower than the paths. Release
+1.0's outputs had the margin on this build (+11.7 ps in the shell); the ECO's new route took it.
+
+Commit 4167633 gave the closure step a second criterion: the ``clk`` output ports keep 10 ps over
+the shell's reference, their slack less that 28.3 ps. A trial on a copy of the second database
+made five cells faster, and the shell, fed views written from the copy, passed at +7.0 ps on
+``act_ready``, with hold at FF unchanged (+5.0, +5.0 and +8.7 ps in func, slices_off and shift).
+
+The third sign-off: release 1.1
+===============================
+
+The clone was pulled to commit 4167633 at 10:17 UTC, and ``make eco-gds THREADS=6 && make -j3
+signoff-1.1 THREADS=6 ECO_SIGNOFF_ARGS=--record`` redid the rounds, the GDS and the sign-off. The
+closure step printed::
+
+   eco closure: wire2574 BUFx16f_ASAP7_75t_R to BUFx16f_ASAP7_75t_L, weight_ready -0.46 to 15.18 ps
+   eco closure: func at SS, budget reference u_outlier_dot/u_input_buffer/spare_entry[109]$_DFF_P_/CLK, late arrival 421.2 ps, mean 392.9 ps, offset 28.3 ps
+   eco closure: u_operand_input/_587_ AND2x2_ASAP7_75t_R to AND2x2_ASAP7_75t_L, act_ready 7.55 to 30.16 ps
+   eco closure: place4846 BUFx3_ASAP7_75t_L to BUFx3_ASAP7_75t_SL, act_ready 30.16 to 42.12 ps
+   eco closure: u_operand_input/place5271 BUFx2_ASAP7_75t_L to BUFx2_ASAP7_75t_SL, weight_ready 15.02 to 26.68 ps
+   eco closure: wire2574 BUFx16f_ASAP7_75t_L to BUFx16f_ASAP7_75t_SL, weight_ready 26.68 to 32.85 ps
+   eco closure: place4959 BUFx3_ASAP7_75t_L to BUFx3_ASAP7_75t_SL, weight_ready 32.85 to 42.39 ps
+   eco closure: func at SS, 6 cells made faster, setup 14.6 ps
+   eco closure: func at FF, hold 5.0 ps
+   eco closure: slices_off at FF, hold 5.0 ps
+   eco closure: shift at FF, hold 8.7 ps
+
+(six swaps on five cells). The sign-off run, from 10:37 UTC beside a CI run, ended at 11:31::
 
    SIGNOFF PASS padang_mme_1_1: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 ``record`` is not applicable on a configuration's first recorded run: it wrote 17 figures, now in
-``runs/signoff.csv``. The ECO's figures and the tool's own lines:
+``runs/signoff.csv``. This is release 1.1's signing run. Its figures and the tool's own lines:
 
 ==============================  ==============================================================
-figure                          run 23, second sign-off
+figure                          run 23, third sign-off (commit 4167633)
 ==============================  ==============================================================
 ``cells_added``                 71 (at most 80): 70 gates and the flag's flop
 ``cells_removed``               15, the ``[frozen]`` except list
-``cells_resized``               1 (``wire2574``, by the closure step)
+``cells_resized``               5, by the closure step
 ``cells_moved``                 0 (at most 0); ``frozen`` placement "0 changes"
 ``nets_rerouted``               24,507 (at most 45,400)
 setup, before and after         +6.3 ps before the edits and +6.7 ps after the route in the
-                                flow's timing; sign-off +7.5 ps at SS,
-                                ``u_core_reset_sync/u_stage_two/QN`` to ``act_ready``
+                                flow's timing; sign-off +14.2 ps at SS, ``act_data[7]`` to
+                                ``u_operand_input/u_act_buffer/entry_1[7]/D`` in slices_off
+                                (+14.6 ps in func); outputs +42.0 ps, ``act_ready``
                                 (release 1.0 on this build: +14.3 ps)
 hold                            +5.0 ps at FF, ``u_outlier_dot/u_unit_b/partial_carry[79]`` to
                                 ``partial_save[81]/SI`` (release 1.0 on this build: +4.9 ps)
-worst setup to a register       +14.6 ps, ``act_data[7]`` to
-                                ``u_operand_input/u_act_buffer/entry_1[7]/D``
 clock-pin slew at TT            52.8 ps, 0 of 6,044 pins over 60
 port registers from the mean    35.8 ps at SS, 27.2 ps at TT, 22.8 ps at FF (limit 53.3)
 slew, capacitance               286.7 ps at SS (limit 320); 20.50 fF (limit 23.04)
@@ -249,14 +296,15 @@ view-arcs                    PASS: smallest early/late 0.9181 SS, 0.9350 TT, 0.9
 scan shift                   PASS: 17 chains; core 13 has 2,686 flops with even parity (1.0:
                              2,685, odd), the others as in release 1.0
 four-state reset, isolation  PASS x_reset and isolation, ``ID`` 0x504D0602
-flat timing                  PASS: func setup +2.0 ps at SS, hold +4.1 ps at FF; shift +336.0,
-                             +4.1 ps; slices_off +7.9, +5.0 ps; skew 80.9 ps at SS, 67.1 ps at FF
+flat timing                  PASS: func setup +20.2 ps at SS, hold +4.1 ps at FF; shift +336.0,
+                             +4.1 ps; slices_off +14.2, +5.0 ps; skew 80.9 ps at SS, 67.1 ps at FF
 ===========================  ===================================================================
 
-Flat timing's func setup, +2.0 ps, is on an output port budget again: flat timing counts the
-budgets from the mean over every register, the slices' included, so its reference differs from
-sign-off's. The closure step aims at sign-off's figure with 3 ps to spare and does not time the
-flat netlist.
+The command's log has no error line; it ended at 11:45 UTC. ``make handoff-1.1 THREADS=6`` (exit 0)
+then wrote release 1.1's views from this run, and ``make integration-check-1.1`` (exit 0) passed on
+them: 758 of 797 port bits timed, worst setup +7.0 ps at SS on ``act_ready``, worst hold +39.8 ps at
+FF. The ports without a timed path are release 1.0's (``scan_en``, ``scan_out``,
+``cfg_wdata[31:12]``).
 
 Release 1.0 on this build
 =========================
@@ -267,3 +315,11 @@ padang_mme: 30 passed``, the record compared (19 of 19), setup +14.3 ps, hold +4
 slew 56.6 ps, port registers 36.2 ps from the mean, VSS drop 1.169%. These equal, to the digits
 reported, the figures of the rebuild of commit fcae887 on another machine named above, so run 23's
 machine gives that rebuild's results, not run 20's.
+
+Release 1.0's project checks then ran in the same build (``make -k -j2 check-floorplan
+check-floorplan-top vt-share idle-power scan-shift gate-sim flat-timing THREADS=6``, exit 0):
+floorplan at both levels, SLVT share (top 2.51%, engine 22.59%), idle power 2.05%, scan shift of
+19 chains, four-state reset and isolation, and flat timing (func setup +21.3 ps at SS, hold
++4.0 ps at FF, skew 80.6 and 67.4 ps), each passed. ``make handoff`` (exit 0) wrote both
+releases' views, and ``make integration-check-1.0`` passed on release 1.0's: worst setup +11.7 ps
+at SS on ``weight_ready`` (runs/21, on run 20's databases: +63.3 ps) and hold +39.3 ps at FF.

@@ -90,7 +90,9 @@ run    commit       level       stage       WNS (ps)   TNS (ps)  hold    overflo
 23     805124f      padang_mme  1.1 ECO     +6.7       0         +5.0    --        0      6,215.6     routed: 10 passes
 23     805124f      1.1 ECO     sign-off    -0.5       -0.5      +5.0    --        0      6,215.6     FAIL: slack (weight_ready)
 23     b38b73d      1.1 ECO     closure     +7.5       0         +5.0    --        0      6,215.6     1 swap, sign-off's extraction
-23     b38b73d      1.1 ECO     sign-off    +7.5       0         +5.0    --        0      6,215.6     PASS: 30 checks; --record
+23     b38b73d      1.1 ECO     sign-off    +7.5       0         +5.0    --        0      6,215.6     PASS: 30 checks; shell failed
+23     4167633      1.1 ECO     closure     +14.6      0         +5.0    --        0      6,215.6     5 cells; outputs for the shell
+23     4167633      1.1 ECO     sign-off    +14.2      0         +5.0    --        0      6,215.6     PASS: 30 checks; --record
 =====  ===========  ==========  ==========  =========  ========  ======  ========  =====  ==========  ===============================
 
 The stage groute is the global route with its repair, and its DRC column

@@ -32,3 +32,20 @@ padang_mme,setup_slack_ns,0.019835
 padang_mme,synth_cells,37450
 padang_mme,timed_endpoints,36106
 padang_mme,wire_length_um,355480
+padang_mme_1_1,bench_cycles,5914
+padang_mme_1_1,bench_idle_from_ns,1339
+padang_mme_1_1,bench_idle_to_ns,5603
+padang_mme_1_1,bench_macs_per_cycle,382.506
+padang_mme_1_1,cell_area_um2,6215.59
+padang_mme_1_1,core_area_um2,75309.8
+padang_mme_1_1,die_area_um2,76619.9
+padang_mme_1_1,excepted_endpoints,570
+padang_mme_1_1,exceptions,14
+padang_mme_1_1,hold_slack_ns,0.005004
+padang_mme_1_1,max_delays_ns,1
+padang_mme_1_1,period_ns,1.0667
+padang_mme_1_1,power_mw,88.2916
+padang_mme_1_1,setup_slack_ns,0.014216
+padang_mme_1_1,synth_cells,37413
+padang_mme_1_1,timed_endpoints,36106
+padang_mme_1_1,wire_length_um,359108

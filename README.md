@@ -21,8 +21,8 @@ the notes for chip integration are `doc/integration.rst`.
 
 Release 1.0 is commit fcae887, signed by run 20 (below). Release 1.1, the
 non-finite result flag made as an ECO on 1.0's routed top, is signed off by
-run 23 (`make signoff-1.1` from a clean clone, at commit b38b73d): its
-table is in the release section.
+run 23 (`make signoff-1.1` from a clean clone; its signing sign-off run at
+commit 4167633): its table is in the release section.
 
 Release 1.0: both levels end **SIGNOFF PASS** in the signing
 run (runs/20), one `make signoff` from a clean checkout of commit 3aaf3de
@@ -112,11 +112,12 @@ release 1.1. Known weaknesses, listed with their runs:
   of work and the checks about 3 h more (runs/23), so `make signoff-1.1`
   from a clean checkout takes longer than one working session there; run
   23 ran in three sessions' commands in one clone and build.
-- Release 1.1's setup margin is thin on output port budgets: +7.5 ps at
-  SS to `act_ready` in sign-off and +2.0 ps in flat timing, whose budgets
-  count from the mean over every register, the slices' included. The
-  closure step aims at sign-off's figure with 3 ps to spare and does not
-  time the flat netlist; its shift-mode figure is not sign-off's (runs/23).
+- Output budgets are counted three ways: sign-off from the late arrival
+  of the register nearest the mean, the hand-off's chip shell from the
+  mean itself, 28.3 ps earlier on release 1.1 at SS, and flat timing from
+  the mean over every register, the slices' included. The closure step
+  holds sign-off's figure and the shell's, and does not time the flat
+  netlist; its shift-mode setup figure is not sign-off's (runs/23).
 - The closure step reads sign-off's extraction (`signoff run --only
   parasitics`), so the ECO's rounds depend on the `signoff` command being
   installed.
@@ -189,7 +190,7 @@ release 1.1. Known weaknesses, listed with their runs:
 | release | commit | signing run | state |
 |---|---|---|---|
 | 1.0 | fcae887 | runs/20 (commit 3aaf3de, whose design, constraint and flow files fcae887 carries unchanged); hand-off runs/21; rebuilt from a clean clone in runs/22 and in runs/23 | SIGNOFF PASS at both levels, every project check passed |
-| 1.1 | the commit that carries run 23's record | runs/23 (commit b38b73d, whose design, constraint, flow and sign-off files the release commit carries unchanged), `make signoff-1.1` from a clean clone | SIGNOFF PASS of the ECO's configuration with its `[frozen]` checks and goals, the slices' 1.0 run, every project check passed |
+| 1.1 | the commit that carries run 23's record | runs/23, `make signoff-1.1` from a clean clone, its third sign-off run at commit 4167633, whose design, constraint, flow and sign-off files the release commit carries unchanged | SIGNOFF PASS of the ECO's configuration with its `[frozen]` checks and goals, the slices' 1.0 run, every project check passed |
 
 The `v1.0` tag is not in this repository; the table names each release's
 commit. Release 1.0's `rtl/`, `tb/`, `model/`, `constraints/`, `upf/` and
@@ -199,9 +200,11 @@ patches in `eco/` (Padang-MME Specification, section 13), and its slices
 are 1.0's.
 
 Release 1.1's figures come from run 23 (runs/23): `make signoff-1.1` from a
-clean clone, whose last command, `make -j3 signoff-1.1 THREADS=6
-ECO_SIGNOFF_ARGS=--record` at commit b38b73d, ran the ECO's sign-off and
-every project check on the ECO (08:37 to 09:38 UTC). Release 1.0's stages
+clean clone, whose last command, `make eco-gds THREADS=6 && make -j3
+signoff-1.1 THREADS=6 ECO_SIGNOFF_ARGS=--record` at commit 4167633, redid
+the ECO's rounds, its GDS, its sign-off and every project check on the ECO
+(10:17 UTC on), followed by `make handoff-1.1` and `make
+integration-check-1.1`. Release 1.0's stages
 in that build came from the same clone on the same machine (runs/23). The
 slices are release 1.0's, and so is their sign-off run, which passed again
 in that build with setup +38.8 ps and hold +2.1 ps.
@@ -209,10 +212,10 @@ in that build with setup +38.8 ps and hold +2.1 ps.
 | target | limit | measured (run 23) | check | state |
 |---|---|---|---|---|
 | top sign-off | SIGNOFF PASS | PASS, 30 checks (`frozen`, `goals` and `equiv` against the patched synthesis among them) | `signoff` | met |
-| ECO: cells added, moved | at most 80; 0 | 71 (70 gates and the flag's flop); 0, with 15 gates removed as listed | `goals`, `frozen` | met |
+| ECO: cells added, moved | at most 80; 0 | 71 (70 gates and the flag's flop); 0, with 15 gates removed as listed and 5 resized | `goals`, `frozen` | met |
 | ECO: nets routed again | at most 45,400 | 24,507 | `goals` | met |
 | ports, pins, pin order, outline | unchanged from 1.0's final top | 0 changes | `frozen` | met |
-| top setup and hold | slack at least 0 | setup +7.5 ps at SS (`act_ready`), hold +5.0 ps at FF, every mode | `slack` | met |
+| top setup and hold | slack at least 0 | setup +14.2 ps at SS (`act_data[7]`), outputs +42.0 ps, hold +5.0 ps at FF, every mode | `slack` | met |
 | top port registers | within 53.3 ps of the mean | 35.8 ps at SS, 22.8 ps at FF | `clocks` | met |
 | top clock-pin slew | at most 60 ps at TT | 52.8 ps | `clocks` | met |
 | top slew and capacitance | 320 ps, 23.04 fF | 286.7 ps at SS; 20.50 fF | `electrical` | met |
@@ -221,7 +224,7 @@ in that build with setup +38.8 ps and hold +2.1 ps.
 | throughput at K = 1,024 | at least 382.5 MACs per cycle | 382.506 | `goals` | met |
 | gate simulation, mutants, coverage | pass | gatesim 24 of 24; mutants 27/30 and 19/20, the survivors 1.0's; lines and branches 100% | `gatesim`, `mutants`, `coverage` | met |
 | the flag's bench run | pass | passes in `make bench-nonfinite` (CI); sign-off's coverage and mutant checks run it as an extra bench | tests/bench | met |
-| flat timing across the hierarchy | slack at least 0 | func: setup +2.0 ps at SS, hold +4.1 ps at FF; shift: +336.0, +4.1 ps; slices_off: +7.9, +5.0 ps | tests/timing | met |
+| flat timing across the hierarchy | slack at least 0 | func: setup +20.2 ps at SS, hold +4.1 ps at FF; shift: +336.0, +4.1 ps; slices_off: +14.2, +5.0 ps | tests/timing | met |
 | flat skew across the hierarchy | at most 100 ps | 80.9 ps at SS, 67.1 ps at FF | tests/timing | met |
 | SLVT share | at most 32% of cells | top 2.57%, engine 22.59%, slice 26.10% | tests/vt | met |
 | idle power (D5) | at most 15% of full load | 2.05% at TT, both trees built | tests/power | met |
@@ -229,11 +232,17 @@ in that build with setup +38.8 ps and hold +2.1 ps.
 | four-state reset and isolation (D8) | pass, `ID` 0x504D0602 | pass | tests/gate | met |
 | floorplan | utilization, keep-outs, pins, chains, layers | pass | tests/check_floorplan.tcl | met |
 | slices' early derate at the top | at most 0.95 of early/late alone | 0.9181 SS, 0.9350 TT, 0.9450 FF | `make view-arcs` | met |
+| hand-off read back | ports timed against budgets | 758 of 797 bits; setup +7.0 ps at SS (`act_ready`), hold +39.8 ps at FF | `make integration-check-1.1` | met |
 
 The first sign-off run of the ECO in run 23 failed `slack` by 0.46 ps on
 the output `weight_ready` (design review, E9). The ECO's rounds now end with
 a closure step timed as sign-off times (Padang-MME Specification, section
-13.2), which made one buffer faster by flavour; the second run passed.
+13.2), which made one buffer faster by flavour; the second run passed, but
+the integration check on its views read `act_ready` at -27.4 ps, since the
+chip shell captures outputs at the mean clock arrival, 28.3 ps before
+sign-off's budget reference (E10). The closure step now keeps the outputs
+over that reference too (five cells made faster), and the third run is the
+signing run.
 
 Release 1.0's figures come from the signing
 run (runs/20) of commit 3aaf3de and from the hand-off build of the
