@@ -19,7 +19,8 @@ the notes for chip integration are `doc/integration.rst`.
 
 ## Status
 
-Release 1.0 is commit fcae887, signed by run 20 (below). Release 1.1, the
+Release 1.0 is commit fcae887, signed by run 20 (below). Release 1.1 is
+commit c9211de. Release 1.1, the
 non-finite result flag made as an ECO on 1.0's routed top, is signed off by
 run 23 (`make signoff-1.1` from a clean clone; its signing sign-off run at
 commit 4167633): its table is in the release section.
@@ -108,8 +109,8 @@ release 1.1. Known weaknesses, listed with their runs:
   an extra bench, which the coverage and mutant checks run and the bench
   check does not; `make bench-nonfinite` runs it on its own in CI.
 - On a machine of run 23's kind, release 1.0's stages took 4 h 50 min
-  before the ECO could start, and the ECO, its two sign-off runs' worth
-  of work and the checks about 3 h more (runs/23), so `make signoff-1.1`
+  before the ECO could start, and the ECO with its route, rounds,
+  sign-off and checks about 3 h more (runs/23), so `make signoff-1.1`
   from a clean checkout takes longer than one working session there; run
   23 ran in three sessions' commands in one clone and build.
 - Output budgets are counted three ways: sign-off from the late arrival
@@ -190,7 +191,7 @@ release 1.1. Known weaknesses, listed with their runs:
 | release | commit | signing run | state |
 |---|---|---|---|
 | 1.0 | fcae887 | runs/20 (commit 3aaf3de, whose design, constraint and flow files fcae887 carries unchanged); hand-off runs/21; rebuilt from a clean clone in runs/22 and in runs/23 | SIGNOFF PASS at both levels, every project check passed |
-| 1.1 | the commit that carries run 23's record | runs/23, `make signoff-1.1` from a clean clone, its third sign-off run at commit 4167633, whose design, constraint, flow and sign-off files the release commit carries unchanged | SIGNOFF PASS of the ECO's configuration with its `[frozen]` checks and goals, the slices' 1.0 run, every project check passed |
+| 1.1 | c9211de | runs/23, `make signoff-1.1` from a clean clone, its third sign-off run at commit 4167633, whose design, constraint, flow and sign-off files the release commit carries unchanged | SIGNOFF PASS of the ECO's configuration with its `[frozen]` checks and goals, the slices' 1.0 run, every project check passed |
 
 The `v1.0` tag is not in this repository; the table names each release's
 commit. Release 1.0's `rtl/`, `tb/`, `model/`, `constraints/`, `upf/` and
