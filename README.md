@@ -302,6 +302,7 @@ counts as signed off.
 | `make view-arcs` | after `make signoff`, the slice timed alone at each corner without derates: fails when the top's early derate on the slices is above 0.95 of the smallest early to late arrival at a slice output. `make view-arcs-bad` gives it a derate of 0.95, and fails |
 | `make view-arcs-top` | after `make signoff`, the same for the top's own views at SS and FF, against the integration check's chip shell. `make view-arcs-top-bad` gives it 0.95, and fails |
 | `make signoff-1.1` | release 1.1: 1.0's stages up to the routed top (`THREADS`), the ECO from the patched RTL (`make eco-sources`, `eco-synth`, `eco-compare`, `eco-function`, `eco-rounds`, `eco-gds`, at `ECO_THREADS` = 12), its sign-off (`make eco-signoff`) and every project check on the ECO's database, netlist and extraction (`make eco-checks`), with `make view-arcs` |
+| `make eco-closure-bad` | after `make eco-rounds`, the ECO's closure step's hold check with a floor of 10 ps, above the ECO's hold: fails |
 | `make functional-1.1`, `bench-nonfinite` | release 1.1's patched model tests and bench, and the flag's run on its own; `make bench-nonfinite-bad` gives the patched bench 1.0's RTL, and fails |
 | `make handoff` | after `make signoff` and `make signoff-1.1`, both releases' hand-off views: `make handoff-1.0` writes 1.0's under `build/handoff/` (GDS, netlists, UPF, SPEF, SDC for each mode, LEF and Liberty for each corner) with `MANIFEST.csv`, `make handoff-1.1` release 1.1's under `build/handoff_1_1/` (the ECO's top with 1.0's slices). It rebuilds no stage and stops if a final file or sign-off report is missing |
 | `make integration-check` | each release's top LEF and Liberty read back into a chip shell, with its ports timed against their budgets at SS and FF (`make integration-check-1.0`, `integration-check-1.1`). `make integration-check-bad` runs it on copies of 1.0's views with one port taken out, and fails |
