@@ -25,13 +25,12 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: all test functional functional-1.1 bench-nonfinite bench-nonfinite-bad model cases early check-floorplan \
+.PHONY: all test functional bench-extra model cases early check-floorplan \
         slice-synth slice-floorplan slice-scan slice-pdn slice-place slice-cts slice-route slice-eco slice-gds slice-views slice-views-placed \
         top-synth top-floorplan top-scan top-pdn top-place top-congestion top-cts top-route top-eco top-gds \
         slice-signoff top-signoff idle-power vt-share check-floorplan-top \
         scan-shift gate-sim flat-timing hold-buffers scan-enable view-arcs view-arcs-bad view-arcs-top view-arcs-top-bad picture signoff clean \
-        eco-sources eco-synth eco-compare eco-function eco-rounds eco-gds eco-signoff eco-checks signoff-1.1 \
-        eco-floorplan eco-vt-share eco-idle-power eco-scan-shift eco-gate-sim eco-flat-timing eco-closure-bad
+        eco-closure-bad
 
 all: slice-place top-place
 
@@ -42,7 +41,7 @@ all: slice-place top-place
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF     := signoff run -j $(THREADS)
 
-test: model functional functional-1.1 bench-nonfinite early check-floorplan
+test: model functional bench-extra early check-floorplan
 
 # Testbench, coverage and mutants, slice first: it is tested where it
 # stands in the top
@@ -50,21 +49,14 @@ functional:
 	$(SIGNOFF) signoff/mme_slice.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci_mme_slice
 	$(SIGNOFF) signoff/padang_mme.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci_padang_mme
 
-# Release 1.1's patched model, and its bench on the patched RTL: the twelve
-# runs of 1.0 and the flag's own run
-functional-1.1: eco-sources
-	$(PYTHON) -m unittest discover -s $(ECO_SRC)/model
-	$(SIGNOFF) signoff/padang_mme_1_1.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_padang_mme_1_1
+# The runs of the bench beyond sign-off's twelve, each on its own, so that CI
+# sees each verdict; sign-off's coverage and mutant checks run them as extra
+# benches
+EXTRA_BENCH := nonfinite
 
-# The flag's run of release 1.1's bench, which sign-off's bench check leaves
-# to the coverage and mutant checks. The bad run gives the patched bench
-# release 1.0's RTL, which has no flag, and must fail.
-bench-nonfinite: eco-sources
-	tests/bench/run_bench.sh nonfinite $(ECO_SRC) $(BUILD)/bench/nonfinite
-
-bench-nonfinite-bad: eco-sources
-	rm -rf $(BUILD)/bench/rtl_1_0 && mkdir -p $(BUILD)/bench/rtl_1_0 && cp -r $(ECO_SRC)/tb $(BUILD)/bench/rtl_1_0/
-	! tests/bench/run_bench.sh nonfinite $(BUILD)/bench/rtl_1_0 $(BUILD)/bench/nonfinite_bad
+bench-extra:
+	status=0; for run in $(EXTRA_BENCH); do \
+	  tests/bench/run_bench.sh $$run . $(BUILD)/bench/$$run || status=1; done; exit $$status
 
 # Constraints and taps: the placed slice and the synthesized top
 early: slice-views-placed top-synth
@@ -183,15 +175,20 @@ slice-views-placed: slice-place
 
 TOP := $(BUILD)/padang_mme
 
+# The top's stages have a thread count of their own, pinned as THREADS is:
+# the top's detailed route is most of the build's time
+TOP_THREADS  := 12
+TOP_OPENROAD  = openroad -no_init -no_splash -exit -threads $(TOP_THREADS)
+
 # The two steps run one after the other: named together to a parallel make,
 # the second started before the first had written its output
 top-synth:
 	@mkdir -p $(TOP)
 	$(STAGE) --output $(TOP)/1_synth.v --log $(TOP)/logs/1_synth.log \
 	  $(addprefix --input ,$(RTL) flow/padang_mme/config.mk) -- \
-	  "$(ORFS) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/padang_mme/config.mk \
+	  "$(ORFS) NUM_CORES=$(TOP_THREADS) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/padang_mme/config.mk \
 	   WORK_HOME=$(PROJECT_ROOT)/$(TOP)/orfs do-yosys-canonicalize && \
-	   $(ORFS) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/padang_mme/config.mk \
+	   $(ORFS) NUM_CORES=$(TOP_THREADS) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/padang_mme/config.mk \
 	   WORK_HOME=$(PROJECT_ROOT)/$(TOP)/orfs do-yosys && \
 	   cp $(TOP)/orfs/results/asap7/padang_mme/base/1_2_yosys.v $(TOP)/1_synth.v && \
 	   cp $(TOP)/orfs/reports/asap7/padang_mme/base/synth_stat.txt $(TOP)/synth_stat.txt"
@@ -205,28 +202,28 @@ top-floorplan: top-synth slice-views
 	$(STAGE) --output $(TOP)/2_floorplan.odb --log $(TOP)/logs/2_floorplan.log \
 	  $(addprefix --input ,$(TOP)/1_synth.v $(SLICE_VIEW_FILES) flow/scripts/top_floorplan.tcl \
 	    flow/scripts/load.tcl flow/scripts/common.tcl constraints/padang_mme.sdc) -- \
-	  "$(TOP_ENV) $(OPENROAD) flow/scripts/top_floorplan.tcl"
+	  "$(TOP_ENV) $(TOP_OPENROAD) flow/scripts/top_floorplan.tcl"
 
 top-scan: top-floorplan
 	$(STAGE) --output $(TOP)/3_scan.odb --log $(TOP)/logs/3_scan.log \
 	  $(addprefix --input ,$(TOP)/2_floorplan.odb flow/scripts/scan_swap.tcl $(COMMON_TCL)) -- \
-	  "$(TOP_ENV) $(OPENROAD) flow/scripts/scan_swap.tcl"
+	  "$(TOP_ENV) $(TOP_OPENROAD) flow/scripts/scan_swap.tcl"
 
 top-pdn: top-scan
 	$(STAGE) --output $(TOP)/4_pdn.odb --log $(TOP)/logs/4_pdn.log \
 	  $(addprefix --input ,$(TOP)/3_scan.odb flow/scripts/top_pdn.tcl $(COMMON_TCL)) -- \
-	  "$(TOP_ENV) $(OPENROAD) flow/scripts/top_pdn.tcl"
+	  "$(TOP_ENV) $(TOP_OPENROAD) flow/scripts/top_pdn.tcl"
 
 top-place: top-pdn
 	$(STAGE) --output $(TOP)/5_place.odb --log $(TOP)/logs/5_place.log \
 	  $(addprefix --input ,$(TOP)/4_pdn.odb $(SLICE_VIEW_FILES) flow/scripts/place.tcl flow/scripts/top_chains.tcl \
 	    $(COMMON_TCL) constraints/padang_mme.sdc) -- \
-	  "$(TOP_ENV) $(OPENROAD) flow/scripts/place.tcl"
+	  "$(TOP_ENV) $(TOP_OPENROAD) flow/scripts/place.tcl"
 
 top-congestion: top-place
 	$(STAGE) --output $(TOP)/reports/5_congestion.rpt --log $(TOP)/logs/5_congestion.log \
 	  $(addprefix --input ,$(TOP)/5_place.odb flow/scripts/congestion.tcl) -- \
-	  "$(TOP_ENV) STAGE_TOP_LAYER=M7 QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit -threads $(THREADS) flow/scripts/congestion.tcl"
+	  "$(TOP_ENV) STAGE_TOP_LAYER=M7 QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit -threads $(TOP_THREADS) flow/scripts/congestion.tcl"
 
 # Clock tree, routing, ECO and stream, as the slice's
 TOP_INPUTS = $(SLICE_VIEW_FILES) $(STAGE_TCL) flow/scripts/top_slice_clocks.tcl constraints/padang_mme.sdc
@@ -235,20 +232,41 @@ TOP_INPUTS = $(SLICE_VIEW_FILES) $(STAGE_TCL) flow/scripts/top_slice_clocks.tcl 
 top-cts: top-place
 	$(STAGE) --output $(TOP)/6_cts.odb --log $(TOP)/logs/6_cts.log \
 	  $(addprefix --input ,$(TOP)/5_place.odb flow/scripts/cts.tcl flow/scripts/report_clock_slew.tcl $(TOP_INPUTS)) -- \
-	  "$(TOP_ENV) $(OPENROAD) flow/scripts/cts.tcl && \
-	   $(TOP_ENV) STAGE_CORNERS=typical SLEW_STAGE=6_cts $(OPENROAD) flow/scripts/report_clock_slew.tcl"
+	  "$(TOP_ENV) $(TOP_OPENROAD) flow/scripts/cts.tcl && \
+	   $(TOP_ENV) STAGE_CORNERS=typical SLEW_STAGE=6_cts $(TOP_OPENROAD) flow/scripts/report_clock_slew.tcl"
 
 top-route: top-cts
 	$(STAGE) --output $(TOP)/7_route.odb --log $(TOP)/logs/7_route.log \
 	  $(addprefix --input ,$(TOP)/6_cts.odb flow/scripts/route.tcl $(TOP_INPUTS)) -- \
-	  "$(TOP_ENV) $(OPENROAD) flow/scripts/route.tcl"
+	  "$(TOP_ENV) $(TOP_OPENROAD) flow/scripts/route.tcl"
 
-# The top's hold round runs in a session of its own (eco_hold.tcl)
+# The top's hold round runs in a session of its own (eco_hold.tcl). The
+# closure step then times the last setup misses as sign-off times them:
+# sign-off's own extraction of the round's database (signoff run --only
+# parasitics, in a folder of its own), one corner and one mode a session
+# (eco_closure.tcl): step, sign-off corner, flow corner, mode
+eco_closure = $(TOP_ENV) ECO_CLOSURE_STEP=$(1) SIGNOFF_CORNER=$(2) STAGE_CORNERS=$(3) SIGNOFF_MODE=$(4) \
+              ECO_CLOSURE_SPEF=$(TOP)/extraction/parasitics/$(2).spef $(TOP_OPENROAD) flow/scripts/eco_closure.tcl
+
 top-eco: top-route
 	$(STAGE) --output $(TOP)/8_eco.odb --log $(TOP)/logs/8_eco.log \
-	  $(addprefix --input ,$(TOP)/7_route.odb flow/scripts/eco.tcl flow/scripts/eco_hold.tcl $(TOP_INPUTS)) -- \
-	  "$(TOP_ENV) $(OPENROAD) flow/scripts/eco.tcl && \
-	   $(TOP_ENV) $(OPENROAD) flow/scripts/eco_hold.tcl"
+	  $(addprefix --input ,$(TOP)/7_route.odb flow/scripts/eco.tcl flow/scripts/eco_hold.tcl \
+	    flow/scripts/eco_closure.tcl signoff/padang_mme.toml signoff/padang_mme.limits.toml \
+	    signoff/padang_mme.power.toml $(TOP_INPUTS)) -- \
+	  "$(TOP_ENV) $(TOP_OPENROAD) flow/scripts/eco.tcl && \
+	   $(TOP_ENV) $(TOP_OPENROAD) flow/scripts/eco_hold.tcl && \
+	   signoff run -j $(TOP_THREADS) signoff/padang_mme.toml --only parasitics --out $(TOP)/extraction && \
+	   rm -f $(TOP)/reports/8_eco_closure.tsv && \
+	   $(call eco_closure,setup,SS,slow,func) && \
+	   $(call eco_closure,setup,SS,slow,slices_off) && \
+	   $(call eco_closure,setup,SS,slow,shift) && \
+	   $(call eco_closure,hold,FF,fast,func) && \
+	   $(call eco_closure,hold,FF,fast,slices_off) && \
+	   $(call eco_closure,hold,FF,fast,shift)"
+
+# The closure's hold step with a floor of 10 ps, above the top's hold: fails
+eco-closure-bad: top-eco
+	ECO_CLOSURE_FLOOR=10.0 $(call eco_closure,hold,FF,fast,func)
 
 top-gds: top-eco slice-gds
 	$(STAGE) --output $(TOP)/padang_mme.gds --log $(TOP)/logs/9_gds.log \
@@ -368,7 +386,7 @@ scan-shift: $(CELL_MODELS)
 	CELL_MODELS=$(CELL_MODELS) THREADS=4 tests/scan/run_scan_shift.sh
 
 gate-sim: $(CELL_MODELS)
-	tests/gate/run_gate.sh all
+	GATE_ID=504D0602 tests/gate/run_gate.sh all
 
 flat-timing:
 	THREADS=4 tests/timing/run_flat_timing.sh
@@ -384,170 +402,10 @@ signoff:
 	exit $$status
 
 # ----------------------------------------------------------------------------
-# Release 1.1: non-finite result flag, an ECO on 1.0's routed top
-# ----------------------------------------------------------------------------
-
-# 1.0's rtl, tb and model stay as released. The ECO's sources are a patched
-# copy of them under build/eco/src.
-ECO         := $(BUILD)/eco
-ECO_SRC     := $(ECO)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-
-eco-sources: $(ECO_SRC)/patched
-
-$(ECO_SRC)/patched: $(ECO_PATCHES) $(RTL) tb/padang_mme_tb.sv $(wildcard model/*.py)
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb model $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done
-	touch $@
-
-
-# The patched RTL synthesized with 1.0's settings
-ECO_TOP := $(ECO)/padang_mme
-ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
-ECO_ORFS = $(ORFS) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/padang_mme/config.mk \
-           WORK_HOME=$(PROJECT_ROOT)/$(ECO_TOP)/orfs VERILOG_FILES='$(addprefix $(PROJECT_ROOT)/,$(ECO_RTL))'
-
-eco-synth: eco-sources
-	@mkdir -p $(ECO_TOP)
-	$(STAGE) --output $(ECO_TOP)/1_synth.v --log $(ECO_TOP)/logs/1_synth.log \
-	  $(addprefix --input ,$(ECO_RTL) flow/padang_mme/config.mk) -- \
-	  "$(ECO_ORFS) do-yosys-canonicalize && $(ECO_ORFS) do-yosys && \
-	   cp $(ECO_TOP)/orfs/results/asap7/padang_mme/base/1_2_yosys.v $(ECO_TOP)/1_synth.v && \
-	   cp $(ECO_TOP)/orfs/reports/asap7/padang_mme/base/synth_stat.txt $(ECO_TOP)/synth_stat.txt"
-
-
-# The patched synthesis linked on its own, and the comparison that finds the
-# registers whose next state changed
-ECO_ENV = PROJECT_ROOT=$(PROJECT_ROOT) STAGE_BUILD=$(ECO_TOP) STAGE_DESIGN=padang_mme \
-          SLICE_VIEWS=$(PROJECT_ROOT)/$(SLICE)/views STAGE_RECOVER_POWER=1
-
-# The ECO's stages and sign-off have a thread count of their own, pinned as
-# THREADS is: they start from 1.0's databases, which THREADS must rebuild as
-# they were, and the whole-top detailed route is most of their time
-ECO_THREADS := 12
-ECO_OPENROAD = openroad -no_init -no_splash -exit -threads $(ECO_THREADS)
-
-eco-compare: eco-synth top-eco $(CELL_MODELS)
-	$(STAGE) --output $(ECO_TOP)/1_synth.odb --log $(ECO_TOP)/logs/1_synth_odb.log \
-	  $(addprefix --input ,$(ECO_TOP)/1_synth.v $(SLICE_VIEW_FILES) flow/scripts/eco_netlist.tcl flow/scripts/load.tcl) -- \
-	  "$(ECO_ENV) ECO_NETLIST=$(ECO_TOP)/1_synth.v ECO_NETLIST_DB=$(ECO_TOP)/1_synth.odb \
-	   $(ECO_OPENROAD) flow/scripts/eco_netlist.tcl"
-	$(STAGE) --output $(ECO_TOP)/reports/1_compare.rpt --log $(ECO_TOP)/logs/1_compare.log \
-	  $(addprefix --input ,$(TOP)/1_synth.v $(ECO_TOP)/1_synth.v $(CELL_MODELS) rtl/mme_slice.v \
-	    flow/scripts/eco_modules.py flow/scripts/eco_compare.tcl) -- \
-	  "mkdir -p $(ECO_TOP)/reports && \
-	   $(PYTHON) flow/scripts/eco_modules.py --old $(TOP)/1_synth.v --new $(ECO_TOP)/1_synth.v --top padang_mme \
-	     --out $(ECO_TOP)/reports/1_modules.tsv && \
-	   PROJECT_ROOT=$(PROJECT_ROOT) ECO_CELL_MODELS=$(CELL_MODELS) ECO_MODULES=$(ECO_TOP)/reports/1_modules.tsv \
-	   ECO_OLD_NETLIST=$(TOP)/1_synth.v ECO_NEW_NETLIST=$(ECO_TOP)/1_synth.v \
-	   ECO_COMPARE_REPORT=$(ECO_TOP)/reports/1_compare.rpt yosys -q -c flow/scripts/eco_compare.tcl"
-
-# The change on 1.0's final top, then 1.0's own rounds for slew, hold and
-# setup, which read it as a routed database
-eco-function: eco-compare
-	$(STAGE) --output $(ECO_TOP)/9_function.odb --log $(ECO_TOP)/logs/9_function.log \
-	  $(addprefix --input ,$(TOP)/8_eco.odb $(TOP)/8_eco.spef $(ECO_TOP)/1_synth.odb $(ECO_TOP)/reports/1_compare.rpt \
-	    flow/scripts/eco_function.tcl $(TOP_INPUTS)) -- \
-	  "$(ECO_ENV) ECO_START=$(TOP)/8_eco ECO_NETLIST_DB=$(ECO_TOP)/1_synth.odb \
-	   ECO_COMPARE_REPORT=$(ECO_TOP)/reports/1_compare.rpt $(ECO_OPENROAD) flow/scripts/eco_function.tcl"
-
-# The last setup misses by flavour, timed as sign-off times them: sign-off's
-# own extraction of the rounds' database (signoff run --only parasitics, in a
-# folder of its own), one corner and one mode a session (eco_closure.tcl):
-# step, sign-off corner, flow corner, mode
-eco_closure = $(ECO_ENV) ECO_CLOSURE_STEP=$(1) SIGNOFF_CORNER=$(2) STAGE_CORNERS=$(3) SIGNOFF_MODE=$(4) \
-              ECO_CLOSURE_SPEF=$(ECO_TOP)/extraction/parasitics/$(2).spef $(ECO_OPENROAD) flow/scripts/eco_closure.tcl
-
-eco-rounds: eco-function
-	$(STAGE) --output $(ECO_TOP)/8_eco.odb --log $(ECO_TOP)/logs/8_eco.log \
-	  $(addprefix --input ,$(ECO_TOP)/9_function.odb $(ECO_TOP)/9_function.spef flow/scripts/eco.tcl flow/scripts/eco_hold.tcl \
-	    flow/scripts/eco_closure.tcl signoff/padang_mme_1_1.toml signoff/padang_mme.limits.toml signoff/padang_mme.power.toml \
-	    $(TOP_INPUTS)) -- \
-	  "cp $(ECO_TOP)/9_function.odb $(ECO_TOP)/7_route.odb && cp $(ECO_TOP)/9_function.spef $(ECO_TOP)/7_route.spef && \
-	   $(ECO_ENV) $(ECO_OPENROAD) flow/scripts/eco.tcl && \
-	   $(ECO_ENV) $(ECO_OPENROAD) flow/scripts/eco_hold.tcl && \
-	   signoff run -j $(ECO_THREADS) signoff/padang_mme_1_1.toml --only parasitics --out $(ECO_TOP)/extraction && \
-	   rm -f $(ECO_TOP)/reports/8_eco_closure.tsv && \
-	   $(call eco_closure,setup,SS,slow,func) && \
-	   $(call eco_closure,setup,SS,slow,slices_off) && \
-	   $(call eco_closure,setup,SS,slow,shift) && \
-	   $(call eco_closure,hold,FF,fast,func) && \
-	   $(call eco_closure,hold,FF,fast,slices_off) && \
-	   $(call eco_closure,hold,FF,fast,shift)"
-
-# The closure's hold step with a floor of 10 ps, above the ECO's hold: fails
-eco-closure-bad: eco-rounds
-	ECO_CLOSURE_FLOOR=10.0 $(call eco_closure,hold,FF,fast,func)
-
-eco-gds: eco-rounds slice-gds
-	$(STAGE) --output $(ECO_TOP)/padang_mme.gds --log $(ECO_TOP)/logs/9_gds.log \
-	  $(addprefix --input ,$(ECO_TOP)/8_eco.odb $(SLICE)/mme_slice.gds $(SLICE)/views/mme_slice.lef flow/scripts/gds.sh) -- \
-	  "flow/scripts/gds.sh padang_mme $(ECO_TOP)/8_eco.odb $(ECO_TOP)/padang_mme.gds \
-	   $(SLICE)/views/mme_slice.lef $(SLICE)/mme_slice.gds"
-
-
-# Sign-off of the ECO, after the slice's own run, and the project's checks on
-# the ECO's netlist, extraction and database, each in a folder of its own
-ECO_SIGNOFF := $(SIGNOFF_OUT)/padang_mme_1_1
-
-# The first run of a configuration gives its figures to runs/signoff.csv:
-# make signoff-1.1 ECO_SIGNOFF_ARGS=--record
-ECO_SIGNOFF_ARGS ?=
-
-# The slices are 1.0's, so their sign-off run is 1.0's, made here only if
-# the build has none; the levels check holds it to the slices' GDS and RTL
-$(SIGNOFF_OUT)/mme_slice/report.json:
-	$(MAKE) --no-print-directory slice-signoff
-
-eco-signoff: eco-gds slice-views $(SIGNOFF_OUT)/mme_slice/report.json
-	cmp $(TOP)/power_sources.toml signoff/padang_mme.power.toml || \
-	  { echo "signoff/padang_mme.power.toml differs from the grid's feed points"; exit 1; }
-	signoff run -j $(ECO_THREADS) signoff/padang_mme_1_1.toml --out $(ECO_SIGNOFF) $(ECO_SIGNOFF_ARGS)
-
-# Checks on the ECO's database, which can run beside its sign-off
-eco-floorplan: eco-rounds
-	CHECK_DB=$(ECO_TOP)/8_eco.odb CHECK_LEVEL=padang_mme $(OPENROAD) tests/check_floorplan.tcl
-
-eco-vt-share: eco-rounds
-	VT_SLICE=$(VT_SLICE_DB) VT_TOP=$(ECO_TOP)/8_eco.odb $(OPENROAD) tests/vt/check_vt_share.tcl
-
-eco-idle-power: eco-rounds
-	SLICE_DB=$(POWER_SLICE).odb TOP_DB=$(ECO_TOP)/8_eco.odb \
-	  SLICE_SPEF=$(wildcard $(POWER_SLICE).spef) TOP_SPEF=$(ECO_TOP)/8_eco.spef \
-	  POWER_REQUIRE_TREE=1 POWER_BUILD=$(ECO)/power THREADS=4 tests/power/run_idle_power.sh
-
-# Checks on sign-off's netlist and extraction, after the ECO's sign-off run
-eco-scan-shift: $(CELL_MODELS)
-	CELL_MODELS=$(CELL_MODELS) TOP_NETLIST=$(ECO_SIGNOFF)/layout/final.v SCAN_BUILD=$(ECO)/scan \
-	  SCAN_LEVELS=padang_mme THREADS=4 tests/scan/run_scan_shift.sh
-
-eco-gate-sim: $(CELL_MODELS)
-	TOP_NETLIST=$(ECO_SIGNOFF)/layout/final.v GATE_BUILD=$(ECO)/gate GATE_ID=504D0602 tests/gate/run_gate.sh all
-
-eco-flat-timing:
-	FLAT_TOP_SIGNOFF=$(ECO_SIGNOFF) FLAT_BUILD=$(ECO)/flat THREADS=4 tests/timing/run_flat_timing.sh
-
-eco-checks: eco-floorplan eco-vt-share eco-idle-power eco-scan-shift eco-gate-sim eco-flat-timing
-
-# Release 1.1 from its sources: 1.0's stages up to the routed top, the ECO,
-# its sign-off beside the checks on its database, then the checks on
-# sign-off's netlist and extraction. These run even when the sign-off run
-# fails, since they read what it wrote, and -k lets each report when one
-# before it failed.
-signoff-1.1:
-	status=0; \
-	$(MAKE) --no-print-directory -k eco-signoff eco-floorplan eco-vt-share eco-idle-power view-arcs || status=1; \
-	$(MAKE) --no-print-directory -k eco-scan-shift eco-gate-sim eco-flat-timing || status=1; \
-	exit $$status
-
-
-# ----------------------------------------------------------------------------
 # Hand-off views, after make signoff
 # ----------------------------------------------------------------------------
 
-.PHONY: handoff handoff-1.0 integration-check integration-check-1.0 integration-check-bad handoff-1.1 integration-check-1.1
+.PHONY: handoff integration-check integration-check-bad
 
 # The hand-off reads the final databases and sign-off's extraction and
 # rebuilds neither. No flow stage is a prerequisite, so a missing input stops
@@ -604,10 +462,7 @@ define handoff_model
 	   $(OPENROAD) flow/scripts/handoff_model.tcl"
 endef
 
-# Both releases' views: 1.0's after make signoff, 1.1's after make signoff-1.1
-handoff: handoff-1.0 handoff-1.1
-
-handoff-1.0:
+handoff:
 	$(MANIFEST) check $(addprefix --input ,$(HANDOFF_INPUTS)) $(addprefix --source ,$(HANDOFF_SOURCES))
 	@mkdir -p $(addprefix $(HANDOFF)/,gds netlist upf spef sdc lef lib logs)
 	$(call handoff_copy,$(TOP)/padang_mme.gds,gds/padang_mme.gds)
@@ -644,21 +499,8 @@ handoff-1.0:
 # copies of those views, and must end in a failure.
 INTEGRATION ?= $(BUILD)/integration
 
-integration-check: integration-check-1.0 integration-check-1.1
-
-integration-check-1.0:
+integration-check:
 	$(PYTHON) tests/integration/check_integration.py --handoff $(HANDOFF) --out $(INTEGRATION)/views --threads 4
-
-# Release 1.1's views: the ECO's top with 1.0's slices, after make signoff-1.1.
-# The manifest reads each level's sign-off report from a folder of links.
-handoff-1.1:
-	mkdir -p $(BUILD)/signoff_1_1
-	ln -sfn ../signoff/mme_slice $(BUILD)/signoff_1_1/mme_slice
-	ln -sfn ../signoff/padang_mme_1_1 $(BUILD)/signoff_1_1/padang_mme
-	$(MAKE) --no-print-directory handoff-1.0 TOP=$(ECO_TOP) HANDOFF=$(BUILD)/handoff_1_1 SIGNOFF_OUT=$(BUILD)/signoff_1_1
-
-integration-check-1.1:
-	$(MAKE) --no-print-directory integration-check-1.0 HANDOFF=$(BUILD)/handoff_1_1 INTEGRATION=$(BUILD)/integration_1_1
 
 integration-check-bad:
 	$(PYTHON) tests/integration/remove_port.py --handoff $(HANDOFF) --out $(INTEGRATION)/bad_views --port result_valid

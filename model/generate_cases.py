@@ -594,6 +594,76 @@ def adder_outputs(source, tile):
         tile.outlier_pairs[token][channel] = exact_pairs(partial)
 
 
+# ============================================================================
+# Non-finite results
+# ============================================================================
+
+NONFINITE_DEPTH  = 16
+NONFINITE_COUNTS = (8, 8, 5, 8, 8)
+
+# Outlier tile: one output of each lane in a row of its own, as
+# (token, slice, [(pair, activation, weight), ...]) for lanes 0 to 7
+NONFINITE_PAIRS = (
+    (0, 1, [(0, FP16_POSITIVE_INF, FP16_ONE)]),
+    (0, 3, [(2, FP16_ONE, FP16_NEGATIVE_INF)]),
+    (0, 5, [(4, FP16_QUIET_NAN, FP16_ONE)]),
+    (0, 7, [(1, FP16_ONE, FP16_PAYLOAD_NAN)]),
+    (2, 1, [(3, FP16_POSITIVE_INF, 0x0000)]),
+    (2, 3, [(0, FP16_POSITIVE_INF, FP16_ONE), (4, FP16_NEGATIVE_INF, FP16_ONE)]),
+    (2, 5, [(2, FP16_NEGATIVE_INF, 0x3800)]),
+    (2, 7, [(4, 0x4200, FP16_POSITIVE_INF)]),
+)
+
+# Scale tile: an infinite and a NaN token, and one channel of each even
+# slice, whose lane is half the slice index
+NONFINITE_TOKEN_SCALES   = ((1, FP16_POSITIVE_INF), (4, FP16_QUIET_NAN))
+NONFINITE_CHANNEL_SCALES = (FP16_POSITIVE_INF, FP16_NEGATIVE_INF, FP16_QUIET_NAN, FP16_PAYLOAD_NAN)
+
+
+def unit_binade_row(tile):
+    """Row (0, 0) gets a result in [1, 2) or (-2, -1] in every lane.
+
+    These are the finite values whose exponent differs from all ones in its
+    top bit alone. The channels' weights are 0, so each result is its partial.
+    """
+    for lane in range(model.SLICE_CHANNELS):
+        tile.weights[lane] = [0] * tile.depth
+        value = ((lane % 2) << 15) | FP16_ONE | (lane << 7)
+        tile.outlier_pairs[0][lane] = [(value, FP16_ONE)] + [(0, 0)] * (fp_ops.OUTLIER_PAIRS - 1)
+
+
+def case_nonfinite(source, rows):
+    tiles = [random_tile(source, rows, NONFINITE_DEPTH, count) for count in NONFINITE_COUNTS]
+    unit_binade_row(tiles[0])
+    unit_binade_row(tiles[4])
+
+    # Infinite and NaN scales
+    scales = tiles[1]
+    for token, value in NONFINITE_TOKEN_SCALES:
+        scales.act_scales[token] = value
+    for lane, value in enumerate(NONFINITE_CHANNEL_SCALES):
+        scales.weight_scales[model.SLICE_CHANNELS * 2 * lane + lane] = value
+
+    # Infinite and NaN outlier pairs
+    outliers = tiles[2]
+    for lane, (token, slice_index, entries) in enumerate(NONFINITE_PAIRS):
+        channel = model.SLICE_CHANNELS * slice_index + lane
+        for pair, activation, weight in entries:
+            outliers.outlier_pairs[token][channel][pair] = (activation, weight)
+
+    # Pairs at or above the count are ignored, so these outputs stay finite
+    for token in (rows - 2, rows - 1):
+        for channel in range(model.CHANNELS):
+            output_pairs = outliers.outlier_pairs[token][channel]
+            for pair in range(outliers.outlier_count, fp_ops.OUTLIER_PAIRS):
+                output_pairs[pair] = (FP16_POSITIVE_INF, FP16_QUIET_NAN)
+
+    # One NaN in the last row of a tile
+    last = tiles[3]
+    last.outlier_pairs[rows - 1][model.CHANNELS - 2][0] = (FP16_ONE, FP16_QUIET_NAN)
+    return tiles
+
+
 CASES = {
     "workload":  (1, case_workload),
     "depth":     (2, case_depth),
@@ -601,6 +671,7 @@ CASES = {
     "mixed":     (4, case_mixed),
     "short":     (5, case_short),
     "precision": (6, case_precision),
+    "nonfinite": (7, case_nonfinite),
 }
 
 
@@ -636,6 +707,26 @@ def case_files(tiles, rows=model.PE_ROWS):
     }
 
 
+def cases_directory():
+    """tests/cases of the checkout that holds this file.
+
+    The patched copy of the model under build/ has no tests folder, so the
+    search goes up from the model's folder, then from the current one.
+    """
+    model_folder = os.path.dirname(os.path.abspath(__file__))
+    for start in (model_folder, os.getcwd()):
+        folder = start
+        while True:
+            candidate = os.path.join(folder, "tests", "cases")
+            if os.path.isdir(candidate):
+                return candidate
+            parent = os.path.dirname(folder)
+            if parent == folder:
+                break
+            folder = parent
+    return os.path.join(os.path.dirname(model_folder), "tests", "cases")
+
+
 def write_case(name, directory, rows=model.PE_ROWS):
     case_directory = os.path.join(directory, name)
     os.makedirs(case_directory, exist_ok=True)
@@ -645,9 +736,8 @@ def write_case(name, directory, rows=model.PE_ROWS):
 
 
 def main():
-    repository = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     parser = argparse.ArgumentParser(description="Write the testbench's vector files.")
-    parser.add_argument("--output", default=os.path.join(repository, "tests", "cases"),
+    parser.add_argument("--output", default=cases_directory(),
                         help="directory that receives one folder per case")
     parser.add_argument("--rows", type=int, default=model.PE_ROWS, help="PE_ROWS of the engine")
     parser.add_argument("cases", nargs="*", default=sorted(CASES), help="cases to write")

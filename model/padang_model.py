@@ -308,3 +308,54 @@ def parse_tiles(descriptors, act, weight, outlier, rows=PE_ROWS):
     if operand_index != len(act) or operand_index != len(weight) or outlier_index != len(outlier):
         raise ValueError("beat counts do not match the descriptors")
     return tiles
+
+
+# ============================================================================
+# Non-finite result flag
+# ============================================================================
+
+BF16_EXPONENT_ONES = 0xFF
+
+
+def nonfinite_lanes(row):
+    """Mask of the lanes of a result row whose BF16 exponent is all ones (infinity or NaN)."""
+    mask = 0
+    for lane in range(SLICE_CHANNELS):
+        if (row >> (16 * lane + 7)) & BF16_EXPONENT_ONES == BF16_EXPONENT_ONES:
+            mask |= 1 << lane
+    return mask
+
+
+def rows_nonfinite(rows):
+    """ERROR[1] after every row of a sequence has been on offer, with no clear in between."""
+    return any(nonfinite_lanes(row) for row in rows)
+
+
+@dataclass
+class PortCycle:
+    """One clk cycle as ERROR[1] sees it.
+
+    valid and row are the result port as presented, whatever result_ready is. clear is true in the
+    cycle in which a write of ERROR with bit 1 set is performed, and reset while rst_n holds the clk
+    domain in reset.
+    """
+    valid: bool = False
+    row:   int  = 0
+    clear: bool = False
+    reset: bool = False
+
+
+def nonfinite_flag(cycles, flag=False):
+    """ERROR[1] after the clk edge that ends each cycle.
+
+    A read performed in cycle i returns entry i - 1, or the starting flag for the first cycle.
+    """
+    values = []
+    for cycle in cycles:
+        if cycle.reset:
+            flag = False
+        else:
+            beat = cycle.valid and nonfinite_lanes(cycle.row) != 0
+            flag = beat or (flag and not cycle.clear)
+        values.append(flag)
+    return values

@@ -125,6 +125,7 @@ module padang_mme #(
     .tiles_in_flight (tiles_in_flight),
     .ports_open      (ports_enabled),
     .result_valid    (result_valid),
+    .result_data     (result_data),
     .tile_done       (tile_done),
     .power_state     (power_state),
     .rail_ok_sync    (rail_ok_sync),

@@ -14,6 +14,12 @@ synth = "build/padang_mme/1_synth.v"
 odb   = "build/padang_mme/8_eco.odb"
 gds   = "build/padang_mme/padang_mme.gds"
 
+# Runs of the bench beyond sign-off's twelve: the non-finite flag's
+[[extra_bench]]
+top      = "padang_mme_tb"
+files    = ["tb/padang_mme_tb.sv"]
+plusargs = ["+test=nonfinite"]
+
 # Scan chains are stitched after synthesis, so the RTL ties its scan outputs low.
 # Each slice's scan inputs are driven by the top segment's lockup latch in the
 # layout and by the scan_in ports in the RTL; with scan_en = 0 they reach no

@@ -4,15 +4,16 @@
 # One run of the top-level testbench on a chosen RTL, outside sign-off
 # ============================================================================
 
-# Sign-off's bench check allows twelve runs of a bench, so release 1.1's
-# flag run (+test=nonfinite) stands beside them as an extra bench, which the
-# coverage and mutant checks run and the bench check does not. This script
-# runs it on its own, so that CI sees its verdict.
+# Sign-off's bench check allows twelve runs of a bench, so the runs beyond
+# them (the non-finite flag's and the others that the Makefile's EXTRA_BENCH
+# lists) stand beside them as extra benches, which the coverage and mutant
+# checks run and the bench check does not. This script runs one of them on
+# its own, so that CI sees its verdict.
 #
 #   tests/bench/run_bench.sh TEST SOURCE_ROOT OUT
 #
-# SOURCE_ROOT holds rtl/ and tb/ (release 1.1's patched copy under
-# build/eco/src). The run passes only on the bench's own "BENCH PASS" line
+# SOURCE_ROOT holds rtl/ and tb/ (the project's root, or a copy with a
+# planted fault). The run passes only on the bench's own "BENCH PASS" line
 # and a zero exit status; anything else, a missing tool or file included,
 # fails.
 
