@@ -71,7 +71,8 @@ name                 dir    width   clock     meaning
 ``scan_in``          in     16      clk       core scan chain inputs
 ``scan_out``         out    16      clk       core scan chain outputs, 0 while ``scan_en`` is low
 ``reg_scan_in``      in     1       reg_clk   register clock chain input
-``reg_scan_out``     out    1       reg_clk   register clock chain output
+``reg_scan_out``     out    1       reg_clk   register clock chain output, not held at 0 outside
+                                              shift
 ===================  =====  ======  ========  ====================================================
 
 1.4 Port timing
@@ -212,8 +213,9 @@ Unlisted bits read 0 and ignore writes. The fields behave as follows.
 ``STATUS``
    Bits [1:0] count the tiles in flight (0 to 2). A tile is counted from the cycle after its
    joined first scale beat leaves the operand buffers, one or two cycles after a port takes it,
-   until one cycle after its last row is transferred at the result port. Bit 2 is 1 while the data ports are open, in the power states ON and DRAIN with
-   ``ERROR[0]`` clear. Bit 3 is ``result_valid``.
+   until one cycle after its last row is transferred at the result port. A tile lost to a rail
+   loss is counted until the end of the flush cycle. Bit 2 is 1 while the data ports are open, in
+   the power states ON and DRAIN with ``ERROR[0]`` clear. Bit 3 is ``result_valid``.
 
 ``TILES``
    Counts tiles whose last result row has left the result port, and wraps at 2^32. Only ``rst_n``
@@ -318,9 +320,9 @@ in ON, between tiles                    No new first scale beat is accepted. The
 in ON, in mid-tile                      The tile already begun is accepted to its last beat,
                                         with its outlier beats, and completes with every tile
                                         in flight. No further tile is accepted. Then as above.
-in the same cycle as a first scale      The beat is accepted if the sequencer was still in ON in
-beat                                    that cycle, and its tile then completes before the
-                                        acknowledge.
+in the same cycle as a first scale      The beat is accepted if the sequencer was in ON in the
+beat                                    cycle before, so up to the first cycle of DRAIN, and its
+                                        tile then completes before the acknowledge.
 with ``result_ready`` held low          The drain waits for the rows to leave. The acknowledge
                                         follows only after the receiver has taken them.
 during a power-up (CLOCK_ON,            The power-up completes, the sequencer enters ON and at
@@ -343,18 +345,20 @@ seen, as listed below.
 state                    outcome
 =======================  ====================================================================
 ON or DRAIN              Rail loss. Isolation is on in the same cycle. At the next edge the
-                         slice clocks stop, the slice reset is asserted, ``ERROR[0]`` is set,
-                         the state becomes OFF and every top data path is flushed.
-                         ``result_valid`` and every ready fall, a row on offer is withdrawn
-                         without a transfer, and every tile in flight is lost.
+                         slice clocks stop, the slice reset is asserted, ``ERROR[0]`` is set
+                         and the state becomes OFF. This first OFF cycle is the flush cycle:
+                         ``result_valid`` and every ready are low in it, and every top data
+                         path returns to its reset value at its end. A row on offer is
+                         withdrawn without a transfer, and every tile in flight is lost.
                          ``pwr_sleep_ack`` rises one cycle after the state becomes OFF.
 CLOCK_ON or RESET_OFF    Rail loss, as above. No tile is in flight.
 SLEEP                    Expected after a sleep acknowledge. No flag is set and no port changes.
 OFF                      No flag is set and no port changes.
 =======================  ====================================================================
 
-A beat taken at any data port in the cycle in which a rail loss is seen is dropped by the flush
-with the rest of its tile.
+A beat taken at an input port in the cycle in which a rail loss is seen is dropped by the flush
+with the rest of its tile. A row transferred at the result port in that cycle has left, and a tile
+whose last row it is counts in ``TILES``.
 
 After a rail loss, every data port stays closed until ``ERROR[0]`` has been cleared and the
 sequencer has powered the slices up and reached ON. The order of the two is free. Clearing
@@ -368,7 +372,7 @@ at a tile boundary:
 * the result port offers row (0, 0) of the next tile.
 
 A source must drop any beat it was offering at the loss and resend whole tiles. ``TILES`` counts
-only the tiles that left before the loss, so the first tile to resend is tile number ``TILES``,
+only the tiles whose last row has left, so the first tile to resend is tile number ``TILES``,
 counting from 0 at the last ``rst_n``.
 
 If a rail loss is seen in the same ``clk`` cycle in which a write clears ``ERROR[0]``, the flag

@@ -200,8 +200,9 @@ that tile's beats without a second admission. A tile is in flight from then unti
 row has been transferred at the result port. Two rules fix the flow of tiles.
 
 1. At most two tiles are in flight. A first scale beat that begins a tile is taken only while the
-   sequencer accepts tiles (state ON, no rail-loss error) and fewer than two tiles are in flight,
-   counting a tile begun at one port whose joined first beat has not yet left the buffers.
+   sequencer accepts tiles (state ON in the cycle before the beat, no rail-loss error) and fewer
+   than two tiles are in flight, counting a tile begun at one port whose joined first beat has not
+   yet left the buffers.
 2. A tile's last data beat is not issued into the array until every slice has sent its last result
    row of the previous tile to the top. ``operand_input`` holds the last data beat of a tile until
    the scoreboard's drained flag of the other tile parity is set. This frees the shadows and the
@@ -574,13 +575,13 @@ stay closed, a rail fall would set no flag, and the sequencer would leave for CL
 settle count, as from OFF. Unlike OFF, these codes do not set the slice clock stop and slice reset
 flops, and CLOCK_ON then applies the slice reset for its eight cycles as usual.
 
-The operand ports accept a new tile only in ON. A tile already begun completes in DRAIN, together
-with every tile in flight, so a sleep request is acknowledged only after every accepted tile has
-left the result port. DRAIN waits for four idle cycles in a row, because a beat or a returned
-credit reaches a slice's registered ``busy`` about two cycles after it leaves the top's own flags,
-so a single idle cycle can be a gap. A sleep request withdrawn in DRAIN does not end the drain. The
-sequencer still reaches SLEEP and then wakes through the settle count. The register port stays
-usable in every state.
+The operand ports accept a new tile only in ON and in the first cycle of DRAIN. A tile already begun
+completes in DRAIN, together with every tile in flight, so a sleep request is acknowledged only
+after every accepted tile has left the result port. DRAIN waits for four idle cycles in a row,
+because a beat or a returned credit reaches a slice's registered ``busy`` about two cycles after it
+leaves the top's own flags, so a single idle cycle can be a gap. A sleep request withdrawn in DRAIN
+does not end the drain. The sequencer still reaches SLEEP and then wakes through the settle count.
+The register port stays usable in every state.
 
 8.3 Rail fall after sleep
 -------------------------
@@ -596,13 +597,14 @@ which isolation takes effect.
 A fall of the synchronized ``pwr_rail_ok`` in CLOCK_ON, RESET_OFF, ON or DRAIN is a rail loss.
 Isolation is on in the same cycle, because the clamp enable contains the inverse of the synchronized
 rail flag. On the next edge the sequencer stops the slice clocks, asserts the slice reset, sets
-``ERROR[0]`` and goes to OFF, and in that cycle a one-cycle flush returns every top data path state
-to its reset value. ``pwr_sleep_ack`` rises one cycle later. The flush covers the operand buffers
+``ERROR[0]`` and goes to OFF. This first OFF cycle is the flush cycle: ``result_valid`` and every
+ready are low in it, and every top data path returns to its reset value at its end.
+``pwr_sleep_ack`` rises one cycle after the state becomes OFF. The flush covers the operand buffers
 and beat counters, the distribution valids, the outlier pipeline, its beat index and its credits
 (back to four), the descriptor queue, the scoreboard, the row registers, the row credits, and the
-result output and skid registers. ``result_valid`` therefore falls without a transfer. A beat taken
-at any data port in the cycle in which the synchronized rail flag is first seen low is dropped by
-the flush with the rest.
+result output and skid registers. A beat taken at an input port in the cycle in which a rail loss
+is seen is dropped by the flush with the rest of its tile. A row transferred at the result port in
+that cycle has left, and a tile whose last row it is counts in ``TILES``.
 
 The operand ports, the outlier port and the result port stay closed (ready low, valid low) until
 software clears ``ERROR[0]`` and the sequencer has again reached ON. Every port then restarts at a
@@ -637,11 +639,12 @@ ends on a synchronizer's first stage.
 Shift runs at 100 MHz with ``scan_en`` high, which also opens every clock gate through its test
 enable. The slices must be powered to shift.
 
-Outside shift the scan outputs read 0. After each slice's ``scan_out`` clamp, a second kit AND gate
-per bit (``u_scan_out_gate`` in the same group) passes the chain only while ``scan_en`` is high. The
-last flop of each slice chain is a datapath flop without reset, so without the gate ``scan_out``
-would be unknown after reset, and the functional modes would time a path from the slice's lockup
-latch to a port that no tester samples there.
+Outside shift ``scan_out`` reads 0. ``reg_scan_out`` has no gate: the RTL ties it to 0, and in the
+netlist it carries the last flop of the register chain. After each slice's ``scan_out`` clamp, a
+second kit AND gate per bit (``u_scan_out_gate`` in the same group) passes the chain only while
+``scan_en`` is high. The last flop of each slice chain is a datapath flop without reset, so without
+the gate ``scan_out`` would be unknown after reset, and the functional modes would time a path from
+the slice's lockup latch to a port that no tester samples there.
 
 
 10 Floorplan
