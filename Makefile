@@ -185,7 +185,7 @@ TOP_OPENROAD  = openroad -no_init -no_splash -exit -threads $(TOP_THREADS)
 top-synth:
 	@mkdir -p $(TOP)
 	$(STAGE) --output $(TOP)/1_synth.v --log $(TOP)/logs/1_synth.log \
-	  $(addprefix --input ,$(RTL) flow/padang_mme/config.mk) -- \
+	  $(addprefix --input ,$(RTL) flow/padang_mme/config.mk flow/padang_mme/slice_macro.tcl) -- \
 	  "$(ORFS) NUM_CORES=$(TOP_THREADS) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/padang_mme/config.mk \
 	   WORK_HOME=$(PROJECT_ROOT)/$(TOP)/orfs do-yosys-canonicalize && \
 	   $(ORFS) NUM_CORES=$(TOP_THREADS) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/padang_mme/config.mk \
@@ -244,15 +244,17 @@ top-route: top-cts
 # closure step then times the last setup misses as sign-off times them:
 # sign-off's own extraction of the round's database (signoff run --only
 # parasitics, in a folder of its own), one corner and one mode a session
-# (eco_closure.tcl): step, sign-off corner, flow corner, mode
+# (eco_closure.tcl): step, sign-off corner, flow corner, mode. The stage
+# takes the extraction's corners from the locked limits; the rest of the
+# sign-off configuration (benches, power window, crossings) does not reach
+# the extraction, so it is not an input.
 eco_closure = $(TOP_ENV) ECO_CLOSURE_STEP=$(1) SIGNOFF_CORNER=$(2) STAGE_CORNERS=$(3) SIGNOFF_MODE=$(4) \
               ECO_CLOSURE_SPEF=$(TOP)/extraction/parasitics/$(2).spef $(TOP_OPENROAD) flow/scripts/eco_closure.tcl
 
 top-eco: top-route
 	$(STAGE) --output $(TOP)/8_eco.odb --log $(TOP)/logs/8_eco.log \
 	  $(addprefix --input ,$(TOP)/7_route.odb flow/scripts/eco.tcl flow/scripts/eco_hold.tcl \
-	    flow/scripts/eco_closure.tcl signoff/padang_mme.toml signoff/padang_mme.limits.toml \
-	    signoff/padang_mme.power.toml $(TOP_INPUTS)) -- \
+	    flow/scripts/eco_closure.tcl signoff/padang_mme.limits.toml $(TOP_INPUTS)) -- \
 	  "$(TOP_ENV) $(TOP_OPENROAD) flow/scripts/eco.tcl && \
 	   $(TOP_ENV) $(TOP_OPENROAD) flow/scripts/eco_hold.tcl && \
 	   signoff run -j $(TOP_THREADS) signoff/padang_mme.toml --only parasitics --out $(TOP)/extraction && \

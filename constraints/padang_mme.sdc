@@ -224,8 +224,18 @@ set_false_path -hold \
   -from [get_pins u_register_port/acknowledge_flag*/CLK] \
   -to   [get_pins u_register_port/u_acknowledge_sync/sync_meta*/D]
 
-# Read data into reg_clk: the hold register is loaded before the flag rises
-# and is read two reg_clk cycles after the synchronized flag
+# Acknowledge back into clk: the synchronized flag enters a two-flop
+# synchronizer, which an access waits on
+set_max_delay 1000.0 -ignore_clock_latency \
+  -from [get_pins u_register_port/u_acknowledge_sync/sync_out*/CLK] \
+  -to   [get_pins u_register_port/u_return_sync/sync_meta*/D]
+set_false_path -hold \
+  -from [get_pins u_register_port/u_acknowledge_sync/sync_out*/CLK] \
+  -to   [get_pins u_register_port/u_return_sync/sync_meta*/D]
+
+# Read data into reg_clk: the hold register is loaded with the flag's rise,
+# only once reg_clk has seen the previous flag fall, and is read two reg_clk
+# cycles after the synchronized flag
 set_max_delay 1000.0 -ignore_clock_latency \
   -from [get_pins u_register_port/read_hold*/CLK] -to [get_clocks reg_clk]
 set_false_path -hold \

@@ -88,7 +88,7 @@ module outlier_dot #(
   wire [ACCEPT_WIDTH-1:0] accepted_next;
   wire                    ready_next;
 
-  assign accept        = outlier_valid & ready;
+  assign accept        = outlier_valid & ready & ~clear;
   assign accepted_next = tile_done ? {ACCEPT_WIDTH{1'b0}} : accepted + {{(ACCEPT_WIDTH-1){1'b0}}, accept};
 
   // Beats are taken only for the tile at the head of the queue, so the buffer never
@@ -109,7 +109,9 @@ module outlier_dot #(
     end
   end
 
-  assign outlier_ready = ready;
+  // Closed from the assertion of rst and in the flush cycle, as the flop
+  // itself only clears at the next edge
+  assign outlier_ready = ready & ~clear;
 
   dot_input_buffer u_input_buffer (
     .clk        (clk),

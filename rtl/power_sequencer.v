@@ -11,7 +11,7 @@ module power_sequencer (
   input  wire       pwr_rail_ok,
   input  wire       error_clear,
   input  wire       engine_idle,
-  output reg        pwr_sleep_ack,
+  output wire       pwr_sleep_ack,
   output wire       iso_enable,
   output wire       clock_stop,
   output wire       slice_reset,
@@ -80,16 +80,16 @@ module power_sequencer (
   // Cycle count
   // ==========================================================================
 
-  // One counter serves every state: consecutive rail_ok cycles while waiting,
-  // cycles in CLOCK_ON and RESET_OFF, and consecutive engine_idle cycles in
-  // DRAIN.
+  // One counter serves every state: consecutive cycles of rail_ok high with
+  // sleep_req low while waiting, cycles in CLOCK_ON and RESET_OFF, and
+  // consecutive engine_idle cycles in DRAIN.
   reg  [3:0] count;
   wire       count_step;
   wire       power_up_ready;
   wire       step_done;
   wire       drain_done;
 
-  assign count_step = waiting ? rail_ok_sync : (in_drain ? engine_idle : ~in_on);
+  assign count_step = waiting ? (rail_ok_sync & ~sleep_req_sync) : (in_drain ? engine_idle : ~in_on);
 
   assign power_up_ready = waiting & rail_ok_sync & ~sleep_req_sync & (count == SETTLE_LAST);
   assign step_done      = (in_clock_on | in_reset_off) & (count == STEP_LAST);
@@ -184,14 +184,19 @@ module power_sequencer (
 
   // Sleep acknowledge
   // It follows the isolation flop by one cycle, so it rises only after
-  // isolation, clock stop and slice reset are in place.
+  // isolation, clock stop and slice reset are in place. rst forces it high
+  // from its assertion, ahead of the flop's next edge.
+  reg sleep_ack_flop;
+
   always @(posedge clk) begin
     if (rst) begin
-      pwr_sleep_ack <= 1'b1;
+      sleep_ack_flop <= 1'b1;
     end else begin
-      pwr_sleep_ack <= iso;
+      sleep_ack_flop <= iso;
     end
   end
+
+  assign pwr_sleep_ack = sleep_ack_flop | rst;
 
   // ==========================================================================
   // Rail loss

@@ -31,7 +31,7 @@ module register_port #(
   input  wire        error_rail_lost,
   output reg  [11:0] depth_minus_one,
   output reg  [3:0]  outlier_count,
-  output reg         error_clear
+  output wire        error_clear
 );
 
   // ==========================================================================
@@ -102,7 +102,10 @@ module register_port #(
   // Clock side of the handshake
   // ==========================================================================
 
+  wire acknowledge_sync;
+
   wire request_sync;
+  wire acknowledge_return;
   reg  acknowledge_flag;
   wire access;
 
@@ -115,17 +118,33 @@ module register_port #(
     .q   (request_sync)
   );
 
-  // The flag trails the synchronized request by one cycle, so an access is
-  // served once per rising request, including a request held across rst
+  // Acknowledge return
+  // The reg_clk side's synchronized flag comes back into clk, and an access
+  // waits until it reads low. read_hold then never changes while reg_clk may
+  // still load cfg_rdata from it, also when rst has cleared a flag that
+  // reg_clk has not yet seen fall, which is why rst sets it.
+  sync_2ff #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b1)
+  ) u_return_sync (
+    .clk (clk),
+    .rst (rst),
+    .d   (acknowledge_sync),
+    .q   (acknowledge_return)
+  );
+
+  // The flag rises with the access and falls with the synchronized request,
+  // so an access is served once per rising request, including a request
+  // held across rst
+  assign access = request_sync & ~acknowledge_flag & ~acknowledge_return;
+
   always @(posedge clk) begin
     if (rst) begin
       acknowledge_flag <= 1'b0;
     end else begin
-      acknowledge_flag <= request_sync;
+      acknowledge_flag <= access | (acknowledge_flag & request_sync);
     end
   end
-
-  assign access = request_sync & ~acknowledge_flag;
 
   // Address decode
   // The captured fields are read without synchronizers. They are stable
@@ -190,14 +209,10 @@ module register_port #(
     end
   end
 
-  // Error clear pulse
-  always @(posedge clk) begin
-    if (rst) begin
-      error_clear <= 1'b0;
-    end else begin
-      error_clear <= write_error & captured_wdata[0];
-    end
-  end
+  // Error clear
+  // It acts in the cycle of the write, as the register file's writes do, so
+  // that a rail loss seen in the same cycle wins over it in the sequencer.
+  assign error_clear = write_error & captured_wdata[0];
 
   // Non-finite result flag
   // Each BF16 lane whose exponent is all ones holds an infinity or a NaN. The
@@ -289,7 +304,6 @@ module register_port #(
   // Register clock side of the handshake
   // ==========================================================================
 
-  wire acknowledge_sync;
   reg  request_armed;
   wire acknowledge_rise;
   wire read_data_load;
@@ -316,14 +330,16 @@ module register_port #(
     end
   end
 
-  assign acknowledge_rise = acknowledge_sync & request_armed & ~cfg_ack;
+  // The acknowledge rises only at an edge that samples cfg_req high, so a
+  // flag repeated after rst cannot acknowledge a request that has ended
+  assign acknowledge_rise = acknowledge_sync & request_armed & cfg_req & ~cfg_ack;
   assign read_data_load   = acknowledge_rise & ~captured_write;
 
   always @(posedge reg_clk) begin
     if (reg_rst) begin
       cfg_ack <= 1'b0;
     end else begin
-      cfg_ack <= acknowledge_sync & (cfg_ack | request_armed);
+      cfg_ack <= acknowledge_sync & (cfg_ack | (request_armed & cfg_req));
     end
   end
 

@@ -108,7 +108,7 @@ module result_path (
   wire skid_load;
 
   // The port's ready steers the skid directly, so the grant never waits on it
-  assign consume     = output_valid & result_ready;
+  assign consume     = output_valid & result_ready & ~clear;
   assign output_load = skid_valid ? consume : (grant & (~output_valid | result_ready));
   assign skid_load   = grant & output_valid & ~result_ready;
 
@@ -152,7 +152,9 @@ module result_path (
   end
 
   assign load_ready   = ~skid_valid;
-  assign result_valid = output_valid;
+  // Withdrawn from the assertion of rst and in the flush cycle, as the flop
+  // itself only clears at the next edge
+  assign result_valid = output_valid & ~clear;
   assign result_data  = output_data;
   assign tile_done    = done;
 

@@ -4,7 +4,8 @@
 // ============================================================================
 
 module sync_2ff #(
-  parameter WIDTH = 1
+  parameter             WIDTH       = 1,
+  parameter [WIDTH-1:0] RESET_VALUE = {WIDTH{1'b0}}
 ) (
   input  wire             clk,
   input  wire             rst,
@@ -17,8 +18,8 @@ module sync_2ff #(
 
   always @(posedge clk) begin
     if (rst) begin
-      sync_meta <= {WIDTH{1'b0}};
-      sync_out  <= {WIDTH{1'b0}};
+      sync_meta <= RESET_VALUE;
+      sync_out  <= RESET_VALUE;
     end else begin
       sync_meta <= d;
       sync_out  <= sync_meta;

@@ -124,8 +124,8 @@ reason = "the power controls are asynchronous board inputs; each enters a two-fl
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_register_port.request_held", "u_register_port.acknowledge_flag"]
-reason = "the register port's four-phase handshake: the registered request enters a two-flop synchronizer on clk, the acknowledge flag one on reg_clk"
+from   = ["u_register_port.request_held", "u_register_port.acknowledge_flag", "u_register_port.u_acknowledge_sync.sync_out"]
+reason = "the register port's four-phase handshake: the registered request enters a two-flop synchronizer on clk, the acknowledge flag one on reg_clk, and the reg_clk side's synchronized flag one back on clk, which each access waits on"
 
 [[crossing]]
 scheme = "reset"
@@ -153,4 +153,4 @@ reason = "address, write flag and data are captured on reg_clk before the reques
 [[crossing]]
 scheme = "other"
 from   = ["u_register_port.read_hold"]
-reason = "read data are loaded on clk before the acknowledge flag rises and held until the next request; the requester reads cfg_rdata only while cfg_ack, which leaves through the acknowledge synchronizer, is high (interface specification, register port handshake)"
+reason = "read data are loaded on clk in the cycle in which the acknowledge flag rises, and an access waits until the flag's fall has come back through the return synchronizer, so read_hold is steady from two reg_clk edges before cfg_rdata loads it until reg_clk has seen the flag low; cfg_rdata loads it only at the rise of cfg_ack (interface specification, register port handshake)"

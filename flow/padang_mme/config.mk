@@ -16,6 +16,7 @@ export SDC_FILE         = $(PROJECT_ROOT)/constraints/padang_mme.sdc
 
 # The slices are hardened separately and stay black boxes here
 export SYNTH_BLACKBOXES         = mme_slice
+export SYNTH_CANONICALIZE_TCL   = $(PROJECT_ROOT)/flow/padang_mme/slice_macro.tcl
 
 export CORNER                   = WC
 
