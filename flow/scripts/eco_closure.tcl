@@ -1,17 +1,16 @@
 # ============================================================================
 # eco_closure.tcl
-# Release 1.1: the last setup misses by flavour, on sign-off's extraction
+# Last setup misses by flavour, on sign-off's extraction
 # ============================================================================
 #
-# The ECO's rounds (eco.tcl, eco_hold.tcl) time the flow's own extraction in
-# a session that holds the slow and the fast corner and reads the SDC before
-# the parasitics. The port budgets' reference pin (at_mean_arrival) is then
-# chosen on clock arrivals without wires, and is another register than the
-# one that sign-off chooses. On the ECO's top of run 23 the flow read the
-# output weight_ready at +12.0 ps against the clock pin of
-# u_operand_distribution/g_copy[5].copy_common[14], and sign-off at -0.46 ps
-# against u_outlier_dot/u_input_buffer/spare_entry[109], whose clock arrives
-# 12.5 ps earlier.
+# The ECO stage's rounds (eco.tcl, eco_hold.tcl) time the flow's own
+# extraction in a session that holds the slow and the fast corner and reads
+# the SDC before the parasitics. The port budgets' reference pin
+# (at_mean_arrival) is then chosen on clock arrivals without wires, and can be
+# another register than the one that sign-off chooses, whose clock may arrive
+# over 10 ps earlier, so an output that the rounds pass can miss in sign-off.
+# The SDC's second reference, the mean clock arrival of the hand-off's chip
+# shell, is held in the same way (CLOSURE_PORT_GOAL below).
 #
 # This step times as sign-off does: one corner a session, sign-off's own
 # extraction of the database (read before the SDC), and the SDC in each
