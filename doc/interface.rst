@@ -101,11 +101,11 @@ The data ports follow these rules.
 
 * A transfer happens on a rising edge of ``clk`` at which valid and ready are both high.
 * Once valid is high, it stays high with the data unchanged until the transfer. The engine keeps
-  this rule on the result port, except on a rail loss (section 5.5).
+  this rule on the result port, except on ``rst_n`` and on a rail loss (sections 5.5 and 5.7).
 * A source raises valid without waiting for ready. The engine's ready outputs come from flops and
-  never depend on valid in the same cycle. ``act_ready`` and ``weight_ready`` are also forced low
-  from the moment ``rst_n`` is asserted and in the flush cycle of a rail loss, so no operand beat is
-  taken at those edges.
+  never depend on valid in the same cycle. Every ready and ``result_valid`` are also forced low from
+  the moment ``rst_n`` is asserted and throughout the flush cycle of a rail loss, so no transfer
+  happens in reset or at the end of the flush cycle.
 * Ready may fall in any cycle, with or without a transfer.
 * No data port accepts a transfer while the logic behind it is in reset, while the slices are not
   powered up, or while ``ERROR[0]`` is set.
@@ -241,7 +241,8 @@ A read returns the values of the ``clk`` cycle in which the access is performed.
 ===============
 
 ``pwr_sleep_req`` and ``pwr_rail_ok`` are asynchronous and each passes a two-flop synchronizer.
-``pwr_sleep_ack`` is 1 while the slices are off and isolated, and it is 1 during ``rst_n``.
+``pwr_sleep_ack`` is 1 while the slices are off and isolated, and it is 1 from the moment ``rst_n``
+is asserted.
 
 The board follows these rules.
 

@@ -128,7 +128,8 @@ The top units are listed along the spine from west to east.
    sends it on a registered partial bus (one valid per slice and 32 data bits), spending the
    slice's credit as it is loaded. Beats are taken only for the tile at the head of the descriptor
    queue, so the port moves to the next tile's beats only after the last beat of the tile it is
-   serving, with one idle cycle at each tile boundary.
+   serving, with one idle cycle at each tile boundary. ``outlier_ready`` and the beat accept are
+   gated by the core reset and the rail-loss flush, as in ``operand_input``.
 
 ``scoreboard``
    Tracks at most two tiles in flight, counts the rows received from each slice for each tile, and
@@ -140,7 +141,8 @@ The top units are listed along the spine from west to east.
    Holds one row register per slice next to that slice's pins, the registered one-hot head select,
    the row multiplexer and the result output register with its skid buffer at the east edge. The
    multiplexer is a distributed AND-OR chain along the spine, so every cut of the spine carries 128
-   result wires.
+   result wires. ``result_valid`` and the row transfer are gated by the core reset and the rail-loss
+   flush, as in ``operand_input``.
 
 ``register_port``
    Holds the ``reg_clk`` half of the handshake, a two-flop synchronizer in each direction and the
@@ -480,8 +482,11 @@ reset is held for eight cycles by the sequencer (section 8.2).
 6.2 Core reset alone
 --------------------
 
-While ``rst_n`` is low, every ``clk`` domain output holds its reset value: ``act_ready``,
-``weight_ready``, ``outlier_ready`` and ``result_valid`` are low and ``pwr_sleep_ack`` is high.
+From the moment ``rst_n`` is asserted and while it is low, every ``clk`` domain output holds its
+reset value: ``act_ready``, ``weight_ready``, ``outlier_ready`` and ``result_valid`` are low and
+``pwr_sleep_ack`` is high. The reset synchronizer's asynchronous set asserts the core reset at once,
+and these four flags are ANDed with its inverse and ``pwr_sleep_ack`` is ORed with it, so they take
+their reset values before the next edge of ``clk``, and no transfer happens at that edge.
 The isolation, slice clock stop and slice reset flops read 1 from the first instant, because they
 have an asynchronous set from ``rst_n``. Every tile in flight is lost and every register returns to
 its reset value. When the reset ends, the sequencer starts in its off state and powers the slices
@@ -567,8 +572,8 @@ operand buffers are empty with both ports at a tile start, no tile is in flight,
 distribution stages, ``outlier_dot`` holds nothing and has every credit back, and no slice reports
 ``busy`` after its clamp. The sequencer starts in OFF after ``rst_n``. ``pwr_sleep_ack`` is the
 isolation flop delayed by one cycle, so it rises only after isolation, clock stop and slice reset
-are in place, and it falls one cycle after isolation is released, in the second cycle of ON. Its
-reset value is 1.
+are in place, and it falls one cycle after isolation is released, in the second cycle of ON. It
+is ORed with the core reset, so it reads 1 from the moment ``rst_n`` is asserted.
 
 The codes 6 and 7 are never entered. If one were, isolation would stay on, the data ports would
 stay closed, a rail fall would set no flag, and the sequencer would leave for CLOCK_ON after the
