@@ -228,11 +228,10 @@ Unlisted bits read 0 and ignore writes. The fields behave as follows.
    after reset is 0x1C0, with bits 4 and 5 following the pins two cycles later.
 
 ``ERROR``
-   Bit 0 is set by a rail loss (section 5.5). Writing 1 to it clears it one ``clk`` cycle after the
-   write is performed. Bit 1 is set by a result beat that holds an infinity or a NaN
-   (section 5.9). Writing 1 to it clears it at the end of the ``clk`` cycle in which the write
-   is performed. Each bit is cleared by its own write bit, and writing 0 has no effect. Release
-   1.0 has no bit 1 and reads it as 0.
+   Bit 0 is set by a rail loss (section 5.5), and bit 1 by a result beat that holds an infinity or
+   a NaN (section 5.9). Writing 1 to a bit clears it at the end of the ``clk`` cycle in which the
+   write is performed. Each bit is cleared by its own write bit, and writing 0 has no effect.
+   Release 1.0 has no bit 1 and reads it as 0.
 
 A read returns the values of the ``clk`` cycle in which the access is performed.
 
