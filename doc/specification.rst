@@ -557,14 +557,14 @@ two-flop synchronizer. Its states and their codes in ``POWER[2:0]`` are given be
 ==========  ====  ===  ==========  ===========  =========  ======================================  ==========
 state       code  iso  slice clk   slice reset  sleep ack  exit condition                          next state
 ==========  ====  ===  ==========  ===========  =========  ======================================  ==========
-OFF         0     1    stopped     1            1          rail_ok high for 16 cycles and          CLOCK_ON
-                                                           sleep_req low
+OFF         0     1    stopped     1            1          rail_ok high with sleep_req low for 16  CLOCK_ON
+                                                           consecutive cycles
 CLOCK_ON    1     1    running     1            1          8 cycles                                RESET_OFF
 RESET_OFF   2     1    running     0            1          8 cycles                                ON
 ON          3     0    running     0            0          sleep_req high                          DRAIN
 DRAIN       4     0    running     0            0          engine idle for 4 consecutive cycles    SLEEP
-SLEEP       5     1    stopped     1            1          sleep_req low and rail_ok high for 16   CLOCK_ON
-                                                           cycles
+SLEEP       5     1    stopped     1            1          rail_ok high with sleep_req low for 16  CLOCK_ON
+                                                           consecutive cycles
 ==========  ====  ===  ==========  ===========  =========  ======================================  ==========
 
 Rail_ok and sleep_req in this table are the synchronized inputs. The engine is idle when both
