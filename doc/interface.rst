@@ -172,9 +172,17 @@ cycles after ``cfg_req``.
 A read copies the register into a read-hold register in the ``clk`` domain, and ``cfg_rdata`` is
 loaded from it in the ``reg_clk`` edge that raises ``cfg_ack``. ``cfg_rdata`` changes only when a
 read is acknowledged, so it keeps the last read's data through a write, and it is 0 after
-``reg_rst_n``. ``cfg_ack`` rises only for a request that has seen the synchronized flag low while
-``cfg_req`` was high, so it never rises while ``cfg_req`` is low, and a flag left high by an
-earlier access cannot acknowledge a new request. The register port works in every power state.
+``reg_rst_n``. ``cfg_ack`` rises only at a ``reg_clk`` edge that samples ``cfg_req`` high, and only
+for a request that has seen the synchronized flag low while ``cfg_req`` was high.
+
+The ``reg_clk`` side's synchronized flag also returns into ``clk`` through a third two-flop
+synchronizer, which ``rst_n`` sets, and the ``clk`` side performs an access only while the returned
+flag reads low, that is, once the ``reg_clk`` side has seen the previous flag low. The read-hold
+register is therefore never reloaded while ``reg_clk`` may load ``cfg_rdata`` from it. A request
+rises only after ``cfg_ack`` has fallen, and by then the returned flag of a normal handshake is
+already low, so the timing above holds. The wait matters only after ``rst_n`` has cleared a flag
+that the ``reg_clk`` side has not yet seen fall (section 5.6). The register port works in every
+power state.
 
 3.2 Register map
 ----------------
@@ -406,15 +414,19 @@ acknowledge flag.
    * - access performed, flag high, ``cfg_ack`` low
      - The reset undoes the access. If the ``reg_clk`` side had already seen the flag, ``cfg_ack``
        rises for at least one cycle with that access's read data and then falls. If ``cfg_req`` is
-       still high when the reset ends, the access is performed again (a write lands in the reset
-       register file, a read returns reset values) and acknowledged again.
+       still high when the reset has ended and the ``reg_clk`` side has seen the flag low, the
+       access is performed again (a write lands in the reset register file, a read returns reset
+       values). It is acknowledged again if ``cfg_req`` is still high when its flag reaches
+       ``reg_clk``.
      - The access was performed once. The registered request falls at the first ``reg_clk`` edge
        in reset, and the flag falls when ``clk`` sees it low. The access is not repeated and no
        acknowledge is given, so a read's data is lost.
    * - ``cfg_ack`` high, ``cfg_req`` high
      - ``cfg_ack`` falls within three ``reg_clk`` cycles of the flag clearing, even with
-       ``cfg_req`` high. If ``cfg_req`` is still high when the reset ends, the access is performed
-       again and ``cfg_ack`` rises again. Otherwise the handshake ends when ``cfg_ack`` falls.
+       ``cfg_req`` high. If ``cfg_req`` is still high when the reset has ended and the ``reg_clk``
+       side has seen the flag low, the access is performed again, and ``cfg_ack`` rises again if
+       ``cfg_req`` is still high when its flag reaches ``reg_clk``. Otherwise the handshake ends
+       when ``cfg_ack`` falls.
      - ``cfg_ack`` and ``cfg_rdata`` are 0 from the first ``reg_clk`` edge in reset. The access was
        performed once, the flag falls as the registered request falls, and the access is not
        repeated.

@@ -145,9 +145,10 @@ The top units are listed along the spine from west to east.
    flush, as in ``operand_input``.
 
 ``register_port``
-   Holds the ``reg_clk`` half of the handshake, a two-flop synchronizer in each direction and the
-   register file in the ``clk`` domain. The request and its write flag, address and data are
-   registered in ``reg_clk`` before they cross (section 5).
+   Holds the ``reg_clk`` half of the handshake, the register file in the ``clk`` domain and three
+   two-flop synchronizers: the request into ``clk``, the acknowledge flag into ``reg_clk`` and the
+   ``reg_clk`` side's synchronized flag back into ``clk``. The request and its write flag, address
+   and data are registered in ``reg_clk`` before they cross (section 5).
 
 ``power_sequencer`` and ``isolation_clamps``
    Are described in section 8.
@@ -439,8 +440,12 @@ between the two clocks are then these:
 * the captured write flag, address and data, which the ``clk`` side reads without a synchronizer
   because they are stable from before the synchronized request rises,
 * the ``clk`` side's acknowledge flag into its two-flop synchronizer in ``reg_clk``,
-* the read-hold register, which is loaded before the flag rises and read by ``reg_clk`` after the
-  synchronized flag.
+* the ``reg_clk`` side's synchronized flag into a third two-flop synchronizer in ``clk``, which the
+  core reset sets and which every access waits to read low,
+* the read-hold register, which is loaded at the ``clk`` edge at which the flag rises and which
+  ``reg_clk`` loads into ``cfg_rdata`` only at the rise of ``cfg_ack``, at least two ``reg_clk``
+  cycles later. Because an access waits for the returned flag, the register is not loaded again
+  until ``reg_clk`` has seen the flag low, so it is steady whenever ``reg_clk`` may load it.
 
 These paths and the asynchronous inputs (``rst_n``, ``reg_rst_n``, ``pwr_sleep_req`` and
 ``pwr_rail_ok``) each carry a maximum delay of 1.0 ns and no hold check.
