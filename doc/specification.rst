@@ -31,14 +31,17 @@ where s_a and s_w are the FP16 activation and weight scales and p is the FP32 ou
 the same output. Section 4 gives every rounding step.
 
 ``PE_ROWS`` (R below) sets the size. The requirements accept any value from 6 to 12, with the
-throughput in proportion to it. The activation port is 4R bits wide, a tile is R tokens by 64
-channels, and the peak rate is 64R MACs per cycle. The formulas in this document are given in R.
+throughput in proportion to it. The top passes it to the eight slices. The activation port is 4R
+bits wide, a tile is R tokens by 64 channels, and the peak rate is 64R MACs per cycle. The formulas
+in this document are given in R.
 
 R is 6. The first synthesis gave 356 cells a PE and about 6,300 cells for the lane whatever the row
 count, so that a placed slice comes to about 37,000 instances at 8 rows and about 30,000 at 6 rows,
 with its taps and repair buffers. Six rows, the lowest count accepted, is nearest the plan's 22,000
 instances. Every figure in this document is therefore given for R = 6. The activation port is 24
 bits wide, a tile is 6 tokens by 64 channels, and the array performs 384 MACs in every data cycle.
+The slice is hardened at R = 6 only. The top's synthesis reads the slices back as that macro and
+stops at any other value.
 
 The RTL is frozen at the content of ``rtl/`` on commit 22810e0. A later change to it needs a reason
 from a report, a review finding or a failing test, named in its commit message and in the run
