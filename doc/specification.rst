@@ -957,8 +957,9 @@ port                                        port delay   left inside   after 5% 
 ==========================================  ===========  ============  ============
 
 Each input is registered at the west edge, and each output leaves a register at its edge, so each of
-these paths is a pin, a short wire and a flop. ``result_ready`` is the tightest, because it reaches
-the skid buffer's control directly.
+these paths is a pin, a short wire and a flop. The ready and valid outputs also pass the gate that
+closes them in reset and in the flush cycle (section 6.2). ``result_ready`` is the tightest, because
+it reaches the skid buffer's control directly.
 
 11.3 Slice ports
 ----------------
@@ -1038,15 +1039,16 @@ clock. Its next state is
 
    f' = (v \wedge n) \vee (f \wedge \neg c)
 
-where v is the result output register's valid flop (``result_valid``), n is 1 when any of the
-eight lanes of the result output register holds an exponent of all ones, and c is a write access to
-``ERROR`` with bit 1 set. The eight lane detectors read 64 exponent bits of the output register at
-the east edge of the spine. They read neither ``result_ready`` nor the skid buffer, so no gate is
-added to the ``result_ready`` to ``u_result_path/done`` path, the top's worst setup path in
-release 1.0. The output register is loaded from the row registers through the result chain or from the
-skid buffer, both fed from behind the isolation clamps, and ``v`` is low whenever the slices are
-off, so the flag sees no signal of the switched domain. The read multiplexer's bits 0 and 1 change: bit 0 loses the ``ID``
-term, and bit 1 gains the ``ID`` term and the flag.
+where v is ``result_valid`` (the result output register's valid flop, closed in reset and in the
+flush cycle), n is 1 when any of the eight lanes of the result output register holds an exponent of
+all ones, and c is a write access to ``ERROR`` with bit 1 set. The eight lane detectors read 64
+exponent bits of the output register at the east edge of the spine. They read neither
+``result_ready`` nor the skid buffer, so no gate is added to the ``result_ready`` to
+``u_result_path/done`` path, the top's worst setup path in release 1.0. The output register is
+loaded from the row registers through the result chain or from the skid buffer, both fed from behind
+the isolation clamps, and ``v`` is low whenever the slices are off, so the flag sees no signal of
+the switched domain. The read multiplexer's bits 0 and 1 change: bit 0 loses the ``ID`` term, and
+bit 1 gains the ``ID`` term and the flag.
 
 13.2 ECO
 --------
