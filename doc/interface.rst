@@ -104,8 +104,8 @@ The data ports follow these rules.
   this rule on the result port, except on ``rst_n`` and on a rail loss (sections 5.5 and 5.7).
 * A source raises valid without waiting for ready. The engine's ready outputs come from flops and
   never depend on valid in the same cycle. Every ready and ``result_valid`` are also forced low from
-  the moment ``rst_n`` is asserted and throughout the flush cycle of a rail loss, so no transfer
-  happens in reset or at the end of the flush cycle.
+  the moment ``rst_n`` is asserted and throughout the flush cycle of a rail loss (section 5.5), so
+  no transfer happens in reset or at the end of the flush cycle.
 * Ready may fall in any cycle, with or without a transfer.
 * No data port accepts a transfer while the logic behind it is in reset, while the slices are not
   powered up, or while ``ERROR[0]`` is set.
