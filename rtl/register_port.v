@@ -319,14 +319,16 @@ module register_port #(
 
   // Arming
   // A request is armed once the synchronized flag has been seen low during
-  // it. A flag left high by an access repeated after rst then cannot
-  // acknowledge the next request. Reset arms the port, so that a requester
-  // that holds cfg_req across reg_rst still receives its acknowledge.
+  // it, from its second cycle on. An access repeated after rst just before
+  // the previous request fell can still be in the flag's synchronizer in the
+  // first cycle of the next request, so a low flag seen then proves nothing.
+  // Reset arms the port, so that a requester that holds cfg_req across
+  // reg_rst still receives its acknowledge.
   always @(posedge reg_clk) begin
     if (reg_rst) begin
       request_armed <= 1'b1;
     end else begin
-      request_armed <= cfg_req & (request_armed | ~acknowledge_sync);
+      request_armed <= cfg_req & (request_armed | (request_held & ~acknowledge_sync));
     end
   end
 
