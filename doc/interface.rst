@@ -173,7 +173,8 @@ A read copies the register into a read-hold register in the ``clk`` domain, and 
 loaded from it in the ``reg_clk`` edge that raises ``cfg_ack``. ``cfg_rdata`` changes only when a
 read is acknowledged, so it keeps the last read's data through a write, and it is 0 after
 ``reg_rst_n``. ``cfg_ack`` rises only at a ``reg_clk`` edge that samples ``cfg_req`` high, and only
-for a request that has seen the synchronized flag low while ``cfg_req`` was high.
+for a request that has seen the synchronized flag low from its second ``reg_clk`` cycle on, so a
+flag left high by an earlier access cannot acknowledge a new request.
 
 The ``reg_clk`` side's synchronized flag also returns into ``clk`` through a third two-flop
 synchronizer, which ``rst_n`` sets, and the ``clk`` side performs an access only while the returned

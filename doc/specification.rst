@@ -43,9 +43,9 @@ bits wide, a tile is 6 tokens by 64 channels, and the array performs 384 MACs in
 The slice is hardened at R = 6 only. The top's synthesis reads the slices back as that macro and
 stops at any other value.
 
-The RTL is frozen at the content of ``rtl/`` on commit 22810e0. A later change to it needs a reason
-from a report, a review finding or a failing test, named in its commit message and in the run
-record that follows it.
+A change to the RTL needs a reason from a report, a review finding or a failing test, named in its
+commit message and in the run record that follows it. The releases and their commits are listed in
+section 13.
 
 The sizes are listed below. The synthesis ceilings are the locked limits.
 
@@ -1020,19 +1020,36 @@ required to reach the bound. At small K the outlier path's 384 cycles per tile, 
 behind them, set the rate.
 
 
-13 Release 1.1
-==============
+13 Releases
+===========
 
-Release 1.1 adds the non-finite result flag ``ERROR[1]`` and sets the ``ID`` revision to 0x02
-(interface specification, sections 3.2 and 5.9). It is made as a functional ECO on release 1.0's
-routed top. The slices, their layout and their views are release 1.0's. Release 1.0's RTL,
-testbench, constraints, UPF and flow scripts are unchanged, so that the flow still rebuilds 1.0's
-databases. The RTL and testbench changes are patches in ``eco/``, applied to a copy of the sources.
+The releases differ as listed below. ``rtl/``, ``tb/`` and ``model/`` hold the latest release, and
+each release's layout is built from its own commit.
 
-13.1 Logic
-----------
+=======  ===================================================================================
+release  change
+=======  ===================================================================================
+1.0      the engine as specified here, with ``ID`` revision 0x01
+1.1      the non-finite result flag ``ERROR[1]`` and ``ID`` revision 0x02 (interface
+         specification, sections 3.2 and 5.9), laid out as a functional ECO on 1.0's routed
+         top, with 1.0's slices
+1.2      six mends of the always-on top: every ready and ``result_valid`` closed from the
+         assertion of ``rst_n`` and in the flush cycle, ``pwr_sleep_ack`` high from that
+         assertion, the ``ERROR[0]`` clear in the write's own cycle, the settle count on both
+         power inputs (section 8.2), the register port's returned flag and arming (section 5),
+         and ``PE_ROWS`` passed to the slices; the top laid out again from its sources, with
+         the slices' layout unchanged and ``ID`` revision 0x02
+=======  ===================================================================================
 
-The flag is one flop in ``register_port``, reset by the core reset and clocked by the ungated core
+Release 1.1's ECO scripts (``flow/scripts/eco_function.tcl``, ``eco_netlist.tcl``,
+``eco_compare.tcl``, ``eco_modules.py``), its patches in ``eco/`` and its sign-off configuration
+(``signoff/padang_mme_1_1.toml``) stay in the tree for the record and are neither built nor run;
+they apply to release 1.0's sources and run at the commit that the README names for release 1.1.
+
+13.1 Non-finite flag
+--------------------
+
+The flag of release 1.1 is one flop in ``register_port``, reset by the core reset and clocked by the ungated core
 clock. Its next state is
 
 .. math::
@@ -1050,62 +1067,19 @@ the isolation clamps, and ``v`` is low whenever the slices are off, so the flag 
 the switched domain. The read multiplexer's bits 0 and 1 change: bit 0 loses the ``ID`` term, and
 bit 1 gains the ``ID`` term and the flag.
 
-13.2 ECO
---------
+13.2 Closure step
+-----------------
 
-The ECO runs on the database that release 1.0's sign-off reads, in these steps.
+The top's ECO stage ends with a closure step that times the database as sign-off does: sign-off's
+own extraction of it (``signoff run --only parasitics``), one corner and one mode a session, and
+the parasitics read before the SDC, so that the port budgets take the same reference register as
+sign-off's. At SS, each endpoint under 3 ps of setup gets faster flavours of the same size on the
+combinational cells of its worst path (no register, no wire and no cell position changes). The
+``clk`` output ports must also keep 10 ps over a capture at the mean clock arrival of the top's
+registers, which is how the hand-off's chip shell times them: their slack, less the budget
+reference register's late clock arrival over that mean. The worst hold at FF must then stay at 0 ps
+or more in every mode, or the stage fails. The GDS follows.
 
-1. The patched RTL is synthesized with release 1.0's settings.
-2. Every module whose synthesized netlist differs from release 1.0's is compared with its release
-   1.0 netlist, register by register, with a Yosys equivalence proof on the cells' own logic. A
-   register whose data input is not proven equal has a changed next state. A register that only
-   the patched netlist holds is new.
-3. The fan-in cone of each changed or new register's inputs is copied from the patched synthesis
-   into the database. The copy stops at ports and at registers, which are found by name in the
-   database. Each changed register is connected to its new cone, and any cell left without a load
-   is removed with its cone.
-4. Each new cell is placed at the mean position of the cells that it connects to, and only the new
-   cells are legalized into free sites. Every existing cell stays where it is.
-5. A new flop takes the leaf clock net of the nearest scan flop that shares its clock, and joins
-   that flop's scan chain ahead of it, so the chain grows by one flop and one inversion.
-6. Every net with a new or changed pin is routed again globally, and the global router keeps the
-   guides of every other net. The detailed router of this OpenROAD finds the access points of
-   every pin again when it starts on a routed database, and an old wire can cover a new access
-   point of a pin that the ECO did not touch, which stops it (DRT-1231). So every signal wire is
-   cleared and the whole top, clock nets included, is routed again in detail from its guides; the
-   clock buffers, the power grid and every cell stay. Release 1.0's own ECO rounds for slew, hold and setup follow,
-   and then the extraction.
-7. A closure step times the database as sign-off does: sign-off's own extraction of it (``signoff
-   run --only parasitics``), one corner and one mode a session, and the parasitics read before
-   the SDC, so that the port budgets take the same reference register as sign-off's. At SS, each
-   endpoint under 3 ps of setup gets faster flavours of the same size on the combinational cells
-   of its worst path (no register, no wire and no cell position changes). The ``clk`` output ports
-   must also keep 10 ps over a capture at the mean clock arrival of the top's registers, which is
-   how the hand-off's chip shell times them: their slack, less the budget reference register's
-   late clock arrival over that mean. The worst hold at FF must then stay at 0 ps or more in every
-   mode. The GDS follows.
-
-Step 7 exists because release 1.0's rounds time the flow's session, which holds two corners and
-reads the SDC before the parasitics; there the port budgets' reference register is chosen on
-clock arrivals without wires. In run 23 the first sign-off of the ECO missed the output
-``weight_ready`` by 0.46 ps at SS, where the flow's rounds read +12.0 ps against another reference
-register; one buffer made faster, from RVT to LVT, gave it +15.2 ps. The views of that second
-database then failed the integration check: the chip shell captures the outputs at the mean clock
-arrival, 28.3 ps before the budget reference register's late arrival, and read ``act_ready`` at
--27.4 ps and ``weight_ready`` at -20.1 ps, which the port criterion of step 7 covers.
-
-The comparison proves the modules whose synthesis differs, which for this change are
-``register_port``, the top and the FP32 adder. The adder's RTL is unchanged, but its synthesized
-netlist is not the same as release 1.0's. Its proof finds no changed register, so its layout is
-kept. Sign-off's equivalence check then compares the whole ECO netlist with the patched synthesis.
-
-13.3 Sign-off
--------------
-
-The ECO has its own sign-off configuration with release 1.0's locked limits. Its frozen checks hold
-the ports, the pin shapes, the pin order, the outline and the placement of every cell to release
-1.0's database; the gates that the change leaves without a load are removed and listed as the
-check's exceptions. Its goals, set from the plan before the run, bound the cells added (at most
-80: 70 gates and one flop in the plan), the cells moved (none) and the nets routed again (at most
-45,400: the whole top's signal nets, 44,870 or 45,261 in release 1.0's final top as two machines
-built it, and the ECO's own). Equivalence is proved against the patched RTL's synthesis.
+The flow's own rounds time a session that holds two corners and reads the SDC before the
+parasitics, where the port budgets' reference register is chosen on clock arrivals without wires
+and can be another register than sign-off's, whose clock may arrive over 10 ps earlier.
