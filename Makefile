@@ -41,7 +41,7 @@ all: slice-place top-place
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF     := signoff run -j $(THREADS)
 
-test: model functional bench-extra early check-floorplan
+test: model functional bench-extra bench-rows12 early check-floorplan
 
 # Testbench, coverage and mutants, slice first: it is tested where it
 # stands in the top
@@ -52,11 +52,24 @@ functional:
 # The runs of the bench beyond sign-off's twelve, each on its own, so that CI
 # sees each verdict; sign-off's coverage and mutant checks run them as extra
 # benches
-EXTRA_BENCH := nonfinite
+EXTRA_BENCH := nonfinite reset_ports flush_ports error_clear settle stale_ack read_hold
+
+.PHONY: bench-extra-bad bench-rows12
 
 bench-extra:
 	status=0; for run in $(EXTRA_BENCH); do \
-	  tests/bench/run_bench.sh $$run . $(BUILD)/bench/$$run || status=1; done; exit $$status
+	  BENCH_BUILD=$(BUILD)/bench/build tests/bench/run_bench.sh $$run . $(BUILD)/bench/$$run || status=1; \
+	done; exit $$status
+
+# The extra runs added for release 1.1's top defects, and the run at 12 rows,
+# on a copy of the sources with those defects planted: every run must fail
+bench-extra-bad:
+	tests/bench/run_bench_bad.sh $(BUILD)/bench/bad $(filter-out nonfinite,$(EXTRA_BENCH)) rows12
+
+# The testbench and the DUT at 12 PE rows, beside sign-off's bench, which
+# may not set parameters
+bench-rows12:
+	BENCH_PE_ROWS=12 BENCH_BUILD=$(BUILD)/bench/rows12_build tests/bench/run_bench.sh rows . $(BUILD)/bench/rows12
 
 # Constraints and taps: the placed slice and the synthesized top
 early: slice-views-placed top-synth
@@ -280,14 +293,18 @@ top-gds: top-eco slice-gds
 # Sign-off, slice first
 # ----------------------------------------------------------------------------
 
+# The first run after a change that moves the figures renews
+# runs/signoff.csv: make signoff SIGNOFF_ARGS=--record
+SIGNOFF_ARGS ?=
+
 slice-signoff: slice-gds slice-views
-	$(SIGNOFF) signoff/mme_slice.toml --out $(SIGNOFF_OUT)/mme_slice
+	$(SIGNOFF) signoff/mme_slice.toml --out $(SIGNOFF_OUT)/mme_slice $(SIGNOFF_ARGS)
 
 # The committed feed points must be the grid stage's
 top-signoff: top-gds slice-signoff
 	cmp $(TOP)/power_sources.toml signoff/padang_mme.power.toml || \
 	  { echo "signoff/padang_mme.power.toml differs from the grid's feed points"; exit 1; }
-	$(SIGNOFF) signoff/padang_mme.toml --out $(SIGNOFF_OUT)/padang_mme
+	$(SIGNOFF) signoff/padang_mme.toml --out $(SIGNOFF_OUT)/padang_mme $(SIGNOFF_ARGS)
 
 # ----------------------------------------------------------------------------
 # Idle power and threshold-voltage share, from the final databases
