@@ -244,6 +244,13 @@ module padang_mme_tb;
   int          release_edges      = 0;
   longint      release_cycle      = -1;
 
+  // Rising clk edge of the last activation beat taken
+  realtime last_act_rise_ns   = -1.0;
+
+  // Reset and flush cycle checks made
+  int     reset_fall_checks   = 0;
+  int     flush_cycle_checks  = 0;
+
   // Power-up latency
   bit     power_up_timed      = 1'b0;
   int     power_up_edges      = 0;
@@ -304,24 +311,92 @@ module padang_mme_tb;
   // ==========================================================================
   // Clocks
   // ==========================================================================
+  // The clk half period is rounded to an even number of picoseconds and every reg_clk edge falls at 3 mod 4 ps,
+  // so the reg_clk edges walk across the clk cycle without ever sharing a time step with a clk edge, and an
+  // input changed at 1 mod 4 ps meets an edge of neither clock.
+  localparam longint REG_CLK_OFFSET_PS = 371;
+  localparam longint REG_CLK_HALF_PS   = 2500;
+
+  longint clk_half_ps   = 534;
+  longint clk_period_ps = 1068;
+
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 1.0667;
     end
+    clk_half_ps   = 2 * longint'(period_ns * 250.0);
+    clk_period_ps = 2 * clk_half_ps;
     forever begin
-      #(period_ns / 2.0);
+      #(clk_half_ps / 1000.0);
       clk = ~clk;
     end
   end
 
-  // The register clock starts with an offset so that its edges walk across the core clock's
   initial begin
-    #0.37;
+    #(REG_CLK_OFFSET_PS / 1000.0);
     forever begin
-      #2.5;
+      #(REG_CLK_HALF_PS / 1000.0);
       reg_clk = ~reg_clk;
     end
   end
+
+  // ==========================================================================
+  // Event placement in picoseconds
+  // ==========================================================================
+  // Inside an integer cast this Verilator reads $realtime as whole nanoseconds, so it goes through a real first
+  function automatic longint now_ps();
+    real now_ns;
+    now_ns = $realtime;
+    return longint'(now_ns * 1000.0);
+  endfunction
+
+  // clk rises at odd multiples of its half period, reg_clk at odd counts of its half period after the offset
+  function automatic longint clk_rise_after(input longint time_ps);
+    longint toggle;
+    toggle = time_ps / clk_half_ps + 1;
+    if (toggle % 2 == 0) begin
+      toggle++;
+    end
+    return toggle * clk_half_ps;
+  endfunction
+
+  function automatic longint reg_clk_rise_after(input longint time_ps);
+    longint toggle;
+    toggle = (time_ps < REG_CLK_OFFSET_PS) ? 1 : (time_ps - REG_CLK_OFFSET_PS) / REG_CLK_HALF_PS + 1;
+    if (toggle % 2 == 0) begin
+      toggle++;
+    end
+    return REG_CLK_OFFSET_PS + toggle * REG_CLK_HALF_PS;
+  endfunction
+
+  function automatic bit on_clock_edge(input longint time_ps);
+    return time_ps % clk_half_ps == 0 ||
+           (time_ps > REG_CLK_OFFSET_PS && (time_ps - REG_CLK_OFFSET_PS) % REG_CLK_HALF_PS == 0);
+  endfunction
+
+  // First instant at or after the given one that is 1 mod 4 ps
+  function automatic longint quiet_after(input longint time_ps);
+    return time_ps + (5 - time_ps % 4) % 4;
+  endfunction
+
+  task automatic wait_until_ps(input longint time_ps);
+    longint now;
+    now = now_ps();
+    if (time_ps < now) begin
+      fatal($sformatf("bench: event planned at %0d ps, now is %0d ps", time_ps, now));
+    end
+    if (time_ps > now) begin
+      #((time_ps - now) / 1000.0);
+    end
+  endtask
+
+  // An asynchronous input changed at a clock edge would race the flops that sample it
+  task automatic wait_async(input longint time_ps);
+    if (on_clock_edge(time_ps)) begin
+      fatal($sformatf("bench: asynchronous input planned on a clock edge at %0d ps", time_ps));
+    end
+    wait_until_ps(time_ps);
+  endtask
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -393,8 +468,6 @@ module padang_mme_tb;
   task automatic load_case(input string name);
     string directory;
     string files [6];
-    int    act_sum;
-    int    outlier_sum;
 
     directory = {"tests/cases/", name, "/"};
     files     = '{"count.hex", "tiles.hex", "act.hex", "weight.hex", "outlier.hex", "result.hex"};
@@ -422,8 +495,14 @@ module padang_mme_tb;
       $readmemh({directory, "outlier.hex"}, outlier_beat, 0, outlier_total - 1);
     end
     $readmemh({directory, "result.hex"},  result_row,   0, row_total - 1);
+    frame_case(name);
+  endtask
 
-    // Framing
+  // Tile starts, depths and counts of the loaded case, checked against its totals
+  task automatic frame_case(input string name);
+    int act_sum;
+    int outlier_sum;
+
     act_sum         = 0;
     outlier_sum     = 0;
     data_beat_total = 0;
@@ -564,7 +643,8 @@ module padang_mme_tb;
       if (first_take_cycle < 0) begin
         first_take_cycle = cycle;
       end
-      last_take_cycle = cycle;
+      last_take_cycle  = cycle;
+      last_act_rise_ns = clk_rise_time;
       act_next++;
     end
     if (weight_taken_pending) begin
@@ -588,8 +668,8 @@ module padang_mme_tb;
       outlier_next++;
     end
 
-    // Ports closed in reset, with the slices off and after a rail loss. Flip-flops behind the reset synchronizer
-    // take rst_n at the second rising edge after it falls.
+    // Ports closed in reset, with the slices off and after a rail loss. The ports from the fall of rst_n itself
+    // and in the flush cycle are checked in a section of their own.
     rst_low_samples  = rst_n ? 0 : rst_low_samples + 1;
     ack_high_samples = pwr_sleep_ack ? ack_high_samples + 1 : 0;
     if (rst_low_samples >= 3 || (outputs_judged && (ack_high_samples >= 3 || ports_must_close))) begin
@@ -753,6 +833,134 @@ module padang_mme_tb;
                         power_up_edges, power_up_ack_seen, power_up_ready_seen));
         power_up_timed = 1'b0;
       end
+    end
+  end
+
+  // ==========================================================================
+  // Ports from the fall of rst_n and in the flush cycle of a rail loss
+  // ==========================================================================
+  // Read at a rising edge of clk, the ports still hold the values from before the edge, which decide the transfer
+  function automatic logic [3:0] transfers_offered();
+    return {act_valid && act_ready, weight_valid && weight_ready, outlier_valid && outlier_ready,
+            result_valid && result_ready};
+  endfunction
+
+  function automatic string transfer_names(input logic [3:0] taken);
+    string names;
+    names = "";
+    if (taken[3] !== 1'b0) names = {names, " activation beat"};
+    if (taken[2] !== 1'b0) names = {names, " weight beat"};
+    if (taken[1] !== 1'b0) names = {names, " outlier beat"};
+    if (taken[0] !== 1'b0) names = {names, " result row"};
+    return names;
+  endfunction
+
+  function automatic string port_flags();
+    return $sformatf("act_ready %b weight_ready %b outlier_ready %b result_valid %b pwr_sleep_ack %b",
+                     act_ready, weight_ready, outlier_ready, result_valid, pwr_sleep_ack);
+  endfunction
+
+  task automatic expect_reset_outputs(input string when);
+    if ({act_ready, weight_ready, outlier_ready, result_valid, pwr_sleep_ack} !== 5'b00001) begin
+      error($sformatf("outputs not at their reset values %s: %s", when, port_flags()));
+    end
+  endtask
+
+  task automatic expect_ports_closed(input string when);
+    if ({act_ready, weight_ready, outlier_ready, result_valid} !== 4'b0000) begin
+      error($sformatf("port open %s: %s", when, port_flags()));
+    end
+  endtask
+
+  // rst_n asserts asynchronously, so its reset values hold from the fall and not from the next edge
+  always @(negedge rst_n) begin
+    if (outputs_judged) begin
+      #0.002;
+      if (!rst_n) begin
+        expect_reset_outputs("2 ps after rst_n fell");
+        reset_fall_checks++;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    logic [3:0] taken;
+    taken = transfers_offered();
+    if (outputs_judged && !rst_n) begin
+      if (taken !== 4'b0000) begin
+        error({"transfer at a rising clk edge with rst_n low:", transfer_names(taken)});
+      end
+      expect_reset_outputs("up to a rising clk edge with rst_n low");
+    end
+  end
+
+  always @(negedge clk) begin
+    if (outputs_judged && !rst_n) begin
+      expect_reset_outputs("with rst_n low");
+    end
+  end
+
+  // The synchronized fall of pwr_rail_ok is first seen in the cycle that begins at the second rising edge after
+  // the pin falls, and the cycle after that is the flush cycle. Every port is closed in it in every state: by
+  // the flush after a loss in ON or DRAIN, and because the slices are off or powering up otherwise.
+  always @(negedge pwr_rail_ok) begin
+    logic [3:0] taken;
+    if (outputs_judged && rst_n) begin
+      repeat (3) @(posedge clk);
+      #0.002;
+      if (rst_n && !pwr_rail_ok) begin
+        expect_ports_closed("at the start of the flush cycle of a rail fall");
+        @(negedge clk);
+        if (rst_n) begin
+          expect_ports_closed("in the flush cycle of a rail fall");
+        end
+        @(posedge clk);
+        taken = transfers_offered();
+        if (rst_n && taken !== 4'b0000) begin
+          error({"transfer at the edge that ends the flush cycle of a rail fall:", transfer_names(taken)});
+        end
+        flush_cycle_checks++;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Acknowledge latency
+  // ==========================================================================
+  // The registered request crosses into clk, the access takes up to three clk cycles and the flag crosses back
+  // through two reg_clk flops, so no cfg_ack can rise within two reg_clk edges of the edge that registered its
+  // request. Taking reg_rst_n from the pin makes the count start early, never late.
+  initial begin
+    bit request_sampled;
+    bit reset_released;
+    bit request_open;
+    bit ack_before;
+    int request_edges;
+    request_sampled = 1'b0;
+    reset_released  = 1'b0;
+    request_open    = 1'b0;
+    ack_before      = 1'b0;
+    request_edges   = 0;
+    forever begin
+      @(posedge reg_clk);
+      #1.5;
+      if (request_sampled && reset_released) begin
+        if (!request_open) begin
+          request_open  = 1'b1;
+          request_edges = 0;
+        end else begin
+          request_edges++;
+        end
+      end else begin
+        request_open = 1'b0;
+      end
+      if (reg_outputs_judged && cfg_ack && !ack_before && request_open && request_edges < 2) begin
+        error($sformatf("register port: cfg_ack rose %0d reg_clk edges after the edge that registered the request",
+                        request_edges));
+      end
+      ack_before      = cfg_ack;
+      request_sampled = cfg_req;
+      reset_released  = reg_rst_n;
     end
   end
 
@@ -1072,8 +1280,18 @@ module padang_mme_tb;
     fork
       feed_tiles(0, tile_total - 1);
     join_none
+
+    // Window of full load for power, from the rising edge that takes the second tile's first activation beat to
+    // the one that takes the last beat, rounded inward to whole nanoseconds
+    fork
+      begin
+        wait (act_next > tile_beat_start[1]);
+        $display("FIGURE full_from_ns %0d", longint'($ceil(last_act_rise_ns)));
+      end
+    join_none
     wait_rows(row_total, 4 * beat_total + 4000);
     stall_check = 1'b0;
+    $display("FIGURE full_to_ns %0d", longint'($floor(last_act_rise_ns)));
 
     cycles = real'(last_take_cycle - first_take_cycle + 1);
     macs   = MACS_PER_BEAT * real'(data_beat_total) / cycles;
@@ -2055,6 +2273,654 @@ module padang_mme_tb;
   endtask
 
   // ==========================================================================
+  // rst_n in mid-cycle with transfers on offer
+  // ==========================================================================
+  // Each pass waits for a cycle with a tile in flight, an outlier beat and a result row both on offer with
+  // their readies high, and drops rst_n at a set point of it, in either half of the clk cycle.
+  task automatic run_reset_ports();
+    int fall_percent [8] = '{6, 19, 31, 44, 56, 73, 88, 96};
+    int low_cycles   [8] = '{4, 12, 5, 8, 4, 6, 12, 7};
+    int checks;
+    int waited;
+    longint fall_ps;
+
+    load_case("precision");
+    watchdog_limit = 30000;
+    start_engine(1'b1);
+    outlier_limit = outlier_total;
+    outlier_on    = 1'b1;
+    sources_on    = 1'b1;
+
+    for (int pass = 0; pass < 8; pass++) begin
+      fork
+        feed_tiles(0, tile_total - 1);
+      join_none
+      waited = 0;
+      forever begin
+        @(negedge clk);
+        fall_ps = quiet_after(now_ps() + clk_period_ps * fall_percent[pass] / 100);
+        wait_async(fall_ps);
+        if (act_tiles > rows_taken / ROWS_PER_TILE && outlier_valid && outlier_ready && result_valid &&
+            result_ready) begin
+          break;
+        end
+        if (++waited >= 3000) begin
+          fatal($sformatf("reset pass %0d: no cycle with an outlier beat and a result row on offer", pass));
+        end
+      end
+
+      note($sformatf("rst_n falls %0d%% into a clk cycle with an outlier beat and row %0d on offer, low %0d cycles",
+                     fall_percent[pass], rows_taken, low_cycles[pass]));
+      rst_n = 1'b0;
+      feed_epoch++;
+      flush_sources = 1'b1;
+      repeat (low_cycles[pass]) @(posedge clk);
+      @(negedge clk);
+      checks = power_up_checks;
+      rst_n  = 1'b1;
+      wait_power_up(400);
+      expect_power_up_timed(checks);
+      restart_sources();
+    end
+    if (reset_fall_checks < 8) begin
+      error($sformatf("the outputs were judged at only %0d falls of rst_n", reset_fall_checks));
+    end
+
+    note("first tile again after the last reset");
+    first_tile_again();
+  endtask
+
+  // The case's first tile whole, with nothing after it
+  task automatic first_tile_again();
+    fork
+      feed_tiles(0, 0);
+    join_none
+    wait_rows(ROWS_PER_TILE, 3000);
+    clock_cycles(100);
+    if (rows_taken != ROWS_PER_TILE || act_next != tile_beat_start[1] || weight_next != tile_beat_start[1] ||
+        outlier_next != tile_outlier_start[1]) begin
+      error($sformatf("first tile: %0d rows, beats %0d/%0d and %0d outlier beats taken, expected %0d, %0d and %0d",
+                      rows_taken, act_next, weight_next, outlier_next, ROWS_PER_TILE, tile_beat_start[1],
+                      tile_outlier_start[1]));
+    end
+    reg_expect_masked(ADDR_STATUS, 32'h0000_000B, 32'h0, "STATUS after the first tile");
+    reg_expect(ADDR_ERROR, 32'h0, "ERROR after the first tile");
+  endtask
+
+  // ==========================================================================
+  // Rail loss with transfers on offer in the flush cycle
+  // ==========================================================================
+  // The pin falls just after a falling edge of clk. The synchronized fall is first seen in cycle c, which ends at
+  // the third rising edge after the pin, and c+1 is the flush cycle. A held row is released so that
+  // result_ready first rises in the cycle named by ready_cycle (-1, 0 or 1 from c), or not at all with 9.
+  task automatic flush_loss(input int ready_cycle, input string what);
+    int      rows_before;
+    int      outliers_before;
+    int      act_before;
+    int      weight_before;
+    int      tiles_read;
+    logic [31:0] data;
+
+    note({"rail loss ", what});
+    @(negedge clk);
+    #0.002;
+    pwr_rail_ok       = 1'b0;
+    result_hold_check = 1'b0;
+
+    // result_ready follows result_hold_at_row at the next falling edge
+    for (int edge_index = 1; edge_index <= 3; edge_index++) begin
+      if (ready_cycle + 2 == edge_index) begin
+        result_hold_at_row = -1;
+      end
+      @(negedge clk);
+      #0.002;
+    end
+
+    // Falling edge in c+1
+    rows_before     = rows_taken;
+    outliers_before = outlier_next;
+    act_before      = act_next;
+    weight_before   = weight_next;
+    if ({act_ready, weight_ready, outlier_ready, result_valid, pwr_sleep_ack} !== 5'b00000) begin
+      error($sformatf("flush cycle of a rail loss %s: expected every ready, result_valid and pwr_sleep_ack low, %s",
+                      what, port_flags()));
+    end
+
+    // Falling edge in c+2, after the edge that ends the flush cycle
+    @(negedge clk);
+    #0.002;
+    if (rows_taken != rows_before || outlier_next != outliers_before || act_next != act_before ||
+        weight_next != weight_before) begin
+      error($sformatf("rail loss %s: taken at the edge that ends the flush cycle: %0d rows, %0d outlier beats, %0d/%0d operand beats",
+                      what, rows_taken - rows_before, outlier_next - outliers_before, act_next - act_before,
+                      weight_next - weight_before));
+    end
+    if (pwr_sleep_ack !== 1'b1 || {act_ready, weight_ready, outlier_ready, result_valid} !== 4'b0000) begin
+      error($sformatf("cycle after the flush cycle of a rail loss %s: expected pwr_sleep_ack high and the ports closed, %s",
+                      what, port_flags()));
+    end
+
+    clock_cycles(2);
+    ports_must_close   = 1'b1;
+    result_hold_at_row = -1;
+    clock_cycles(10);
+    reg_expect_masked(ADDR_ERROR, ERROR_RAIL_LOST, ERROR_RAIL_LOST, {"ERROR after a rail loss ", what});
+
+    // TILES counts the tiles whose last row has left, so it equals the whole tiles at the receiver
+    reg_read(ADDR_TILES, data);
+    tiles_read = int'(data);
+    flush_tiles_done += rows_taken / ROWS_PER_TILE;
+    if (tiles_read != flush_tiles_done) begin
+      error($sformatf("rail loss %s: TILES reads %0d with %0d whole tiles received since rst_n", what, tiles_read,
+                      flush_tiles_done));
+    end
+
+    // Rail back, the case again from its first tile
+    pwr_rail_ok = 1'b1;
+    wait_power_up(400);
+    restart_sources();
+    ports_must_close = 1'b0;
+    reg_write(ADDR_ERROR, ERROR_RAIL_LOST);
+    result_hold_check = 1'b1;
+  endtask
+
+  task automatic wait_outlier_stream(input int beats);
+    int waited;
+    waited = 0;
+    forever begin
+      @(negedge clk);
+      #0.002;
+      if (act_tiles - rows_taken / ROWS_PER_TILE >= 2 && outlier_next >= beats && outlier_valid && outlier_ready) begin
+        break;
+      end
+      if (++waited >= 4000) begin
+        fatal($sformatf("no outlier stream with two tiles in flight after %0d cycles (%0d outlier beats)", waited,
+                        outlier_next));
+      end
+    end
+  endtask
+
+  int flush_tiles_done = 0;
+
+  task automatic run_flush_ports();
+    int last_row;
+    int middle_row;
+
+    load_case("precision");
+    watchdog_limit = 40000;
+    start_engine(1'b1);
+    outlier_limit = outlier_total;
+    outlier_on    = 1'b1;
+    sources_on    = 1'b1;
+    last_row      = ROWS_PER_TILE - 1;
+    middle_row    = SLICES + 1;
+
+    // Outlier beats offered in every cycle, two tiles in flight, before and while rows leave
+    for (int pass = 0; pass < 2; pass++) begin
+      fork
+        feed_tiles(0, tile_total - 1);
+      join_none
+      wait_outlier_stream(8 + 142 * pass);
+      flush_loss(9, $sformatf("with the outlier port taking beat %0d", outlier_next));
+    end
+
+    // A held row released at the flush cycle, or at the cycle of the loss or the one before it. A tile whose
+    // last row is taken at the end of c has left and counts in TILES.
+    for (int ready_cycle = 1; ready_cycle >= -1; ready_cycle--) begin
+      for (int which = 0; which < (ready_cycle >= 0 ? 2 : 1); which++) begin
+        fork
+          feed_tiles(0, tile_total - 1);
+        join_none
+        hold_row(which == 0 ? middle_row : last_row);
+        if (act_tiles - rows_taken / ROWS_PER_TILE < 2) begin
+          error($sformatf("row %0d held with %0d tiles begun: expected two tiles in flight", rows_taken, act_tiles));
+        end
+        flush_loss(ready_cycle, $sformatf("with row %0d held and result_ready raised in cycle c%s", rows_taken,
+                                          ready_cycle == 0 ? "" : (ready_cycle > 0 ? "+1" : "-1")));
+      end
+    end
+    if (flush_cycle_checks < 7) begin
+      error($sformatf("the flush cycle was judged after only %0d rail falls", flush_cycle_checks));
+    end
+
+    note("first tile again after the last loss");
+    first_tile_again();
+    reg_expect(ADDR_TILES, 32'(flush_tiles_done + 1), "TILES after the first tile again");
+  endtask
+
+  // ==========================================================================
+  // Rail loss against a clear of ERROR[0]
+  // ==========================================================================
+  // The rail drops in ON and returns, so ERROR[0] is set and the ports stay closed
+  task automatic rail_cycle(input int down_cycles);
+    @(negedge clk);
+    pwr_rail_ok = 1'b0;
+    clock_cycles(4);
+    ports_must_close = 1'b1;
+    clock_cycles(down_cycles);
+    pwr_rail_ok = 1'b1;
+    wait_power_up(400);
+  endtask
+
+  // A write of 1 to ERROR, performed in cycle w, with pwr_rail_ok falling so that its synchronized fall is first
+  // seen in cycle w + offset. The rising clk edges after the reg_clk edge that registers the write are E1, E2
+  // and E3, and w runs from E2 to E3. A pin that falls between E(offset) and E(offset + 1) is first seen in the
+  // cycle that begins at E(offset + 2).
+  task automatic clear_against_loss(input int offset, output int seen_offset);
+    longint registered_ps;
+    longint drop_ps;
+    longint drop_cycle;
+    int     count;
+
+    // The clear may open the ports for a few cycles before the loss closes them
+    ports_must_close = 1'b0;
+    reg_lock();
+    reg_step();
+    registered_ps = reg_clk_rise_after(now_ps());
+    drop_ps       = quiet_after(clk_rise_after(registered_ps) + offset * clk_period_ps - clk_half_ps);
+    drop_cycle    = -1;
+    fork
+      begin
+        wait_async(drop_ps);
+        pwr_rail_ok = 1'b0;
+        drop_cycle  = cycle;
+      end
+    join_none
+    count     = access_count;
+    cfg_write = 1'b1;
+    cfg_addr  = ADDR_ERROR;
+    cfg_wdata = ERROR_RAIL_LOST;
+    cfg_req   = 1'b1;
+    reg_step();
+    wait_cfg_ack(1'b1, 200, "write of ERROR against a rail loss");
+    cfg_req = 1'b0;
+    reg_step();
+    wait_cfg_ack(1'b0, 200, "write of ERROR against a rail loss");
+    reg_port_busy = 1'b0;
+    while (drop_cycle < 0) begin
+      @(negedge clk);
+    end
+    if (access_count != count + 1 || !access_exact) begin
+      error("bench: the write of ERROR against a rail loss was not followed to its cycle");
+    end
+    seen_offset = int'(drop_cycle + 2 - access_cycle);
+  endtask
+
+  function automatic string signed_text(input int value);
+    return (value > 0) ? $sformatf("+%0d", value) : (value < 0 ? $sformatf("%0d", value) : "");
+  endfunction
+
+  task automatic run_error_clear();
+    int          seen;
+    bit          flag_expected;
+    logic [31:0] data;
+
+    watchdog_limit = 20000;
+    start_engine(1'b1);
+    flag_expected = 1'b0;
+    for (int offset = -3; offset <= 4; offset++) begin
+      if (!flag_expected) begin
+        rail_cycle(12);
+        reg_expect_masked(ADDR_ERROR, ERROR_RAIL_LOST, ERROR_RAIL_LOST, "ERROR after a rail loss in ON");
+      end
+
+      clear_against_loss(offset, seen);
+      if (seen != offset) begin
+        error($sformatf("bench: rail fall seen in cycle w%s of the clear, planned w%s", signed_text(seen),
+                        signed_text(offset)));
+      end
+      flag_expected = offset >= 0;
+      clock_cycles(12);
+      pwr_rail_ok = 1'b1;
+      wait_power_up(400);
+
+      // ERROR first, then whether the ports opened, then the closed ports are watched again
+      reg_read(ADDR_ERROR, data);
+      if (data[0] !== flag_expected) begin
+        error($sformatf("rail loss seen in cycle w%s of a clear of ERROR performed in cycle w: ERROR[0] reads %b after the power-up, expected %b",
+                        signed_text(offset), data[0], flag_expected));
+      end
+      reg_read(ADDR_STATUS, data);
+      if (data[2] !== !flag_expected) begin
+        error($sformatf("rail loss seen in cycle w%s of a clear of ERROR: STATUS[2] (ports open) reads %b after the power-up, expected %b",
+                        signed_text(offset), data[2], !flag_expected));
+      end
+      ports_must_close = flag_expected;
+    end
+
+    ports_must_close = 1'b0;
+    reg_write(ADDR_ERROR, ERROR_RAIL_LOST);
+    reg_expect(ADDR_ERROR, 32'h0, "ERROR after the last clear");
+    reg_expect(ADDR_STATUS, STATUS_IDLE, "STATUS after the last clear");
+  endtask
+
+  // ==========================================================================
+  // Settle count on both power inputs
+  // ==========================================================================
+  // Rising clk edges from a change of the pin at a falling edge until pwr_sleep_ack is seen low: 2 synchronizer
+  // stages, 16 settle cycles, 8 in CLOCK_ON, 8 in RESET_OFF and 1 for the registered output
+  localparam int WAKE_ACK_EDGES = 35;
+
+  task automatic expect_wake_edges(input string what);
+    int edges;
+    edges = 0;
+    while (pwr_sleep_ack) begin
+      if (edges > WAKE_ACK_EDGES + 40) begin
+        fatal($sformatf("%s: pwr_sleep_ack still high %0d clk edges later", what, edges));
+      end
+      @(posedge clk);
+      edges++;
+      @(negedge clk);
+    end
+    if (edges != WAKE_ACK_EDGES) begin
+      error($sformatf("%s: pwr_sleep_ack fell %0d clk edges later, expected %0d", what, edges, WAKE_ACK_EDGES));
+    end
+  endtask
+
+  task automatic expect_no_wake(input int cycles, input string what);
+    int low_cycles;
+    low_cycles = 0;
+    repeat (cycles) begin
+      @(negedge clk);
+      if (!pwr_sleep_ack) begin
+        low_cycles++;
+      end
+    end
+    if (low_cycles > 0) begin
+      error($sformatf("%s: pwr_sleep_ack low for %0d of %0d cycles, expected no power-up", what, low_cycles, cycles));
+    end
+  endtask
+
+  task automatic enter_sleep(input int rail_up_cycles);
+    pwr_sleep_req = 1'b1;
+    wait_sleep_ack(400);
+    clock_cycles(rail_up_cycles);
+    reg_expect(ADDR_POWER, POWER_SLEEP_RAIL_UP, "POWER asleep with the rail up");
+  endtask
+
+  task automatic run_settle();
+    watchdog_limit = 12000;
+    start_engine(1'b1);
+
+    note("asleep with the rail up for 40 cycles, then pwr_sleep_req falls");
+    enter_sleep(40);
+    @(negedge clk);
+    pwr_sleep_req = 1'b0;
+    expect_wake_edges("pwr_sleep_req fell in SLEEP after 40 cycles of the rail up");
+    reg_expect(ADDR_POWER, POWER_ON, "POWER after the wake");
+
+    note("pwr_sleep_req low for 4 cycles, then 15, in SLEEP with the rail up");
+    enter_sleep(40);
+    @(negedge clk);
+    pwr_sleep_req = 1'b0;
+    clock_cycles(4);
+    pwr_sleep_req = 1'b1;
+    expect_no_wake(60, "pwr_sleep_req low for 4 cycles in SLEEP");
+    reg_expect(ADDR_POWER, POWER_SLEEP_RAIL_UP, "POWER after pwr_sleep_req was low for 4 cycles");
+    @(negedge clk);
+    pwr_sleep_req = 1'b0;
+    clock_cycles(15);
+    pwr_sleep_req = 1'b1;
+    expect_no_wake(60, "pwr_sleep_req low for 15 cycles in SLEEP");
+    reg_expect(ADDR_POWER, POWER_SLEEP_RAIL_UP, "POWER after pwr_sleep_req was low for 15 cycles");
+    @(negedge clk);
+    pwr_sleep_req = 1'b0;
+    expect_wake_edges("pwr_sleep_req fell for good after two short lows");
+
+    // The board drops pwr_sleep_req a cycle or two before it drops the rail: neither a power-up nor a rail loss
+    for (int lead = 1; lead <= 2; lead++) begin
+      note($sformatf("pwr_sleep_req falls %0d cycles before pwr_rail_ok in SLEEP", lead));
+      enter_sleep(40);
+      @(negedge clk);
+      pwr_sleep_req = 1'b0;
+      clock_cycles(lead);
+      pwr_rail_ok = 1'b0;
+      expect_no_wake(40, $sformatf("pwr_sleep_req fell %0d cycles before the rail", lead));
+      reg_expect(ADDR_POWER, 32'h0000_01C5, "POWER asleep with the rail down and pwr_sleep_req low");
+      reg_expect(ADDR_ERROR, 32'h0, "ERROR after the rail fell in SLEEP");
+      @(negedge clk);
+      pwr_rail_ok = 1'b1;
+      expect_wake_edges("pwr_rail_ok rose in SLEEP with pwr_sleep_req low");
+      reg_expect(ADDR_ERROR, 32'h0, "ERROR after the wake");
+    end
+
+    note("rst_n with pwr_sleep_req high and the rail up, then pwr_sleep_req falls 50 cycles after the release");
+    @(negedge clk);
+    rst_n         = 1'b0;
+    pwr_sleep_req = 1'b1;
+    clock_cycles(8);
+    rst_n = 1'b1;
+    expect_no_wake(50, "50 cycles after rst_n with pwr_sleep_req high");
+    reg_expect(ADDR_POWER, 32'h0000_01F0, "POWER after rst_n with pwr_sleep_req high");
+    @(negedge clk);
+    pwr_sleep_req = 1'b0;
+    expect_wake_edges("pwr_sleep_req fell 50 cycles after rst_n");
+    reg_expect(ADDR_POWER, POWER_ON, "POWER after the wake from OFF");
+    reg_expect(ADDR_ERROR, 32'h0, "ERROR at the end");
+  endtask
+
+  // ==========================================================================
+  // rst_n against an open register handshake
+  // ==========================================================================
+  task automatic core_reset_pulse(input longint fall_ps, input longint rise_ps);
+    fork
+      begin
+        wait_async(fall_ps);
+        rst_n = 1'b0;
+        wait_async(rise_ps);
+        rst_n = 1'b1;
+      end
+    join_none
+  endtask
+
+  // A write of OUTLIERS or a read of DEPTH is acknowledged and the requester holds cfg_req for some reg_clk
+  // cycles more. rst_n falls and is released in that time, so the access is performed again. The requester then
+  // drops cfg_req, waits for cfg_ack low and raises a read of ID at the next reg_clk edge.
+  task automatic stale_ack_case(input bit write, input int hold, input int low, input longint fall_delay_ps,
+                                input int index);
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [31:0] second_data;
+    bit          ack_fell;
+    bit          second_ack;
+    longint      fall_ps;
+    longint      rise_ps;
+    int          settled;
+    string       what;
+
+    value = write ? 32'(1 + index % 7) : 32'h0A0 + 32'(index);
+    what  = $sformatf("%s, cfg_req held %0d reg_clk cycles after cfg_ack, rst_n low %0d cycles %0d ps after cfg_ack was seen",
+                      write ? "write of OUTLIERS" : "read of DEPTH", hold, low, fall_delay_ps);
+    if (!write) begin
+      reg_write(ADDR_DEPTH, value);
+    end
+
+    reg_lock();
+    reg_raise(write, write ? ADDR_OUTLIERS : ADDR_DEPTH, value);
+    reg_step();
+    wait_cfg_ack(1'b1, 100, what);
+    if (!write && cfg_rdata !== value) begin
+      error($sformatf("%s: the read before the reset returned %08h, expected %08h", what, cfg_rdata, value));
+    end
+    fall_ps = quiet_after(now_ps() + fall_delay_ps);
+    rise_ps = quiet_after(fall_ps + low * clk_period_ps);
+    core_reset_pulse(fall_ps, rise_ps);
+
+    // cfg_ack low shows that the reg_clk side has seen the flag low
+    ack_fell   = 1'b0;
+    second_ack = 1'b0;
+    settled    = 0;
+    repeat (hold) begin
+      reg_step();
+      if (!cfg_ack) begin
+        ack_fell = 1'b1;
+      end else if (ack_fell && !second_ack) begin
+        second_ack  = 1'b1;
+        second_data = cfg_rdata;
+      end
+      settled = (ack_fell && now_ps() > rise_ps) ? settled + 1 : 0;
+    end
+    if (!rst_n || now_ps() < rise_ps) begin
+      fatal($sformatf("bench: %s: rst_n not released before cfg_req falls", what));
+    end
+    cfg_req = 1'b0;
+    reg_step();
+    wait_cfg_ack(1'b0, 20, what);
+
+    // Next request at the edge after cfg_ack is seen low
+    cfg_write = 1'b0;
+    cfg_addr  = ADDR_ID;
+    cfg_req   = 1'b1;
+    reg_step();
+    wait_cfg_ack(1'b1, 100, {"read of ID after ", what});
+    if (cfg_rdata !== ID_VALUE) begin
+      error($sformatf("read of ID after %s returned %08h, expected %08h", what, cfg_rdata, ID_VALUE));
+    end
+    cfg_req = 1'b0;
+    reg_step();
+    wait_cfg_ack(1'b0, 100, {"read of ID after ", what});
+    reg_port_busy = 1'b0;
+
+    // The access is repeated on the reset register file once the reset has ended and the reg_clk side has seen
+    // the flag low with cfg_req still high. Two reg_clk cycles of cfg_req high after both make it certain, and
+    // with fewer the write may be lost to the reset.
+    if (!write && second_ack && second_data !== DEPTH_RESET) begin
+      error($sformatf("%s: the read repeated after rst_n returned %08h, expected the reset value %08h", what,
+                      second_data, DEPTH_RESET));
+    end
+    if (write) begin
+      reg_read(ADDR_OUTLIERS, data);
+      if (data !== value && (settled >= 2 || second_ack || data !== OUTLIER_RESET)) begin
+        error($sformatf("%s: OUTLIERS reads %08h after the reset, expected %08h%s", what, data, value,
+                        (settled >= 2 || second_ack) ? "" : " or the reset value"));
+      end
+    end
+  endtask
+
+  // The rail stays down, so the slices stay off and the register port alone is at work
+  task automatic run_stale_ack();
+    int     index;
+    longint window_ps;
+
+    watchdog_limit = 20000;
+    start_engine(1'b0);
+    index = 0;
+    for (int write = 1; write >= 0; write--) begin
+      for (int hold = 1; hold <= 5; hold++) begin
+        for (int low = 4; low <= (hold < 5 ? 8 : 4); low += 4) begin
+          window_ps = hold * 2 * REG_CLK_HALF_PS - low * clk_period_ps - 500;
+          for (int place = 0; place < 2 && window_ps >= 0; place++) begin
+            stale_ack_case(write[0], hold, low, 200 + place * window_ps, index);
+            index++;
+          end
+        end
+      end
+    end
+    note($sformatf("%0d handshakes with rst_n in the requester's hold", index));
+    reg_expect(ADDR_ID, ID_VALUE, "ID at the end");
+  endtask
+
+  // A read of DEPTH is performed at clk edge A, which is the third rising clk edge after the reg_clk edge that
+  // registers it. R1 is the first reg_clk edge after A, so the reg_clk side has seen the flag before rst_n falls,
+  // and the first cfg_ack must carry the value read at A. The rail stays down, as in the run above.
+  task automatic run_read_hold();
+    logic [31:0] value;
+    longint      registered_ps;
+    longint      access_ps;
+    longint      first_edge_ps;
+    longint      fall_ps;
+    longint      rise_ps;
+    int          index;
+
+    watchdog_limit = 20000;
+    start_engine(1'b0);
+    index = 0;
+    for (int low = 4; low <= 5; low++) begin
+      for (int step = 0; step <= 24; step++) begin
+        value = 32'h200 + 32'(index);
+        reg_write(ADDR_DEPTH, value);
+        reg_lock();
+        reg_step();
+        registered_ps = reg_clk_rise_after(now_ps());
+        access_ps     = clk_rise_after(clk_rise_after(clk_rise_after(registered_ps)));
+        first_edge_ps = reg_clk_rise_after(access_ps);
+
+        // The step at 0 ps is taken 2 ps after R1, to stay off the reg_clk edge
+        fall_ps = first_edge_ps + (step == 0 ? 2 : 100 * step);
+        rise_ps = fall_ps + low * clk_period_ps;
+        core_reset_pulse(fall_ps, rise_ps);
+        cfg_write = 1'b0;
+        cfg_addr  = ADDR_DEPTH;
+        cfg_req   = 1'b1;
+        reg_step();
+        wait_cfg_ack(1'b1, 100, "read of DEPTH with rst_n after the flag");
+        if (cfg_rdata !== value) begin
+          error($sformatf("read of DEPTH, rst_n falling %0d ps after the first reg_clk edge after the access and low %0d cycles: the first cfg_ack carries %08h, expected %08h",
+                          fall_ps - first_edge_ps, low, cfg_rdata, value));
+        end
+        if (now_ps() < rise_ps || longint'(access_time * 1000.0) != registered_ps) begin
+          error($sformatf("bench: read of DEPTH at step %0d was not placed as planned", step));
+        end
+        cfg_req = 1'b0;
+        reg_step();
+        wait_cfg_ack(1'b0, 100, "read of DEPTH with rst_n after the flag");
+        reg_port_busy = 1'b0;
+        index++;
+      end
+    end
+    note($sformatf("%0d reads with rst_n after the flag", index));
+    reg_expect(ADDR_ID, ID_VALUE, "ID at the end");
+    reg_expect(ADDR_DEPTH, DEPTH_RESET, "DEPTH after the last rst_n");
+  endtask
+
+  // ==========================================================================
+  // Framing in rows
+  // ==========================================================================
+  // Two tiles at K = 1 with no outlier pairs, every activation and weight 1 and every weight scale 1.0. Token t
+  // has the scale 2^t in the first tile and 2^(R-1-t) in the second, so row (t, s) holds that scale in every lane.
+  task automatic make_scale_case();
+    logic [16*ROWS-1:0] scales;
+    int                 exponent;
+
+    tile_total    = 2;
+    beat_total    = 2 * (SCALE_BEATS + 1);
+    outlier_total = 0;
+    row_total     = 2 * ROWS_PER_TILE;
+    for (int tile = 0; tile < 2; tile++) begin
+      tile_word[tile] = 32'h0;
+      for (int token = 0; token < ROWS; token++) begin
+        exponent = (tile == 0) ? token : ROWS - 1 - token;
+        scales[16 * token +: 16] = 16'((15 + exponent) << 10);
+        for (int slice = 0; slice < SLICES; slice++) begin
+          result_row[tile * ROWS_PER_TILE + token * SLICES + slice] = {SLICES{16'((127 + exponent) << 7)}};
+        end
+      end
+      for (int beat = 0; beat < SCALE_BEATS; beat++) begin
+        act_beat[tile * (SCALE_BEATS + 1) + beat]    = scales[4 * ROWS * beat +: 4 * ROWS];
+        weight_beat[tile * (SCALE_BEATS + 1) + beat] = {SLICES{32'h3C00_3C00}};
+      end
+      act_beat[tile * (SCALE_BEATS + 1) + SCALE_BEATS]    = {ROWS{4'h1}};
+      weight_beat[tile * (SCALE_BEATS + 1) + SCALE_BEATS] = {64{4'h1}};
+    end
+    frame_case($sformatf("scales at %0d rows", ROWS));
+  endtask
+
+  task automatic run_rows();
+    make_scale_case();
+    watchdog_limit = 10000;
+    start_engine(1'b1);
+    reg_expect(ADDR_ID, ID_VALUE, "ID");
+    outlier_limit = 0;
+    outlier_on    = 1'b1;
+    sources_on    = 1'b1;
+    fork
+      feed_tiles(0, tile_total - 1);
+    join_none
+    wait_rows(row_total, 4000);
+    settle_and_close(tile_total);
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
   initial begin
@@ -2068,19 +2934,26 @@ module padang_mme_tb;
     note($sformatf("test %s, clk period %.4f ns", test_name, period_ns));
 
     case (test_name)
-      "workload":   run_workload();
-      "idle":       run_idle();
-      "depth":      run_depth();
-      "outliers":   run_outliers();
-      "precision":  run_precision();
-      "stalls":     run_stalls(seed);
-      "core_reset": run_core_reset();
-      "reg_reset":  run_reg_reset();
-      "sleep":      run_sleep();
-      "rail_drop":  run_rail_drop();
-      "credit":     run_credit();
-      "nonfinite":  run_nonfinite();
-      default:      fatal($sformatf("unknown test '%s'", test_name));
+      "workload":    run_workload();
+      "idle":        run_idle();
+      "depth":       run_depth();
+      "outliers":    run_outliers();
+      "precision":   run_precision();
+      "stalls":      run_stalls(seed);
+      "core_reset":  run_core_reset();
+      "reg_reset":   run_reg_reset();
+      "sleep":       run_sleep();
+      "rail_drop":   run_rail_drop();
+      "credit":      run_credit();
+      "nonfinite":   run_nonfinite();
+      "reset_ports": run_reset_ports();
+      "flush_ports": run_flush_ports();
+      "error_clear": run_error_clear();
+      "settle":      run_settle();
+      "stale_ack":   run_stale_ack();
+      "read_hold":   run_read_hold();
+      "rows":        run_rows();
+      default:       fatal($sformatf("unknown test '%s'", test_name));
     endcase
     finish_run();
   end

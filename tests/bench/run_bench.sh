@@ -5,17 +5,19 @@
 # ============================================================================
 
 # Sign-off's bench check allows twelve runs of a bench, so the runs beyond
-# them (the non-finite flag's and the others that the Makefile's EXTRA_BENCH
-# lists) stand beside them as extra benches, which the coverage and mutant
-# checks run and the bench check does not. This script runs one of them on
-# its own, so that CI sees its verdict.
+# them (the ones that the Makefile's EXTRA_BENCH lists) stand beside them as
+# extra benches, which the coverage and mutant checks run and the bench check
+# does not. This script runs one of them on its own, so that CI sees its
+# verdict.
 #
 #   tests/bench/run_bench.sh TEST SOURCE_ROOT OUT
 #
 # SOURCE_ROOT holds rtl/ and tb/ (the project's root, or a copy with a
 # planted fault). The run passes only on the bench's own "BENCH PASS" line
 # and a zero exit status; anything else, a missing tool or file included,
-# fails.
+# fails. Runs of the same sources can share one compiled bench in the folder
+# that BENCH_BUILD names. BENCH_PE_ROWS builds a copy of the testbench with
+# the DUT at that number of PE rows, which sign-off's bench may not do.
 
 set -uo pipefail
 
@@ -26,6 +28,8 @@ test_name=${1:?test name}
 source_root=${2:?source root}
 out=${3:?output folder}
 threads=${THREADS:-4}
+build=${BENCH_BUILD:-$out/obj}
+rows=${BENCH_PE_ROWS:-}
 
 fail() {
   echo "FAIL bench $test_name: $*"
@@ -35,6 +39,9 @@ fail() {
 command -v verilator > /dev/null || fail "verilator not found"
 [ -s "$source_root/tb/padang_mme_tb.sv" ] || fail "no testbench under $source_root/tb"
 [ -d tests/cases ] || fail "no tests/cases"
+
+rm -rf "$out"
+mkdir -p "$out" "$build"
 
 # The design's files are the release's list: rtl/ with the patched modules
 # taken from the source root where it has them
@@ -47,22 +54,58 @@ for file in rtl/*.v; do
   fi
 done
 
-rm -rf "$out"
-mkdir -p "$out"
+# Testbench, or its copy at another row count. Both lines must be found, so
+# that the copy cannot silently keep six rows.
+bench=$source_root/tb/padang_mme_tb.sv
+if [ -n "$rows" ]; then
+  sed -e "s/^\(  localparam int ROWS *= \)6;/\1$rows;/" \
+      -e "s/^  padang_mme dut (/  padang_mme #(.PE_ROWS($rows)) dut (/" \
+      "$bench" > "$build/padang_mme_tb.new"
+  grep -q "^  localparam int ROWS *= $rows;" "$build/padang_mme_tb.new" || fail "no ROWS line to set in $bench"
+  grep -q "^  padang_mme #(.PE_ROWS($rows)) dut (" "$build/padang_mme_tb.new" || fail "no DUT line to set in $bench"
+  if cmp -s "$build/padang_mme_tb.new" "$build/padang_mme_tb.sv"; then
+    rm "$build/padang_mme_tb.new"
+  else
+    mv "$build/padang_mme_tb.new" "$build/padang_mme_tb.sv"
+  fi
+  bench=$build/padang_mme_tb.sv
+fi
+sources=(sim/kit_cells.v "${files[@]}" "$bench")
+
+# A shared bench is built again when its list of sources differs or one of
+# them is newer
+simulator=$build/obj/bench
+stale=0
+if [ ! -x "$simulator" ] || [ "$(cat "$build/sources" 2> /dev/null)" != "${sources[*]}" ]; then
+  stale=1
+else
+  for source in "${sources[@]}"; do
+    [ "$source" -nt "$simulator" ] && stale=1
+  done
+fi
+
 # The C++ is built at -O0: the bench is a few seconds of simulation, and
 # one 7.6 MB function of the model took 21 minutes to compile at -O1
-verilator --cc --exe --main --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-  -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
-  --x-initial unique --x-assign unique --output-groups "$threads" --output-split-cfuncs 1000 \
-  --Mdir "$out/obj" --top-module padang_mme_tb -o bench \
-  sim/kit_cells.v "${files[@]}" "$source_root/tb/padang_mme_tb.sv" \
-  > "$out/compile.log" 2>&1 || { tail -20 "$out/compile.log"; fail "verilate"; }
-make -s -C "$out/obj" -f Vpadang_mme_tb.mk -j "$threads" OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O1 \
-  >> "$out/compile.log" 2>&1 || { tail -20 "$out/compile.log"; fail "compile"; }
+if [ $stale -eq 1 ]; then
+  rm -rf "$build/obj" "$build/sources"
+  verilator --cc --exe --main --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
+    --x-initial unique --x-assign unique --output-groups "$threads" --output-split-cfuncs 1000 \
+    --Mdir "$build/obj" --top-module padang_mme_tb -o bench \
+    "${sources[@]}" > "$out/compile.log" 2>&1 || { tail -20 "$out/compile.log"; fail "verilate"; }
+  make -s -C "$build/obj" -f Vpadang_mme_tb.mk -j "$threads" OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O1 \
+    >> "$out/compile.log" 2>&1 || { tail -20 "$out/compile.log"; fail "compile"; }
+  echo "${sources[*]}" > "$build/sources"
+fi
 
-"$out/obj/bench" +verilator+seed+1 "+test=$test_name" +period_ns=1.0667 > "$out/run.log" 2>&1
+"$simulator" +verilator+seed+1 "+test=$test_name" +period_ns=1.0667 > "$out/run.log" 2>&1
 status=$?
 grep -E "^(FIGURE|BENCH)|error" "$out/run.log" | head -20
 [ $status -eq 0 ] || fail "exit status $status"
-grep -qx "BENCH PASS" "$out/run.log" || fail "no BENCH PASS line"
+
+# The simulator's own report follows the bench's last line, each of its
+# lines starting with a dash
+last=$(grep -v -e '^- ' -e '^ *$' "$out/run.log" | tail -n 1)
+[ "$last" = "BENCH PASS" ] || fail "the bench's last line is not BENCH PASS"
+grep -q -e '^BENCH FAIL' -e '%Error' -e 'Assertion failed' "$out/run.log" && fail "a failure in $out/run.log"
 echo "PASS bench $test_name"
