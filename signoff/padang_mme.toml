@@ -14,11 +14,14 @@ synth = "build/padang_mme/1_synth.v"
 odb   = "build/padang_mme/8_eco.odb"
 gds   = "build/padang_mme/padang_mme.gds"
 
-# Runs of the bench beyond sign-off's twelve: the non-finite flag's
+# Runs of the bench beyond sign-off's twelve: the non-finite flag's, and the
+# top's ports in reset and in the flush cycle, the loss flag against a clear,
+# the settle count and rst_n against an open register handshake
 [[extra_bench]]
 top      = "padang_mme_tb"
 files    = ["tb/padang_mme_tb.sv"]
-plusargs = ["+test=nonfinite"]
+plusargs = ["+test=nonfinite", "+test=reset_ports", "+test=flush_ports", "+test=error_clear", "+test=settle",
+            "+test=stale_ack", "+test=read_hold"]
 
 # Scan chains are stitched after synthesis, so the RTL ties its scan outputs low.
 # Each slice's scan inputs are driven by the top segment's lockup latch in the
