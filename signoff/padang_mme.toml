@@ -35,6 +35,19 @@ stage  = "layout"
 reason = "scan flip-flops are swapped in after synthesis and the chains, with their lockup latches, stitched after placement"
 
 # ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# Power and drop are taken at full load, the workload run's sustained GEMM
+# from the second tile's first beat to the last beat. The rest of the run
+# (reset, power-up, register set-up, the first tile's fill, the last drain)
+# would lower the average. The feed points under the bumps are the grid
+# stage's, in the included padang_mme.power.toml.
+[power]
+from_ns = "full_from_ns"
+to_ns   = "full_to_ns"
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 
