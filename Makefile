@@ -198,7 +198,7 @@ TOP_OPENROAD  = openroad -no_init -no_splash -exit -threads $(TOP_THREADS)
 top-synth:
 	@mkdir -p $(TOP)
 	$(STAGE) --output $(TOP)/1_synth.v --log $(TOP)/logs/1_synth.log \
-	  $(addprefix --input ,$(RTL) flow/padang_mme/config.mk flow/padang_mme/slice_macro.tcl) -- \
+	  $(addprefix --input ,$(RTL) flow/padang_mme/config.mk) -- \
 	  "$(ORFS) NUM_CORES=$(TOP_THREADS) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/padang_mme/config.mk \
 	   WORK_HOME=$(PROJECT_ROOT)/$(TOP)/orfs do-yosys-canonicalize && \
 	   $(ORFS) NUM_CORES=$(TOP_THREADS) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/padang_mme/config.mk \

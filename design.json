@@ -1,6 +1,7 @@
 {
   "top": "padang_mme",
   "files": [
+    "rtl/padang_pkg.v",
     "rtl/clock_gate.v",
     "rtl/dequant_lane.v",
     "rtl/drain.v",

@@ -4,7 +4,7 @@
 // ============================================================================
 
 module mme_slice #(
-  parameter PE_ROWS = 6
+  parameter PE_ROWS = padang_pkg::PE_ROWS
 ) (
   input  wire                 clk,
   input  wire                 slice_reset,

@@ -4,7 +4,7 @@
 // ============================================================================
 
 module padang_mme #(
-  parameter PE_ROWS = 6
+  localparam PE_ROWS = padang_pkg::PE_ROWS
 ) (
   input  wire                 clk,
   input  wire                 rst_n,
@@ -265,9 +265,7 @@ module padang_mme #(
   wire [7:0]    row_credit;
   wire [15:0]   raw_scan_out;
 
-  mme_slice #(
-    .PE_ROWS (PE_ROWS)
-  ) u_slice_0 (
+  mme_slice u_slice_0 (
     .clk            (slice_clk[0]),
     .slice_reset    (slice_reset[0]),
     .scan_en        (scan_en),
@@ -290,9 +288,7 @@ module padang_mme #(
     .busy           (raw_busy[0])
   );
 
-  mme_slice #(
-    .PE_ROWS (PE_ROWS)
-  ) u_slice_1 (
+  mme_slice u_slice_1 (
     .clk            (slice_clk[1]),
     .slice_reset    (slice_reset[1]),
     .scan_en        (scan_en),
@@ -315,9 +311,7 @@ module padang_mme #(
     .busy           (raw_busy[1])
   );
 
-  mme_slice #(
-    .PE_ROWS (PE_ROWS)
-  ) u_slice_2 (
+  mme_slice u_slice_2 (
     .clk            (slice_clk[2]),
     .slice_reset    (slice_reset[2]),
     .scan_en        (scan_en),
@@ -340,9 +334,7 @@ module padang_mme #(
     .busy           (raw_busy[2])
   );
 
-  mme_slice #(
-    .PE_ROWS (PE_ROWS)
-  ) u_slice_3 (
+  mme_slice u_slice_3 (
     .clk            (slice_clk[3]),
     .slice_reset    (slice_reset[3]),
     .scan_en        (scan_en),
@@ -365,9 +357,7 @@ module padang_mme #(
     .busy           (raw_busy[3])
   );
 
-  mme_slice #(
-    .PE_ROWS (PE_ROWS)
-  ) u_slice_4 (
+  mme_slice u_slice_4 (
     .clk            (slice_clk[4]),
     .slice_reset    (slice_reset[4]),
     .scan_en        (scan_en),
@@ -390,9 +380,7 @@ module padang_mme #(
     .busy           (raw_busy[4])
   );
 
-  mme_slice #(
-    .PE_ROWS (PE_ROWS)
-  ) u_slice_5 (
+  mme_slice u_slice_5 (
     .clk            (slice_clk[5]),
     .slice_reset    (slice_reset[5]),
     .scan_en        (scan_en),
@@ -415,9 +403,7 @@ module padang_mme #(
     .busy           (raw_busy[5])
   );
 
-  mme_slice #(
-    .PE_ROWS (PE_ROWS)
-  ) u_slice_6 (
+  mme_slice u_slice_6 (
     .clk            (slice_clk[6]),
     .slice_reset    (slice_reset[6]),
     .scan_en        (scan_en),
@@ -440,9 +426,7 @@ module padang_mme #(
     .busy           (raw_busy[6])
   );
 
-  mme_slice #(
-    .PE_ROWS (PE_ROWS)
-  ) u_slice_7 (
+  mme_slice u_slice_7 (
     .clk            (slice_clk[7]),
     .slice_reset    (slice_reset[7]),
     .scan_en        (scan_en),

@@ -7,7 +7,9 @@ export PLATFORM         = asap7
 export DESIGN_NAME      = mme_slice
 export DESIGN_NICKNAME  = mme_slice
 
-export VERILOG_FILES    = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v))
+# The package comes first: Yosys needs it read before the modules that use it
+export VERILOG_FILES    = $(PROJECT_ROOT)/rtl/padang_pkg.v \
+                          $(filter-out %/padang_pkg.v,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v)))
 export SDC_FILE         = $(PROJECT_ROOT)/constraints/mme_slice.sdc
 
 # ----------------------------------------------------------------------------

@@ -7,7 +7,9 @@ export PLATFORM         = asap7
 export DESIGN_NAME      = padang_mme
 export DESIGN_NICKNAME  = padang_mme
 
-export VERILOG_FILES    = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v))
+# The package comes first: Yosys needs it read before the modules that use it
+export VERILOG_FILES    = $(PROJECT_ROOT)/rtl/padang_pkg.v \
+                          $(filter-out %/padang_pkg.v,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v)))
 export SDC_FILE         = $(PROJECT_ROOT)/constraints/padang_mme.sdc
 
 # ----------------------------------------------------------------------------
@@ -16,7 +18,6 @@ export SDC_FILE         = $(PROJECT_ROOT)/constraints/padang_mme.sdc
 
 # The slices are hardened separately and stay black boxes here
 export SYNTH_BLACKBOXES         = mme_slice
-export SYNTH_CANONICALIZE_TCL   = $(PROJECT_ROOT)/flow/padang_mme/slice_macro.tcl
 
 export CORNER                   = WC
 

@@ -16,8 +16,9 @@
 # planted fault). The run passes only on the bench's own "BENCH PASS" line
 # and a zero exit status; anything else, a missing tool or file included,
 # fails. Runs of the same sources can share one compiled bench in the folder
-# that BENCH_BUILD names. BENCH_PE_ROWS builds a copy of the testbench with
-# the DUT at that number of PE rows, which sign-off's bench may not do.
+# that BENCH_BUILD names. BENCH_PE_ROWS builds the design with copies of the
+# testbench and of the size package (rtl/padang_pkg.v) at that number of PE
+# rows, which sign-off's bench may not do.
 
 set -uo pipefail
 
@@ -46,7 +47,7 @@ mkdir -p "$out" "$build"
 # The design's files are the release's list: rtl/ with the patched modules
 # taken from the source root where it has them
 files=()
-for file in rtl/*.v; do
+for file in rtl/padang_pkg.v $(ls rtl/*.v | grep -v '/padang_pkg.v$'); do
   if [ -f "$source_root/$file" ]; then
     files+=("$source_root/$file")
   else
@@ -54,21 +55,29 @@ for file in rtl/*.v; do
   fi
 done
 
-# Testbench, or its copy at another row count. Both lines must be found, so
-# that the copy cannot silently keep six rows.
+# Copy of a source with one line set: source, copy, sed expression, the line
+# that must then be found, so that a copy cannot silently keep six rows
+set_line() {
+  sed -e "$3" "$1" > "$2.new"
+  grep -q "$4" "$2.new" || fail "no line to set in $1"
+  if cmp -s "$2.new" "$2"; then
+    rm "$2.new"
+  else
+    mv "$2.new" "$2"
+  fi
+}
+
+# Testbench and size package, or their copies at another row count
 bench=$source_root/tb/padang_mme_tb.sv
 if [ -n "$rows" ]; then
-  sed -e "s/^\(  localparam int ROWS *= \)6;/\1$rows;/" \
-      -e "s/^  padang_mme dut (/  padang_mme #(.PE_ROWS($rows)) dut (/" \
-      "$bench" > "$build/padang_mme_tb.new"
-  grep -q "^  localparam int ROWS *= $rows;" "$build/padang_mme_tb.new" || fail "no ROWS line to set in $bench"
-  grep -q "^  padang_mme #(.PE_ROWS($rows)) dut (" "$build/padang_mme_tb.new" || fail "no DUT line to set in $bench"
-  if cmp -s "$build/padang_mme_tb.new" "$build/padang_mme_tb.sv"; then
-    rm "$build/padang_mme_tb.new"
-  else
-    mv "$build/padang_mme_tb.new" "$build/padang_mme_tb.sv"
-  fi
+  package=${files[0]}
+  [ "${package##*/}" = padang_pkg.v ] || fail "rtl/padang_pkg.v is not the first source"
+  set_line "$bench" "$build/padang_mme_tb.sv" "s/^\(  localparam int ROWS *= \)6;/\1$rows;/" \
+    "^  localparam int ROWS *= $rows;"
+  set_line "$package" "$build/padang_pkg.v" "s/^\(  parameter PE_ROWS *= \)6;/\1$rows;/" \
+    "^  parameter PE_ROWS *= $rows;"
   bench=$build/padang_mme_tb.sv
+  files[0]=$build/padang_pkg.v
 fi
 sources=(sim/kit_cells.v "${files[@]}" "$bench")
 
