@@ -10,7 +10,7 @@ three power control signals and the scan ports. The operand ports face the opera
 west edge, results leave on the east edge, and the register port, power control and scan are on the
 south edge. Every port of an interface carries its prefix, and no other port does. Widths and
 counts that follow from the number of PE rows are given for ``PE_ROWS`` = 6, the value of the
-design.
+design, which the package ``padang_pkg`` sets for the top and the slices alike.
 
 1.1 West edge
 -------------

@@ -31,7 +31,10 @@ where s_a and s_w are the FP16 activation and weight scales and p is the FP32 ou
 the same output. Section 4 gives every rounding step.
 
 ``PE_ROWS`` (R below) sets the size. The requirements accept any value from 6 to 12, with the
-throughput in proportion to it. The top passes it to the eight slices. The activation port is 4R
+throughput in proportion to it. It is a parameter of the package ``padang_pkg``, which the top
+takes as a local parameter and the slices as their default, since a hardened slice is instantiated
+without a parameter override. A top of another size is made by setting the package, and an
+override of the top's ``PE_ROWS`` does not elaborate. The activation port is 4R
 bits wide, a tile is R tokens by 64 channels, and the peak rate is 64R MACs per cycle. The formulas
 in this document are given in R.
 
@@ -40,8 +43,7 @@ count, so that a placed slice comes to about 37,000 instances at 8 rows and abou
 with its taps and repair buffers. Six rows, the lowest count accepted, is nearest the plan's 22,000
 instances. Every figure in this document is therefore given for R = 6. The activation port is 24
 bits wide, a tile is 6 tokens by 64 channels, and the array performs 384 MACs in every data cycle.
-The slice is hardened at R = 6 only. The top's synthesis reads the slices back as that macro and
-stops at any other value.
+The slice is hardened at R = 6 only.
 
 A change to the RTL needs a reason from a report, a review finding or a failing test, named in its
 commit message and in the run record that follows it. The releases and their commits are listed in
@@ -1037,8 +1039,8 @@ release  change
          assertion of ``rst_n`` and in the flush cycle, ``pwr_sleep_ack`` high from that
          assertion, the ``ERROR[0]`` clear in the write's own cycle, the settle count on both
          power inputs (section 8.2), the register port's returned flag and arming (section 5),
-         and ``PE_ROWS`` passed to the slices; the top laid out again from its sources, with
-         the slices' layout unchanged and ``ID`` revision 0x02
+         and ``PE_ROWS`` taken by the slices from the top's package; the top laid out again
+         from its sources, with the slices' layout unchanged and ``ID`` revision 0x02
 =======  ===================================================================================
 
 Release 1.1's ECO scripts (``flow/scripts/eco_function.tcl``, ``eco_netlist.tcl``,
