@@ -78,6 +78,16 @@ if [ -n "$rows" ]; then
     "^  parameter PE_ROWS *= $rows;"
   bench=$build/padang_mme_tb.sv
   files[0]=$build/padang_pkg.v
+
+  # A top that holds its own row count, as release 1.1's does in the
+  # bad-input check, is set too, whatever its slices take
+  for index in "${!files[@]}"; do
+    if [ "${files[$index]##*/}" = padang_mme.v ] && grep -q "^  parameter PE_ROWS *= 6$" "${files[$index]}"; then
+      set_line "${files[$index]}" "$build/padang_mme.v" "s/^\(  parameter PE_ROWS *= \)6$/\1$rows/" \
+        "^  parameter PE_ROWS *= $rows$"
+      files[$index]=$build/padang_mme.v
+    fi
+  done
 fi
 sources=(sim/kit_cells.v "${files[@]}" "$bench")
 

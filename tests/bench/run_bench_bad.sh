@@ -32,7 +32,7 @@ fail() {
 rm -rf "$out/source"
 mkdir -p "$out/source"
 cp -r rtl tb "$out/source/"
-patch -s -p1 -d "$out/source" < "$patch_file" || fail "$patch_file does not apply to rtl/"
+patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d "$out/source" < "$patch_file" || fail "$patch_file does not apply exactly to rtl/"
 diff -rq rtl "$out/source/rtl" > /dev/null && fail "$patch_file changes nothing in rtl/"
 
 status=0
