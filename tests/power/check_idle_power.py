@@ -9,9 +9,9 @@ import sys
 
 SLICES = [f"u_slice_{index}" for index in range(8)]
 GROUPS = ["clock", "registers", "combinational", "total"]
-KEYS = ["nets_simulated", "nets_annotated", "registers", "registers_annotated", "clock_nets_unmatched",
-        "sequential", "combinational", "clock", "total", "clock_estimate", "clock_tree", "clock_tree_cells",
-        "clock_root_per_ns", "parasitics_extracted", "clock_ports_stopped"]
+KEYS = ["nets_simulated", "nets_annotated", "nets_unsimulated", "registers", "registers_annotated",
+        "clock_nets_unmatched", "sequential", "combinational", "clock", "total", "clock_estimate", "clock_tree",
+        "clock_tree_cells", "clock_root_per_ns", "parasitics_extracted", "clock_ports_stopped"]
 
 
 def read_power(path, instances, problems):
@@ -35,6 +35,8 @@ def read_power(path, instances, problems):
                 continue
             if figures[(name, "nets_annotated")] == 0 or figures[(name, "registers_annotated")] == 0:
                 problems.append(f"{path}: {name} has no annotated activity")
+            if figures[(name, "nets_unsimulated")] > 0:
+                problems.append(f"{path}: {name} has {figures[(name, 'nets_unsimulated')]:.0f} nets without activity")
             tree = figures[(name, "clock_tree")] == 1
             if tree and figures[(name, "clock_estimate")] != 0:
                 problems.append(f"{path}: {name} adds a clock estimate to a built tree")

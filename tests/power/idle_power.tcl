@@ -295,6 +295,19 @@ foreach {run file} $runs {
   }
   close $handle
 
+  # Nets left to the timer's propagation would overstate the arithmetic
+  set unsimulated {}
+  dict for {name pins} $net_pins {
+    if {![dict exists $activity $name]} {
+      lappend unsimulated $name
+    }
+  }
+  if {[llength $unsimulated] > 0} {
+    puts "FAIL $run: [llength $unsimulated] of [dict size $net_pins] driven nets without activity in $file,\
+      first [lrange $unsimulated 0 4]"
+    incr failures
+  }
+
   # Every input port needs its own activity: the timer's default for the rest
   # is a tenth of the fastest clock, which a stopped clock would change.
   set inputs_unmatched 0
@@ -398,6 +411,7 @@ foreach {run file} $runs {
 
   puts $out [format "%s nets_simulated %d" $run $simulated]
   puts $out [format "%s nets_annotated %d" $run $annotated]
+  puts $out [format "%s nets_unsimulated %d" $run [llength $unsimulated]]
   puts $out [format "%s registers %d" $run [llength $register_nets]]
   puts $out [format "%s registers_annotated %d" $run $registers_annotated]
   puts $out [format "%s clock_nets_unmatched %d" $run $clock_unmatched]

@@ -9,37 +9,6 @@ module padang_mme_power_tb;
   padang_mme_tb bench ();
 
   // ==========================================================================
-  // Sustained window of the workload
-  // ==========================================================================
-  // The time of activation beat number window_beat is printed, so that a
-  // window can open at the start of a later tile, and the last beat's time is
-  // printed at the end of the run.
-  longint beats_taken     = 0;
-  longint window_beat     = -1;
-  real    last_beat_ns    = -1.0;
-
-  initial begin
-    if (!$value$plusargs("window_beat=%d", window_beat)) begin
-      window_beat = -1;
-    end
-  end
-
-  always @(posedge bench.clk) begin
-    if (bench.act_valid && bench.act_ready) begin
-      if (beats_taken == window_beat) begin
-        $display("POWER window_beat_ns %0.3f", $realtime);
-      end
-      last_beat_ns = $realtime;
-      beats_taken  = beats_taken + 1;
-    end
-  end
-
-  final begin
-    $display("POWER act_beats %0d", beats_taken);
-    $display("POWER last_beat_ns %0.3f", last_beat_ns);
-  end
-
-  // ==========================================================================
   // Activity dump
   // ==========================================================================
   // The run stops at the end of the window, before the bench's verdict, so

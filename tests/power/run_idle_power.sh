@@ -44,14 +44,46 @@ if [[ ${POWER_REQUIRE_TREE:-0} == 1 ]]; then
 fi
 
 # ----------------------------------------------------------------------------
-# Simulation build
+# Netlists and simulation build
 # ----------------------------------------------------------------------------
 
-mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
-sources=(sim/kit_cells.v "${rtl[@]}" tb/padang_mme_tb.sv tests/power/padang_mme_power_tb.sv)
+# The bench runs on the netlists of both databases, so that every net has
+# simulated activity. The timer's propagation through logic left unsimulated
+# overstates the switching of the multipliers and adders about threefold.
+netlists=$out/netlists
+mkdir -p "$netlists"
+slice_netlist=$netlists/mme_slice.v
+top_netlist=$netlists/padang_mme.v
+for level in slice top; do
+  if [[ $level == slice ]]; then
+    database=$slice_db
+    netlist=$slice_netlist
+  else
+    database=$top_db
+    netlist=$top_netlist
+  fi
+  if [[ ! -s $netlist || $database -nt $netlist || $(cat "$netlist.source" 2>/dev/null) != "$database" ]]; then
+    GATE_DB=$database GATE_NETLIST=$netlist openroad -no_init -no_splash -exit tests/gate/write_netlist.tcl \
+      > "$netlist.log" 2>&1 || fail "netlist of $database, see $netlist.log"
+    [[ -s $netlist ]] || fail "no netlist written from $database, see $netlist.log"
+    echo "$database" > "$netlist.source"
+  fi
+done
+
+# Models kept when unchanged, so that the simulator is not rebuilt. The file
+# names itself in its banner, so the new copy keeps the name.
+models=$out/asap7_cells.v
+mkdir -p "$out/models"
+python3 tests/gate/cell_models.py --out "$out/models/asap7_cells.v" > "$out/cell_models.log" 2>&1 \
+  || fail "cell models, see $out/cell_models.log"
+if ! cmp -s "$out/models/asap7_cells.v" "$models"; then
+  mv "$out/models/asap7_cells.v" "$models"
+fi
+
+sources=("$models" "$slice_netlist" "$top_netlist" tb/padang_mme_tb.sv tests/power/padang_mme_power_tb.sv)
 
 stale=0
-if [[ ! -x $simulator ]]; then
+if [[ ! -x $simulator || $(cat "$out/sim/sources" 2>/dev/null) != "${sources[*]}" ]]; then
   stale=1
 else
   for source in "${sources[@]}"; do
@@ -63,34 +95,30 @@ if (( stale )); then
     -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
     --top-module padang_mme_power_tb -Mdir "$out/sim" -o padang_mme_power_tb \
     "${sources[@]}" > "$out/sim_build.log" 2>&1 || fail "simulation build, see $out/sim_build.log"
+  echo "${sources[*]}" > "$out/sim/sources"
 fi
 
 # ----------------------------------------------------------------------------
 # Windows
 # ----------------------------------------------------------------------------
 
-# Plain runs first: each must pass, and they give the steady windows. The idle
-# window is the bench's own; the workload's runs from the second tile's first
-# beat to the last beat, when the array, drain, lane and outlier path all run.
+# Plain runs first: each must pass on the netlists, and each gives its window.
+# The idle window is the bench's quiet one. The workload's is full load, from
+# the second tile's first beat to the last beat, the window that sign-off's
+# power check reads from the same FIGURE lines.
 figure() {
-  awk -v key="$2" '$1 == "FIGURE" && $2 == key { value = $3 } $1 == "POWER" && $2 == key { value = $3 } END { if (value == "") exit 1; print value }' "$1"
+  awk -v key="$2" '$1 == "FIGURE" && $2 == key { value = $3 } END { if (value == "") exit 1; print value }' "$1"
 }
 
-tile_beats=$(python3 - <<'EOF'
-lines = [line.split()[0] for line in open("tests/cases/workload/count.hex") if not line.startswith("//")]
-print(int(lines[1], 16) // int(lines[0], 16))
-EOF
-)
-
 for run in idle workload; do
-  "$simulator" +test=$run +window_beat="$tile_beats" +period_ns=$period_ns > "$out/$run.log" 2>&1 || true
-  grep -q '^BENCH PASS$' "$out/$run.log" || fail "the $run run does not pass, see $out/$run.log"
+  "$simulator" +test=$run +period_ns=$period_ns > "$out/$run.log" 2>&1 || true
+  grep -q '^BENCH PASS$' "$out/$run.log" || fail "the $run run does not pass on the netlists, see $out/$run.log"
 done
 
 idle_from=$(figure "$out/idle.log" idle_from_ns)         || fail "no idle_from_ns in $out/idle.log"
 idle_to=$(figure "$out/idle.log" idle_to_ns)             || fail "no idle_to_ns in $out/idle.log"
-workload_from=$(figure "$out/workload.log" window_beat_ns) || fail "no window_beat_ns in $out/workload.log"
-workload_to=$(figure "$out/workload.log" last_beat_ns)   || fail "no last_beat_ns in $out/workload.log"
+workload_from=$(figure "$out/workload.log" full_from_ns) || fail "no full_from_ns in $out/workload.log"
+workload_to=$(figure "$out/workload.log" full_to_ns)     || fail "no full_to_ns in $out/workload.log"
 
 # ----------------------------------------------------------------------------
 # Activity
