@@ -289,7 +289,7 @@ with every project check passed and the integration check passed on its views.
        The run ``test=nonfinite`` checks every outcome of the interface's section 5.9. The gate
        bench takes the ``ID`` value as an argument.
      - Bench, coverage and mutants of the 1.1 configuration (``signoff --only``, see
-       ``runs/23_release_1_1.rst``); ``make functional-1.1`` and ``make bench-nonfinite`` in CI.
+       ``runs/23_release_1_1.rst``); ``make bench-extra`` in CI.
        Run 23's four-state reset and isolation runs on the ECO's netlist with ``ID`` 0x504D0602:
        passed.
    * - E2
@@ -397,3 +397,81 @@ which stays on one leaf of the ungated ``clk`` tree. The specification's stateme
 register loads only from the row registers was corrected: it also loads from the skid buffer. The
 review did not check setup, slew and capacitance on the new wires, hold after the new route, or
 drop; run 23's sign-off covered them, and its first run found E9.
+
+6 Release 1.2
+=============
+
+Release 1.2 mends six defects of the always-on top, found by simulating release 1.1's RTL with the
+two clocks' edges never on the same picosecond. Each is listed below with the test that fails on
+release 1.1's top and passes on the mend. ``make bench-extra-bad`` runs the extra bench runs on the
+top with the defects planted again (``tests/cases/premend_top.patch``) and must fail. The mend
+itself was reviewed by a simulation of the register port alone over rst_n's offset and length,
+the requester's hold and the ``reg_clk`` phase, which found G7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 10 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - G1
+     - ``rst_n`` falls mid-cycle with a beat and a row on offer: ``outlier_ready``,
+       ``result_valid`` and ``pwr_sleep_ack`` keep their values until the next edge, and a beat
+       and a row are transferred in reset.
+     - serious
+     - Both flags are gated by the reset and the flush, and so are the accept and consume terms
+       behind them; ``pwr_sleep_ack`` is its flop ORed with the reset.
+     - Extra bench run ``reset_ports``, and port checks from the fall of ``rst_n`` in every run.
+   * - G2
+     - In the flush cycle of a rail loss, ``outlier_ready`` and ``result_valid`` stay high and a
+       beat or a row is transferred after the loss.
+     - serious
+     - As G1.
+     - Extra bench run ``flush_ports``, and port checks through the flush cycle in every run.
+   * - G3
+     - A rail loss seen in the cycle of a write that clears ``ERROR[0]`` is lost, since the clear
+       is registered and acts one cycle later.
+     - serious
+     - The clear acts in the write's own cycle, and the loss wins over it there.
+     - Extra bench run ``error_clear``, which sweeps the loss over the cycles around the write.
+   * - G4
+     - The settle count counts ``pwr_rail_ok`` alone, so a short low pulse of ``pwr_sleep_req``
+       in SLEEP powers the slices up and down.
+     - moderate
+     - The count needs both synchronized inputs at their power-up levels.
+     - Extra bench run ``settle``.
+   * - G5
+     - After ``rst_n`` meets an open handshake, ``cfg_ack`` rises at an edge that samples
+       ``cfg_req`` low, and ``read_hold`` is reloaded within 1 ns of the ``reg_clk`` edge that
+       loads ``cfg_rdata`` from it.
+     - serious
+     - ``cfg_ack`` rises only at an edge that samples ``cfg_req`` high, and the ``reg_clk``
+       side's flag returns into ``clk`` through a third synchronizer that each access waits on.
+     - Extra bench runs ``stale_ack`` and ``read_hold``; the register port's reset sweep.
+   * - G6
+     - The top's ``PE_ROWS`` does not reach the slices, which keep 6 rows at any other value.
+     - moderate
+     - Both levels take ``PE_ROWS`` from the package ``padang_pkg``. An override on the slice
+       instances, the first mend, broke every run with the slice's netlist in the top's bench
+       and sign-off's rule that a hardened block has no override (run 25).
+     - ``make bench-rows12`` in CI: 96 rows at 12 PE rows.
+   * - G7
+     - With the first mend of G5, an access repeated after ``rst_n`` in the last ``reg_clk``
+       cycle of a request still acknowledged the next request, which armed on a low flag in its
+       first cycle while the repeated flag was in the synchronizer: 956 wrong ``ID`` reads in
+       27,375 cases of the register port's reset sweep.
+     - serious
+     - A request arms on a low flag from its second ``reg_clk`` cycle on. The sweep then gave none.
+     - The register port's reset sweep (commit 3c35a57's message); extra bench run ``stale_ack``.
+   * - G8
+     - The lockup latches far from every leaf hang behind a buffer of their own on the nearest
+       leaf net, about 150 um away, and arrive 40 ps after every register, so flat timing reads
+       a clock spread of 118.8 ps at SS against 100 ps.
+     - serious
+     - Open: the buffer hangs one level above that leaf (``flow/scripts/top_slice_clocks.tcl``),
+       which needs the top's clock tree and route again.
+     - Flat timing of run 25.
+
