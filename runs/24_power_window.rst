@@ -10,15 +10,15 @@ of the earlier sign-off runs rest on that average. The requirements state the dr
 workload, which is the sustained GEMM. ``make idle-power`` gave 151.87 mW of full load for the
 engine (run 11), 1.7 times sign-off's 88.2 to 89.7 mW, and no document said which figure was
 right. This run compared both methods on the slice's final database, found the cause, and
-judged the slice's power and drop at full load.
+judged both levels' power and drop at full load.
 
 Run
 ===
 
 The database is the slice's ECO stage (``8_eco.odb`` with its ``8_eco.spef``) from a clean clone
-at commit 9bb742b (``make THREADS=6 slice-gds slice-views``). The top's new layout had not
-reached its ECO stage. Every command ran in a scratch clone whose ``build/mme_slice`` held
-copies of that stage's files.
+at commit 9bb742b (``make THREADS=6 slice-gds slice-views``). Every command ran in a scratch
+clone whose ``build/mme_slice`` held copies of that stage's files. The top came later (section
+on the top and engine below).
 
 The top's RTL at commit 9bb742b passes ``PE_ROWS`` to the slice instances. The bench with the
 slice's netlist in the RTL's place then does not build, and sign-off's power check at the slice
@@ -117,9 +117,9 @@ RTL does not name, take the timer's default input activity in run C. Setting the
 the total by 0.001 mW, so they are not a cause.
 
 Run D equals sign-off's run B within 0.01% in total and 0.13% in each group, so the project's
-script and sign-off's check agree once both use the netlist's activity. The figure of ``make idle-power`` was the wrong
-one. Sign-off's figure of run A was right for what it averaged, but that was the whole run, not
-full load. With both effects, the slice's 16.40 mW of run C is 1.76 times run A's 9.31 mW, which
+script and sign-off's check agree once both use the netlist's activity. The figure of
+``make idle-power`` was the wrong one. Sign-off's figure of run A was right for what it
+averaged, but that was the whole run, not full load. With both effects, the slice's 16.40 mW of run C is 1.76 times run A's 9.31 mW, which
 matches the 1.72 between run 11's 151.87 mW and release 1.0's signing run, 88.2 mW.
 
 Fix
@@ -136,45 +136,85 @@ Fix
 
      FAIL rtl/u_slice_0: 27434 of 31360 driven nets without activity in .../workload_u_slice_0.act
 
-Engine
-======
+Top and engine
+==============
 
-The new ``tests/power/run_idle_power.sh`` ran twice end to end (``POWER_REQUIRE_TREE=1``,
-``THREADS=4``), the second time without rebuilding the bench. The slice was the ECO database
-above with its SPEF. The top's ECO database did not exist yet, so the top was the clock tree
-database of the same clean clone's earlier top layout (commit 9bb742b), with placement estimates
-and the five delay-buffer nets renamed as the ECO stage renames them. The bench build on both
-netlists took 25 minutes at four threads. Its last lines::
+The top's new layout reached its ECO stage during this run, in the same clean clone (commit
+1dbb1e8, whose top and slice sources equal those of commit efb3a36). Its runs were made in a
+scratch clone at commit efb3a36 holding copies of both levels' stage files.
 
-   slices             0.437/   30.740     0.011/   28.117     0.949/   25.721     1.397/   84.578    1.65%
-   top                1.303/    4.924     0.284/    5.136     0.244/    5.656     1.832/   15.717   11.66%
-   engine             1.740/   35.664     0.296/   33.253     1.193/   31.377     3.229/  100.294    3.22%
-   PASS idle_power: 3.22% of full load, limit 15%, clock tree: slice tree, top tree
+===  =====================================================================================
+run  command
+===  =====================================================================================
+F    ``signoff run -j 4 signoff/padang_mme.toml --only power,ir``, with the slice's whole
+     sign-off run of that clean clone (SIGNOFF PASS, power 10.564 mW, ``VSS`` 0.290%) beside
+     it, so that each slice counts with its own run
+G    ``tests/power/run_idle_power.sh`` with ``POWER_REQUIRE_TREE=1`` and ``THREADS=2`` on both
+     levels' ``8_eco.odb`` and ``8_eco.spef`` (what ``make idle-power`` runs)
+===  =====================================================================================
 
-The eight slices read 10.562 to 10.584 mW at full load, and ``u_slice_0`` 10.565 mW against
-run E's 10.564 mW. Full load is therefore about 100 mW for the engine, against the 151.87 mW of
-run 11. The top's 15.7 mW rests on an unrouted database and is an estimate. Idle power rises from
-2.05% to 3.22% of full load because full load falls, and stays within the plan's 8%.
+A first try of run F, with only run E beside it, counted the slices at nothing, because a run
+of ``power`` and ``ir`` alone does not read the slice's GDS and the top cannot match it to the
+slice (``note: the power of mme_slice is only what Liberty and power.macro_mw state``). Its
+``VDD`` figure, which no slice feeds, equals run F's. Sign-off's lines for run F::
+
+   PASS  power        4 of 4 items passed, 1472 s
+           note: activity is counted from 1269 to 5658 ns of the run's 6313.87
+           note: each mme_slice counts with the 10.56 mW of its own run
+   PASS  ir           3 of 3 items passed, 1638 s
+   drop/VDD_SW 0.57571 % (at most 2.1), 4.03 mV at u_slice_4 (32.4, 59.991)
+   drop/VDD 1.0537 % (at most 2.1), 7.38 mV at input6472 (10.503, 122.85)
+   drop/VSS 1.2964 % (at most 2.1), 9.07 mV at input6409 (9.747, 124.2)
+   figures: power_mw=100.08
+
+The last lines of run G::
+
+   slices             0.437/   30.740     0.011/   28.117     0.949/   25.716     1.397/   84.572    1.65%
+   top                1.234/    4.926     0.285/    5.148     0.032/    5.496     1.551/   15.570    9.96%
+   engine             1.670/   35.666     0.296/   33.266     0.981/   31.211     2.948/  100.142    2.94%
+   PASS idle_power: 2.94% of full load, limit 15%, clock tree: slice tree, top tree
+
+The two methods now give the same full load in mW at TT.
+
+==============  ========================  ============================
+level           sign-off (runs E and F)   ``make idle-power`` (run G)
+==============  ========================  ============================
+one slice       10.564                    10.565 (``u_slice_0``)
+eight slices    84.513 (8 x 10.564)       84.572
+top's own       15.566                    15.570
+engine          100.078                   100.142
+==============  ========================  ============================
+
+The slices differ from one another by at most 0.2%, which is why the sum of eight differs from
+eight times ``u_slice_0``. Full load is 100.1 mW against the 151.87 mW of run 11, and the idle
+ratio rises from release 1.1's 2.05% to 2.94% because full load falls. It stays within the
+plan's 8%. Building the bench on both netlists took about 25 minutes at four threads, against
+about 11 for the RTL. Two earlier passes of the script on the clock tree database of the clean
+clone's earlier top layout (commit 9bb742b), the second without rebuilding the bench, gave
+100.29 mW and 3.22%.
 
 Drop at full load
 =================
 
-The slice's grid drops 0.290% on ``VSS`` and 0.270% on ``VDD`` at full load (run E), against its
-0.3% share. Scaled by run A's power, the same layout would read 0.256% over the whole run. The
-slice meets its share with 3% of it to spare.
+At full load every grid meets its share, as the table below shows.
 
-The top's drop at full load was not measured, because its new layout was not ready. Release 1.1's
-signing run (run 23) read ``VDD`` 0.973%, ``VSS`` 1.169% and ``VDD_SW`` 0.508% over the whole run,
-at 88.29 mW (the top's own 13.8 mW). Drop is linear in current, so the engine figures above
-(slices 84.6 mW, the top 15.7 mW, 1.14 times each) put it at about 1.11% on ``VDD``, 1.33% on
-``VSS`` and 0.58% on ``VDD_SW``, against 2.1%. Even if nothing outside the window drew any power
-(a factor of 5,914 / 4,108 = 1.44), ``VSS`` would read 1.68% and ``VDD`` 1.40%. These are
-estimates on an earlier layout, and the top's sign-off run with the window decides them.
+==========  =============  ==============  ================================
+net         slice grid     top grid        sum against 2.4% at full load
+==========  =============  ==============  ================================
+``VDD``     (no slice)     1.054%          1.054%
+``VDD_SW``  0.270%         0.576%          0.846%
+``VSS``     0.290%         1.296%          1.586%
+==========  =============  ==============  ================================
+
+The slice's share is 0.3% and the top's 2.1%. The slice's own ``VDD`` is the top's ``VDD_SW``.
+The slice's ``VSS`` uses 97% of its share, the
+least margin of any grid. Scaled by run A's power, the same slice layout would read 0.256% over
+the whole run. Release 1.1's signing run (run 23) had read 0.973%, 1.169% and 0.508% at the top
+over the whole run on its own layout.
 
 Not run
 =======
 
-* The top's ``power`` and ``ir`` checks with the window, and ``make idle-power`` on the top's ECO
-  database with its SPEF. Both need the top's new layout.
+* The top's whole sign-off run. Runs F and G are the power and drop checks alone.
 * Glitch power. Sign-off's activity and the project's come from runs without cell delays, and
   neither counts glitches in the arithmetic.
