@@ -117,10 +117,11 @@ RTL does not name, take the timer's default input activity in run C. Setting the
 the total by 0.001 mW, so they are not a cause.
 
 Run D equals sign-off's run B within 0.01% in total and 0.13% in each group, so the project's
-script and sign-off's check agree once both use the netlist's activity. The figure of
-``make idle-power`` was the wrong one. Sign-off's figure of run A was right for what it
-averaged, but that was the whole run, not full load. With both effects, the slice's 16.40 mW of run C is 1.76 times run A's 9.31 mW, which
-matches the 1.72 between run 11's 151.87 mW and release 1.0's signing run, 88.2 mW.
+script and sign-off's check agree once both use the netlist's activity. The figure of ``make
+idle-power`` was the wrong one. Sign-off's figure of run A was right for what it averaged, but that
+was the whole run, not full load. With both effects, the slice's 16.40 mW of run C is 1.76 times
+run A's 9.31 mW, which matches the 1.72 between run 11's 151.87 mW and release 1.0's signing run,
+88.2 mW.
 
 Fix
 ===
