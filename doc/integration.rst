@@ -143,9 +143,10 @@ net           domain        bumps  feed points  power     current   static drop
                                                                     0.254% in the slice's
 ============  ============  =====  ===========  ========  ========  ===============================
 
-The top's power of 88.22 mW counts each slice at the 9.31 mW of the slice's own run. At full load
-a slice of the next layout draws 10.56 mW, and its grid drops 0.290% on ``VSS`` and 0.270% on
-``VDD`` (run 24). The top's drops at full load have not been measured yet. The limits are
+The top's power of 88.22 mW counts each slice at the 9.31 mW of the slice's own run. On the next
+layout at full load (run 24), the engine draws 100.08 mW, of which each slice 10.56 mW and the
+top's own logic 15.57 mW. The top's grid then drops 1.054% on ``VDD``, 0.576% on ``VDD_SW`` and
+1.296% on ``VSS``, and the slice's 0.270% and 0.290%. The limits are
 2.1% for the top's grid and 0.3% for the slice's, the shares of 3% at 1.25 times the peak
 workload's power (Padang-MME Specification, section 10.6). The drops count from the M9 feed
 points, so the bumps, the package and the board are the chip's to budget.
