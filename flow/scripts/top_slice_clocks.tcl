@@ -285,8 +285,8 @@ proc leaf_clock_nets {} {
 # stands within 75 um of those latches, and by the nearest driver two still
 # read 72.7 ps. A latch further than latch_reach from every leaf driver
 # therefore joins a group of such latches within latch_group of each other,
-# and each group gets a buffer of its own at its centre, fed from the leaf
-# net whose driver stands nearest that centre.
+# and each group gets a buffer of its own at its centre, fed one level above
+# the leaf net whose driver stands nearest that centre.
 set latch_reach 25.0
 set latch_group 30.0
 
@@ -366,6 +366,19 @@ proc hang_lockup_latches {} {
     set n [llength $members]
     set mean [list [expr {$sum_x / $n}] [expr {$sum_y / $n}]]
     lassign [nearest_driver_net $drivers $mean] feed feed_distance
+
+    # The buffer stands in for a leaf buffer, so it hangs on the net that
+    # feeds the nearest leaf's driver. On that leaf net itself, behind one
+    # more buffer, its latches came 40 ps after every register (run 25).
+    set leaf_input [[[net_driver $feed] getInst] findITerm A]
+    if {$leaf_input ne "NULL" && [$leaf_input getNet] ne "NULL"} {
+      set parent [$leaf_input getNet]
+      set parent_driver [net_driver $parent]
+      if {$parent_driver ne "NULL"} {
+        set feed $parent
+        set feed_distance [manhattan [inst_centre [$parent_driver getInst]] $mean]
+      }
+    }
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL] \
       "lockup_clock_buffer_$buffers"]
     $buffer setLocation {*}$mean
