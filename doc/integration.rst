@@ -424,9 +424,10 @@ These figures rest on estimates or leave something out:
 * The views' clock-to-output arcs are late arrivals only. The early derates of section 6.1 are
   single factors measured on the final databases by ``make view-arcs`` and
   ``make view-arcs-top``. ``make signoff`` runs the first; the second runs by hand.
-* Power comes from the workload run's simulated activity at TT, and every slice copy counts at
-  the power of ``u_slice_0``.
-* The IR drop is static, at the workload's power, fed at modelled pads. It leaves out the bumps,
+* Power comes from the workload run's simulated activity at TT over its full-load window (the
+  second tile's first beat to the last beat), and every slice copy counts at the power of
+  ``u_slice_0``. Glitch power is left out.
+* The IR drop is static, at that full-load power, fed at modelled pads. It leaves out the bumps,
   the package and dynamic drop. Current density (electromigration) was not checked.
 
 6.3 Pending
@@ -448,39 +449,34 @@ The following has not been run:
 * Dynamic IR drop, electromigration and the block's behaviour with ``VDD_SW`` off.
 
 
-7 Release 1.1
-=============
+7 Releases
+==========
 
-Release 1.1 adds one register field and changes the ``ID`` revision; its ports, pins, outline,
-power intent, clocks, port budgets and slices are release 1.0's. The change is an ECO on release
-1.0's routed top (Padang-MME Specification, section 13).
+This guide's figures are release 1.0's. Release 1.1 (``ID`` 0x504D0602) adds the non-finite result
+flag ``ERROR[1]`` as an ECO on release 1.0's routed top, with the same ports, pins, outline, power
+intent, clocks, port budgets and slices (runs 23, Padang-MME Specification, section 13).
 
 ================  ================================================================================
 item              release 1.1
 ================  ================================================================================
-``ID``            0x504D0602: bits [7:0] read 0x02 (0x01 in release 1.0)
 ``ERROR[1]``      non-finite result flag, RW1C: set when the result port offers a beat
                   (``result_valid`` high) in which any of the eight BF16 lanes has an exponent
                   of all ones (infinity or NaN), whatever ``result_ready`` is; cleared by
                   writing 1 to bit 1. A set wins over a clear in the same cycle, and a beat held
                   for several cycles sets it in each. ``rst_n`` clears it; ``reg_rst_n`` and the
                   slices' power states leave it as it is (Padang-MME Interface, section 5.9)
-``ERROR[0]``      unchanged
-scan              the flag's flop is a scan flop on core chain 13 (``scan_in[13]`` to
-                  ``scan_out[13]``), which holds 2,686 flops (372 in the top segment) and now
-                  shifts out the bits shifted in, where release 1.0's 2,685 gave their
-                  complement. The other chains are release 1.0's (section 5)
+scan              the flag's flop is a scan flop on core chain 13 of release 1.1's top
 ================  ================================================================================
 
-Software tells the releases apart by ``ID[7:0]``. A driver that wrote 0x3 to ``ERROR`` to clear
-bit 0 in release 1.0, where bit 1 read 0 and ignored writes, now also clears the flag.
+Software tells release 1.0 from the later ones by ``ID[7:0]``. A driver that wrote 0x3 to
+``ERROR`` to clear bit 0 in release 1.0 now also clears the flag. Release 1.1 was signed off by
+run 23, and its integration check passed on its views (+7.0 ps at SS on ``act_ready``).
 
-The views of release 1.1 are written by ``make handoff-1.1`` (a part of ``make handoff``) under
-``build/handoff_1_1/``, in the same layout as section 1's: the top's GDS, netlist, SPEF, SDC, LEF
-and Liberty from the ECO's database and its sign-off run, and release 1.0's slice views. Release
-1.1 was signed off by run 23 (``runs/23_release_1_1.rst``): SIGNOFF PASS of the ECO with its
-frozen checks, setup +14.2 ps at SS (outputs +42.0 ps) and hold +5.0 ps at FF, port registers
-within 35.8 ps of the mean, and every project check passed, the scan shift of all 17 top chains
-among them. ``make integration-check-1.1`` passed on its views: 758 of 797 port bits timed, worst
-setup +7.0 ps at SS on ``act_ready`` and worst hold +39.8 ps at FF. The ECO routed every signal wire of the top again, so the chip's own extraction and timing of the top must
-come from release 1.1's views, not 1.0's. The figures of sections 1 to 6 are release 1.0's.
+Release 1.2 keeps release 1.1's ports, registers and ``ID`` and changes the behaviour that the
+interface specification now states in its sections 2.1, 3.1, 4, 5.5 and 5.6: every data-port
+flag is low from the assertion of ``rst_n`` and in the flush cycle of a rail loss,
+``pwr_sleep_ack`` is high from the assertion of ``rst_n``, a rail loss in the cycle of an
+``ERROR[0]`` clear leaves the flag set, the power-up waits for 16 cycles of both power inputs at
+their levels, and the register port never acknowledges a request that it sampled low. Its top is
+laid out again (run 25); its layout is not yet signed off (README), and its views are not a
+release.

@@ -836,7 +836,10 @@ plan's first estimate before the first synthesis (slices of 51.5 x 97 um on a 23
   calculation takes 10 mW, which at the typical corner's 0.7 V, where the drop is judged, is
   14.3 mA per slice, or 2.86 uA per um2.
 * The drop limit is 3% at 1.25 times the peak workload's power. The workload is the peak, and drop
-  is linear in current, so the limit is 3% / 1.25 = 2.4% at the workload's power. The slice grid
+  is linear in current, so the limit is 3% / 1.25 = 2.4% at the workload's power. That power is
+  the workload run's full load, from the second tile's first beat to the last beat, with activity
+  from a simulation of the final netlist; sign-off's ``[power]`` window at both levels and
+  ``make idle-power`` take the same window. The slice grid
   (from its M6 pins to its cells) gets 0.3%, which is 2.1 mV, and the top grid (from the bumps to
   the slice pins and to the spine's cells) gets 2.1%, which is 14.7 mV. Both shares are in the
   locked limits.
