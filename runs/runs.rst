@@ -93,6 +93,16 @@ run    commit       level       stage       WNS (ps)   TNS (ps)  hold    overflo
 23     b38b73d      1.1 ECO     sign-off    +7.5       0         +5.0    --        0      6,215.6     PASS: 30 checks; shell failed
 23     4167633      1.1 ECO     closure     +14.6      0         +5.0    --        0      6,215.6     5 cells; outputs for the shell
 23     4167633      1.1 ECO     sign-off    +14.2      0         +5.0    --        0      6,215.6     PASS: 30 checks; --record
+24     b8b9660      mme_slice   power, IR   --         --        --      --        --     4,488.2     full load 10.56 mW; VSS 0.290%
+25     f31d520      mme_slice   ECO         +29.8      0         +2.4    --        0      4,488.2     slice unchanged; clean clone
+25     3c35a57      padang_mme  route       --         --        --      --        --     --          PE_ROWS override; stopped
+25     32394a3      padang_mme  placement   +6.1       0         --      --        --     5,706.9     pwr_sleep_ack after repair
+25     32394a3      padang_mme  clock tree  +2.3       0         +9.0    --        --     6,168.7     1,997 hold cells
+25     32394a3      padang_mme  route       +16.2      0         +5.8    0         0      6,195.7     8 passes
+25     32394a3      padang_mme  closure     +13.9      0         +3.8    --        0      6,195.7     sign-off's extraction; no swap
+25     1dbb1e8      mme_slice   sign-off    +38.8      0         +2.1    --        0      4,488.2     PASS: 27 checks; --record
+25     1dbb1e8      padang_mme  sign-off    +7.2       0         +3.8    --        0      6,195.7     FAIL: clocks (latch slew), levels
+25     99abed8      padang_mme  closure     +7.8       0         --      --        0      --          trial: latch buffers one level up
 =====  ===========  ==========  ==========  =========  ========  ======  ========  =====  ==========  ===============================
 
 The stage groute is the global route with its repair, and its DRC column
@@ -105,5 +115,8 @@ release 1.1's build (``make signoff-1.1``): its first rows are release
 1.0's stages, which it rebuilt on its way to the ECO, and the rows marked
 1.1 ECO are the ECO's top (configuration ``padang_mme_1_1``); its 1.1 ECO
 rows give the flow's slack after the edits and the closure step's figure at
-SS, and the sign-off rows sign-off's own. A commit of (tree) marks a run on a working tree that was
+SS, and the sign-off rows sign-off's own. Run 24 judged the slice's power and drop at full load
+(its own record). Run 25 is release 1.2's build: its closure rows give the closure step's setup
+at SS and hold at FF on sign-off's extraction, and its last row is a trial of the lockup latches'
+clocking from its placement. A commit of (tree) marks a run on a working tree that was
 changed before the next commit; its record says what changed.
