@@ -471,7 +471,7 @@ the requester's hold and the ``reg_clk`` phase, which found G7.
        leaf net, about 150 um away, and arrive 40 ps after every register, so flat timing reads
        a clock spread of 118.8 ps at SS against 100 ps.
      - serious
-     - Open: the buffer hangs one level above that leaf (``flow/scripts/top_slice_clocks.tcl``),
-       which needs the top's clock tree and route again.
-     - Flat timing of run 25.
+     - Open. The buffer now hangs one level above that leaf (``flow/scripts/top_slice_clocks.tcl``,
+       commit 99abed8); a routed trial read 100.2 ps, 0.2 ps over.
+     - Flat timing of run 25 and of its trial.
 

@@ -187,7 +187,21 @@ The trial then ran the route, the ECO stage with its closure step and the GDS fr
 Its closure step found the output path at -1.7 ps at SS in func and made one cell faster
 (+7.8 ps). Its sign-off run and project checks were started at 01:45 UTC in the trial's clone
 (``/work/relfix``, the stages run by hand with the Makefile's commands, since the stage stamps
-of a clone at another path do not match) and had not ended when this record was written.
+of a clone at another path do not match). By 02:15 UTC the scan shift of all 19 chains and the
+four-state reset and isolation runs had passed on its netlists, and flat timing read::
+
+         mode  corner  setup WNS  hold WNS  clk regs  clk skew
+         func    slow       17.2      14.7     43561     100.2
+         func    fast      210.9       4.0     43561      84.4
+   slices_off    slow        7.7      28.7      4953     100.2
+
+   FAIL flat_timing slow func: clk arrivals spread 100.2 ps in func, over 100 ps
+   (u_operand_distribution/spine_0_weight[96]$_DFF_P_/CLK to scan_lockup_0/CLK)
+
+The change took the spread from 118.8 to 100.2 ps, 0.2 ps over the target, and the latest pin is
+still a lockup latch behind its buffer. Its sign-off run (``slack``, ``equiv``, ``crossings``,
+``lvs``, ``routing`` passed by then) had not ended when this record was written, so its
+``clocks`` result is not known here.
 
 Not run
 =======

@@ -36,10 +36,12 @@ counted the slices at no power in the top's drop analysis). Flat timing,
 one of the project's checks, misses the skew target: the clock spread
 across the hierarchy is 118.8 ps at SS against 100 ps, again at the
 lockup latches. Every other check of both runs, and every other project
-check, passes. The cause of both clock misses and the flow change that
-answers them (commit 99abed8) are in runs/25; that change has not yet been
-through the route and sign-off, and its trial figures there are at the
-clock tree stage only. Releases 1.0 and 1.1 stay signed off (Release
+check, passes. The cause of both clock misses and a flow change for them
+(commit 99abed8, the latches' buffers hung one level above their leaf) are
+in runs/25. A trial of that change from run 25's placement was routed and
+took flat skew from 118.8 to 100.2 ps, still 0.2 ps over the target, with
+the scan shift and four-state runs passed; its sign-off had not ended when
+this was written. Releases 1.0 and 1.1 stay signed off (Release
 section).
 
 Timing is at SS (0.63 V, 100 C) for setup and FF (0.77 V, 0 C) for hold,
@@ -69,7 +71,7 @@ simulation of the final netlist (run 24, integration notes 2.3).
 | extra bench runs | pass | 7 runs pass; `make bench-extra-bad` fails on release 1.1's top | tests/bench | met |
 | bench at 12 PE rows | 96 rows | pass | `make bench-rows12` | met |
 | flat timing across the hierarchy | slack at least 0 | func: setup +12.1 ps at SS, hold +3.8 ps at FF; shift: +188.0, +3.8 ps; slices_off: +7.5, +3.8 ps | tests/timing | met |
-| flat skew across the hierarchy | at most 100 ps | 118.8 ps at SS (to `scan_lockup_0`), 90.1 ps at FF | tests/timing | missed |
+| flat skew across the hierarchy | at most 100 ps | 118.8 ps at SS (to `scan_lockup_0`), 90.1 ps at FF; trial of commit 99abed8: 100.2 ps | tests/timing | missed |
 | SLVT share | at most 32% of cells | slice 26.10%, top 2.49%, engine 22.60% | tests/vt | met |
 | idle power (D5) | at most 15% of full load | 2.94% at TT (2.948 of 100.142 mW) | tests/power | met |
 | scan shift, every chain | pass | 17 top and 2 slice chains | tests/scan | met |
