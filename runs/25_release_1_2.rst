@@ -199,9 +199,9 @@ four-state reset and isolation runs had passed on its netlists, and flat timing 
    (u_operand_distribution/spine_0_weight[96]$_DFF_P_/CLK to scan_lockup_0/CLK)
 
 The change took the spread from 118.8 to 100.2 ps, 0.2 ps over the target, and the latest pin is
-still a lockup latch behind its buffer. Its sign-off run (``slack``, ``equiv``, ``crossings``,
-``lvs``, ``routing`` passed by then) had not ended when this record was written, so its
-``clocks`` result is not known here.
+still a lockup latch behind its buffer. Its sign-off run passed ``slack``, ``equiv``, ``crossings``, ``lvs``,
+``routing``, ``macros`` and ``clocks`` (24 of 24 items, so no clock pin over 60 ps of slew at TT)
+by 02:25 UTC, and had not ended when this record was written.
 
 Not run
 =======

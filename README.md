@@ -40,8 +40,9 @@ check, passes. The cause of both clock misses and a flow change for them
 (commit 99abed8, the latches' buffers hung one level above their leaf) are
 in runs/25. A trial of that change from run 25's placement was routed and
 took flat skew from 118.8 to 100.2 ps, still 0.2 ps over the target, with
-the scan shift and four-state runs passed; its sign-off had not ended when
-this was written. Releases 1.0 and 1.1 stay signed off (Release
+the scan shift and four-state runs passed, and its sign-off run passed
+`clocks` (no pin over 60 ps) among its first checks; that run had not
+ended when this was written. Releases 1.0 and 1.1 stay signed off (Release
 section).
 
 Timing is at SS (0.63 V, 100 C) for setup and FF (0.77 V, 0 C) for hold,
