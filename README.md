@@ -25,7 +25,8 @@ load. It is laid out again from its sources: the slices' layout is the same
 as before, and the top is a new run of the flow. Its figures come from run
 25 (runs/25), in a clean clone at commit 1dbb1e8. The later commits
 change one flow file, `flow/scripts/top_slice_clocks.tcl` (commit 99abed8,
-the clock tree's lockup latches), and records and documents.
+the clock tree's lockup latches), the idle-power scripts (run 24), and
+records and documents.
 
 Release 1.2 is **not signed off**. The slice ends **SIGNOFF PASS** (27
 checks), and the top's run fails two checks: `clocks`, where one lockup
@@ -108,6 +109,13 @@ Known weaknesses, listed with their runs:
   about 0.4 ns by reasoning, not by a timed run. The arming rule relies on
   a flag of the previous request falling within one `reg_clk` cycle of the
   registered request, which holds for the specified clocks.
+- The count's saturation branch in `power_sequencer` can no longer be
+  reached now that the settle count needs both power inputs, so the top's
+  branch coverage is 309 of 310 (runs/25). The testbench runs `clk` at
+  1.068 ns, within sign-off's 1% of the 1.0667 ns period, so that its
+  edges never meet `reg_clk`'s. `tests/cases/premend_top.patch`, which
+  `make bench-extra-bad` plants, must be made again whenever `rtl/`
+  changes.
 - Hold is thin at both levels (about +2 ps on the slice and +4 ps on the
   top at FF, inside the 8 ps of uncertainty).
 - Mutants that survive the testbench, each argued in runs/25 or in earlier
