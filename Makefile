@@ -25,7 +25,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: all test functional bench-extra model cases early check-floorplan \
+.PHONY: all test functional functional-slice functional-top bench-extra model cases early check-floorplan \
         slice-synth slice-floorplan slice-scan slice-pdn slice-place slice-cts slice-route slice-eco slice-gds slice-views slice-views-placed \
         top-synth top-floorplan top-scan top-pdn top-place top-congestion top-cts top-route top-eco top-gds \
         slice-signoff top-signoff idle-power vt-share check-floorplan-top \
@@ -41,12 +41,17 @@ all: slice-place top-place
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF     := signoff run -j $(THREADS)
 
-test: model functional bench-extra bench-rows12 early check-floorplan
+test: model functional-slice functional-top bench-extra bench-rows12 early check-floorplan
 
-# Testbench, coverage and mutants, slice first: it is tested where it
-# stands in the top
-functional:
+# Testbench, coverage and mutants at each level, side by side under make -j:
+# each builds the top's bench several times, and one build takes about 20
+# minutes
+functional: functional-slice functional-top
+
+functional-slice:
 	$(SIGNOFF) signoff/mme_slice.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci_mme_slice
+
+functional-top:
 	$(SIGNOFF) signoff/padang_mme.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci_padang_mme
 
 # The runs of the bench beyond sign-off's twelve, each on its own, so that CI
