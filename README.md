@@ -116,6 +116,12 @@ Known weaknesses, listed with their runs:
   edges never meet `reg_clk`'s. `tests/cases/premend_top.patch`, which
   `make bench-extra-bad` plants, must be made again whenever `rtl/`
   changes.
+- Sign-off's builds of the top's bench take about 20 minutes each since
+  release 1.2's testbench runs, and CI's `make test` builds it several
+  times at each level: a clean CI run on a loaded machine took 49 minutes
+  for the slice's functional checks and over 70 for the top's, which now
+  run side by side. Which part of the testbench makes its C++ slow to
+  compile was not found.
 - Hold is thin at both levels (about +2 ps on the slice and +4 ps on the
   top at FF, inside the 8 ps of uncertainty).
 - Mutants that survive the testbench, each argued in runs/25 or in earlier
