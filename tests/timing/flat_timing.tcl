@@ -409,6 +409,14 @@ foreach mode $modes {
       }
     }
     set times [lsort -real -index 0 $times]
+    # The twenty earliest and latest arrivals, for reading, not judged
+    set handle [open $out/$corner.$mode.$clock.arrivals.txt w]
+    puts $handle "# $clock arrivals in $mode at $corner (ps): the 20 earliest, then the 20 latest"
+    foreach item [concat [lrange $times 0 19] [lrange $times end-19 end]] {
+      lassign $item time name
+      puts $handle [format "%8.1f  %s" [expr {$time * 1e12}] $name]
+    }
+    close $handle
     lassign [lindex $times 0] earliest earliest_pin
     lassign [lindex $times end] latest latest_pin
     set spread [expr {$latest - $earliest}]
