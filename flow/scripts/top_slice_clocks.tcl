@@ -734,6 +734,115 @@ proc top_tree_delay {slices insertion} {
 # gate's own wire from its present net, moves them onto it. Every net tried
 # is remembered with the error measured on it, and each gate ends on its
 # best. Tree buffers left driving nothing go.
+# A far latch group's buffer hung one level above its nearest leaf still
+# clocked its latches 60 ps after the top registers' mean, and set the
+# engine's clock spread at 100.2 ps against 100 (the routed trial of commit
+# 99abed8: scan_lockup_0 at 439.7 ps at SS, the latest register at 434.4,
+# the earliest at 339.5), since 140 um of wire to the buffer follow the
+# parent net's arrival. Each lockup buffer therefore takes, like the clock
+# gates, the ungated net whose arrival brings its latches nearest the mean
+# at the slow corner: the net's driver arrival, plus lockup_wire_delay for
+# each micron by which the net's nearest pin lies further from the buffer
+# than the present feed's, is matched against the arrival wanted; each try
+# is timed, and the best tried net stays.
+set lockup_wire_delay 0.4e-12
+set lockup_reach      200.0
+
+proc lockup_buffers {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match lockup_clock_buffer_* [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Mean rising arrival of a lockup buffer's latches at the slow corner
+proc lockup_arrival {buffer} {
+  set times {}
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend times [clock_out_arrival $iterm slow]
+    }
+  }
+  if {![llength $times]} {
+    error "slice clocks: [$buffer getName] clocks no latch"
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+proc balance_lockup_buffers {candidates} {
+  set block   [ord::get_db_block]
+  set buffers [lockup_buffers]
+  set tried   [dict create]
+  estimate_parasitics -placement
+  for {set round 1} {$round <= 4 && [llength $buffers]} {incr round} {
+    lassign [register_latencies] latencies mean
+    set moved 0
+    foreach buffer $buffers {
+      set input  [$buffer findITerm A]
+      set net    [$input getNet]
+      set error  [expr {[lockup_arrival $buffer] - $mean}]
+      dict set tried [$buffer getName] [$net getName] $error
+      if {abs($error) < 5e-12 || $round == 4} {
+        continue
+      }
+      lassign [inst_centre $buffer] x y
+      set here   [net_distance $net $x $y]
+      set wanted [expr {[clock_out_arrival [net_driver $net] slow] - $error}]
+      set best {}
+      set best_cost 1e12
+      foreach candidate $candidates {
+        lassign $candidate other arrival
+        if {[string match lockup_clock_* [$other getName]] ||
+            [dict exists $tried [$buffer getName] [$other getName]]} {
+          continue
+        }
+        set distance [net_distance $other $x $y]
+        if {$distance > $::lockup_reach} {
+          continue
+        }
+        set cost [expr {abs($arrival + ($distance - $here) * $::lockup_wire_delay - $wanted)}]
+        if {$cost < $best_cost} {
+          set best_cost $cost
+          set best $other
+        }
+      }
+      if {$best eq {}} {
+        continue
+      }
+      $input disconnect
+      $input connect $best
+      incr moved
+      puts [format "slice clocks: round %d, %s %+.1f ps from the mean on %s, tries %s" $round [$buffer getName] \
+        [expr {$error * 1e12}] [$net getName] [$best getName]]
+    }
+    estimate_parasitics -placement
+    if {$moved == 0} {
+      break
+    }
+  }
+  foreach buffer $buffers {
+    set best {}
+    set best_error 1e12
+    dict for {name error} [dict get $tried [$buffer getName]] {
+      if {abs($error) < $best_error} {
+        set best_error [expr {abs($error)}]
+        set best $name
+      }
+    }
+    set input [$buffer findITerm A]
+    if {[[$input getNet] getName] ne $best} {
+      $input disconnect
+      $input connect [$block findNet $best]
+    }
+    puts [format "slice clocks: %s on %s, its latches %+.1f ps from the mean at slow" [$buffer getName] $best \
+      [expr {[dict get $tried [$buffer getName] $best] * 1e12}]]
+  }
+  estimate_parasitics -placement
+}
+
 proc slice_gates_on {} {
   # After the tree, which the tree builder would not have traced through it
   clock_port_buffer clk
@@ -783,7 +892,7 @@ proc slice_gates_on {} {
       dict set ::gate_pins [$inst getName] [gate_registers $inst]
     }
   }
-  estimate_parasitics -placement
+  balance_lockup_buffers $candidates
   puts "slice clocks: [llength $gates] clock gates on the core clock's ungated tree, [llength $candidates] ungated nets"
 
   set tried [dict create]
@@ -869,6 +978,11 @@ proc slice_gates_on {} {
     set worst [expr {max($worst, abs($error))}]
   }
   puts [format "slice clocks: every gate's registers within %.1f ps of the mean at slow" [expr {$worst * 1e12}]]
+  set worst 0.0
+  foreach buffer [lockup_buffers] {
+    set worst [expr {max($worst, abs([lockup_arrival $buffer] - $mean))}]
+  }
+  puts [format "slice clocks: every lockup buffer's latches within %.1f ps of the mean at slow" [expr {$worst * 1e12}]]
   report_slice_clocks
 }
 
