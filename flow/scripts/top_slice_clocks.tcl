@@ -978,6 +978,21 @@ proc slice_gates_on {} {
     set worst [expr {max($worst, abs($error))}]
   }
   puts [format "slice clocks: every gate's registers within %.1f ps of the mean at slow" [expr {$worst * 1e12}]]
+  # The gates' moves load the trunk nets anew, which moved the latches up
+  # to 42.7 ps from the mean (a tree stage of commit 0a214ac), so the lockup
+  # buffers are balanced again on the settled tree
+  set candidates {}
+  foreach net [ungated_clock_nets] {
+    if {[string match slice_clock_* [$net getName]]} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver ne "NULL"} {
+      lappend candidates [list $net [clock_out_arrival $driver slow]]
+    }
+  }
+  balance_lockup_buffers $candidates
+  lassign [register_latencies] latencies mean
   set worst 0.0
   foreach buffer [lockup_buffers] {
     set worst [expr {max($worst, abs([lockup_arrival $buffer] - $mean))}]
