@@ -343,7 +343,8 @@ the engine has 43,570. The reset synchronizers, the clock-crossing synchronizers
 sequencer's flops are on no chain (Padang-MME Specification, section 9).
 
 Each core chain has two DLLx1 lockup latches, transparent while the clock is low. The top's
-``scan_lockup_i`` ends the top segment on a leaf net of the top's ``clk`` tree, and the slice's
+``scan_lockup_i`` ends the top segment on the top's ``clk`` tree, balanced to the top registers'
+mean arrival (Padang-MME Specification, section 10.7), and the slice's
 ``scan_lockup_0`` or ``scan_lockup_1`` ends its chain on the slice clock. The register chain has
 one clock and no lockup latch.
 

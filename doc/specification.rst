@@ -920,7 +920,11 @@ before it reaches the top's own registers, and it is built in three parts.
 3. BUFx12f (RVT) buffers go in one at a time between the pin's buffer and the top's tree until the
    top's registers lie no more than 10 ps before the slices' at SS. Each of the top's own clock
    gates is then moved, within 30 um, to the ungated net whose arrival puts its registers nearest
-   the top's mean, and each lockup latch to the nearest leaf net that clocks flops.
+   the top's mean. A lockup latch within 25 um of a leaf buffer that clocks flops joins that leaf
+   net. The other latches stand in groups within 30 um of each other, each group behind a BUFx4f
+   of its own at the group's centre. Each such buffer takes the ungated net, at most 200 um from
+   it, whose arrival puts its latches nearest the top's mean at SS: nets are tried and timed up
+   to four times before the gates move and four times after, and the best tried net stays.
 
 Before step 3, the leaves of each of the top's gated trees are bounded by distance, because the
 tree builder splits a gated net's registers by the halves of its H-tree and not by where they
