@@ -471,7 +471,10 @@ the requester's hold and the ``reg_clk`` phase, which found G7.
        leaf net, about 150 um away, and arrive 40 ps after every register, so flat timing reads
        a clock spread of 118.8 ps at SS against 100 ps.
      - serious
-     - Open. The buffer now hangs one level above that leaf (``flow/scripts/top_slice_clocks.tcl``,
-       commit 99abed8); a routed trial read 100.2 ps, 0.2 ps over.
-     - Flat timing of run 25 and of its trial.
+     - Closed. Each latch group's buffer now takes the ungated net whose timed arrival puts its
+       latches nearest the top registers' mean at SS, before and after the clock gates move
+       (``flow/scripts/top_slice_clocks.tcl``, commits 0a214ac and 5eaaf42). Flat timing reads
+       79.9 ps at SS and 65.6 ps at FF, with no lockup latch among the twenty earliest or latest
+       pins. Hanging the buffer one level above the leaf (99abed8) had read 100.2 ps.
+     - Flat timing of runs 25 and 26.
 

@@ -401,10 +401,14 @@ SDC therefore derates the slices' cell arcs early by 0.870, 0.885 and 0.895, 0.9
 figures rounded down, in place of the 5% OCV; the late derate stays 1.05.
 
 The top's own views are made the same way. On the final database, read as the views are written,
-the engine's early arrival at its outputs is at least 0.8895 of the late one at SS and 0.8969 at FF
-(``weight_ready``; median 0.947 and 0.967; ``make view-arcs-top``). A chip that times the block for
-hold from ``lib/padang_mme_*.lib`` should derate the block's arcs early by at most 0.95 times
-those figures; the integration check's wrapper uses 0.840 at SS and 0.845 at FF
+the engine's early arrival at its outputs is at least 0.7864 of the late one at SS and 0.7660 at FF
+(``weight_ready``; median 0.942 and 0.962; ``make view-arcs-top``, run 26). The four flags
+``weight_ready``, ``outlier_ready``, ``act_ready`` and ``result_valid`` are the lowest (0.79 to
+0.87 at SS): each is its flop ANDed with the negated clear (core reset or flush), so its early
+path starts at that flop and its late path at the power sequencer's ``flush`` flop, through the
+clear's buffers (``weight_ready`` at SS: 680.6 against 865.4 ps). A chip that
+times the block for hold from ``lib/padang_mme_*.lib`` should derate the block's arcs early by at
+most 0.95 times those figures; the integration check's wrapper uses 0.745 at SS and 0.725 at FF
 (``tests/integration/chip.sdc``).
 
 Flat timing of both final netlists with their sign-off parasitics, one session a mode and corner,

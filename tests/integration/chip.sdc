@@ -42,11 +42,13 @@ set_timing_derate -late  1.05 -net_delay
 
 # write_timing_model gives each output of the block one clock-to-output arc,
 # the late (max) arrival. Hold needs the early one: timed without derates on
-# the signing run's final database (runs/21), the early arrival at the
-# engine's outputs is at least 0.897 of the late one at FF and 0.889 at SS
-# (weight_ready). The block's early derate is 0.95 times that, rounded down;
-# make view-arcs-top checks it against the final database.
-set engine_early_derate [dict get {ss 0.840 ff 0.845} $::env(INTEGRATION_CORNER)]
+# release 1.2's final database (runs/26), the early arrival at the engine's
+# outputs is at least 0.7864 of the late one at SS and 0.7660 at FF
+# (weight_ready, whose early path starts at its ready flop and whose late
+# path at the power sequencer's flush flop, through the clear). The block's early
+# derate is 0.95 times that, rounded down; make view-arcs-top checks it
+# against the final database.
+set engine_early_derate [dict get {ss 0.745 ff 0.725} $::env(INTEGRATION_CORNER)]
 set_timing_derate -early $engine_early_derate -cell_delay [get_cells u_engine]
 
 # ----------------------------------------------------------------------------
