@@ -143,10 +143,10 @@ net           domain        bumps  feed points  power     current   static drop
                                                                     0.254% in the slice's
 ============  ============  =====  ===========  ========  ========  ===============================
 
-The top's power of 88.22 mW counts each slice at the 9.31 mW of the slice's own run. On the next
-layout at full load (run 24), the engine draws 100.08 mW, of which each slice 10.56 mW and the
-top's own logic 15.57 mW. The top's grid then drops 1.054% on ``VDD``, 0.576% on ``VDD_SW`` and
-1.296% on ``VSS``, and the slice's 0.270% and 0.290%. The limits are
+The top's power of 88.22 mW counts each slice at the 9.31 mW of the slice's own run. Release
+1.2's signing run judges the drop at full load (run 26): the engine draws 100.15 mW, of which
+each slice 10.56 mW, and the top's grid drops 1.010% on ``VDD``, 0.576% on ``VDD_SW`` and 1.254%
+on ``VSS``, the slice's 0.270% and 0.290%. The limits are
 2.1% for the top's grid and 0.3% for the slice's, the shares of 3% at 1.25 times the peak
 workload's power (Padang-MME Specification, section 10.6). The drops count from the M9 feed
 points, so the bumps, the package and the board are the chip's to budget.
@@ -409,7 +409,12 @@ path starts at that flop and its late path at the power sequencer's ``flush`` fl
 clear's buffers (``weight_ready`` at SS: 680.6 against 865.4 ps). A chip that
 times the block for hold from ``lib/padang_mme_*.lib`` should derate the block's arcs early by at
 most 0.95 times those figures; the integration check's wrapper uses 0.745 at SS and 0.725 at FF
-(``tests/integration/chip.sdc``).
+(``tests/integration/chip.sdc``). One factor for every arc then takes the other outputs' early
+arrival too early: on run 26's views the wrapper's hold at FF is -9.3 ps at ``result_data[82]`` (11 ports
+below 0; setup +18.8 ps at SS), where release 1.0's 0.840 and 0.845 give +30.3 ps but take the four
+flags' early arrival up to 47 ps late. A chip should time those four ports for hold from their
+early arrival (the figures above), not from the view's arc; views with an early arc per output
+are not built.
 
 Flat timing of both final netlists with their sign-off parasitics, one session a mode and corner,
 cross-checks the views: setup +26.9 ps at SS and hold +3.0 ps at FF in func, +353.1 ps and +3.0 ps
@@ -438,8 +443,9 @@ These figures rest on estimates or leave something out:
 6.3 Pending
 -----------
 
-No sign-off item or project check is pending: both levels end SIGNOFF PASS in the signing run,
-and every project check of the same run passes. Hold is thin at FF: +3.0 ps on the top and
+For release 1.0, no sign-off item or project check is pending: both levels end SIGNOFF PASS in
+the signing run, and every project check of the same run passes. For release 1.2 (run 26), the
+read-back of the hand-off views is pending (section 6.1). Hold is thin at FF: +3.0 ps on the top and
 +2.2 ps on the slice, inside the 8 ps of hold uncertainty. The slices' early derate at the top is
 measured on the slice's final database, so a new layout needs ``make view-arcs`` and
 ``make view-arcs-top`` again.
@@ -457,7 +463,8 @@ The following has not been run:
 7 Releases
 ==========
 
-This guide's figures are release 1.0's. Release 1.1 (``ID`` 0x504D0602) adds the non-finite result
+This guide's figures are release 1.0's, except where a paragraph names run 26 (release 1.2):
+the drop at full load in section 2.3 and the engine's early derate in section 6.1. Release 1.1 (``ID`` 0x504D0602) adds the non-finite result
 flag ``ERROR[1]`` as an ECO on release 1.0's routed top, with the same ports, pins, outline, power
 intent, clocks, port budgets and slices (runs 23, Padang-MME Specification, section 13).
 
@@ -483,5 +490,9 @@ flag is low from the assertion of ``rst_n`` and in the flush cycle of a rail los
 ``pwr_sleep_ack`` is high from the assertion of ``rst_n``, a rail loss in the cycle of an
 ``ERROR[0]`` clear leaves the flag set, the power-up waits for 16 cycles of both power inputs at
 their levels, and the register port never acknowledges a request that it sampled low. Its top is
-laid out again (run 25); its layout is not yet signed off (README), and its views are not a
-release.
+laid out again (runs 25 and 26) and signed off by run 26 (SIGNOFF PASS at both levels, every
+project check passed). Its lockup latches hang on the net whose arrival puts them at the top
+registers' mean (Padang-MME Specification, section 10.7). A chip that reads its views derates
+them early by at most 0.745 at SS and 0.725 at FF (section 6.1). Its hand-off views are built
+(``make handoff``, run 26), and their read-back into the chip shell misses hold at FF with that
+derate (section 6.1).

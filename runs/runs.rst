@@ -103,6 +103,12 @@ run    commit       level       stage       WNS (ps)   TNS (ps)  hold    overflo
 25     1dbb1e8      mme_slice   sign-off    +38.8      0         +2.1    --        0      4,488.2     PASS: 27 checks; --record
 25     1dbb1e8      padang_mme  sign-off    +7.2       0         +3.8    --        0      6,195.7     FAIL: clocks (latch slew), levels
 25     99abed8      padang_mme  closure     +7.8       0         --      --        0      --          trial: latch buffers one level up
+26     5eaaf42      padang_mme  clock tree  +3.5       0         +9.0    --        --     6,193.2     2,228 hold cells; latches balanced
+26     5eaaf42      padang_mme  route       +0.5       0         +5.8    0         0      6,229.5     17 passes
+26     5eaaf42      padang_mme  closure     +27.6      0         +4.0    --        0      6,229.5     sign-off's extraction; 3 swaps
+26     0b3c718      mme_slice   sign-off    +38.8      0         +2.1    --        0      4,488.2     PASS: 27 checks; --record
+26     5eaaf42      padang_mme  sign-off    --         --        --      --        --     6,229.5     stopped: clocks failed on a stale pending row
+26     22a5014      padang_mme  sign-off    +24.8      0         +4.8    --        0      6,229.5     PASS: 29 checks; --record
 =====  ===========  ==========  ==========  =========  ========  ======  ========  =====  ==========  ===============================
 
 The stage groute is the global route with its repair, and its DRC column
@@ -118,5 +124,6 @@ rows give the flow's slack after the edits and the closure step's figure at
 SS, and the sign-off rows sign-off's own. Run 24 judged the slice's power and drop at full load
 (its own record). Run 25 is release 1.2's build: its closure rows give the closure step's setup
 at SS and hold at FF on sign-off's extraction, and its last row is a trial of the lockup latches'
-clocking from its placement. A commit of (tree) marks a run on a working tree that was
+clocking from its placement. Run 26 lays the top out again from run 25's placement with the
+lockup latches' buffers balanced by arrival, and signs both levels off. A commit of (tree) marks a run on a working tree that was
 changed before the next commit; its record says what changed.

@@ -17,23 +17,25 @@ mme_slice,setup_slack_ns,0.038767
 mme_slice,synth_cells,30021
 mme_slice,timed_endpoints,19336
 mme_slice,wire_length_um,140196
-padang_mme,bench_cycles,5914
+padang_mme,bench_cycles,5912
+padang_mme,bench_full_from_ns,1269
+padang_mme,bench_full_to_ns,5658
 padang_mme,bench_idle_from_ns,1339
-padang_mme,bench_idle_to_ns,5603
+padang_mme,bench_idle_to_ns,5611
 padang_mme,bench_macs_per_cycle,382.506
-padang_mme,cell_area_um2,6166.01
+padang_mme,cell_area_um2,6229.51
 padang_mme,core_area_um2,75309.8
 padang_mme,die_area_um2,76619.9
-padang_mme,excepted_endpoints,564
-padang_mme,exceptions,14
-padang_mme,hold_slack_ns,0.001985
+padang_mme,excepted_endpoints,576
+padang_mme,exceptions,16
+padang_mme,hold_slack_ns,0.00483
 padang_mme,max_delays_ns,1
 padang_mme,period_ns,1.0667
-padang_mme,power_mw,88.2165
-padang_mme,setup_slack_ns,0.019835
-padang_mme,synth_cells,37450
-padang_mme,timed_endpoints,36106
-padang_mme,wire_length_um,355480
+padang_mme,power_mw,100.153
+padang_mme,setup_slack_ns,0.024812
+padang_mme,synth_cells,37331
+padang_mme,timed_endpoints,35978
+padang_mme,wire_length_um,381788
 padang_mme_1_1,bench_cycles,5914
 padang_mme_1_1,bench_idle_from_ns,1339
 padang_mme_1_1,bench_idle_to_ns,5603

@@ -23,28 +23,20 @@ Release 1.2 mends six defects of the always-on top (listed in the
 Padang-MME Specification, section 13) and judges the static drop at full
 load. It is laid out again from its sources: the slices' layout is the same
 as before, and the top is a new run of the flow. Its figures come from run
-25 (runs/25), in a clean clone at commit 1dbb1e8. The later commits
-change one flow file, `flow/scripts/top_slice_clocks.tcl` (commit 99abed8,
-the clock tree's lockup latches), the idle-power scripts (run 24), and
-records and documents.
+26 (runs/26), at commit 5eaaf42 for every design, constraint and flow file
+(later commits change records, documents, `signoff/pending` and the
+integration check's chip shell), in run 25's clone and build with the
+stages found up to date by content.
 
-Release 1.2 is **not signed off**. The slice ends **SIGNOFF PASS** (27
-checks), and the top's run fails two checks: `clocks`, where one lockup
-latch's clock pin (`scan_lockup_4/CLK`) has 75.0 ps of slew at TT against
-60 ps, and `levels`, because the top's run was started before the slice's
-had ended and so found no slice run for the slice's GDS (the same start
-counted the slices at no power in the top's drop analysis). Flat timing,
-one of the project's checks, misses the skew target: the clock spread
-across the hierarchy is 118.8 ps at SS against 100 ps, again at the
-lockup latches. Every other check of both runs, and every other project
-check, passes. The cause of both clock misses and a flow change for them
-(commit 99abed8, the latches' buffers hung one level above their leaf) are
-in runs/25. A trial of that change from run 25's placement was routed and
-took flat skew from 118.8 to 100.2 ps, still 0.2 ps over the target, with
-the scan shift and four-state runs passed, and its sign-off run passed
-`clocks` (no pin over 60 ps) among its first checks; that run had not
-ended when this was written. Releases 1.0 and 1.1 stay signed off (Release
-section).
+Release 1.2 is **signed off**: both levels end **SIGNOFF PASS** (the
+slice 27 checks, the top 29, with `--record`), and every project check
+of the same layout passes. The top's lockup latches now hang on the clock
+net whose arrival puts them at the top registers' mean (commits 0a214ac
+and 5eaaf42, runs/26), which took flat skew from 118.8 to 79.9 ps and
+cleared run 25's clock slew miss. The hand-off views of release 1.2 are
+built (`make handoff`), and their read-back into the chip shell
+(`make integration-check`) misses hold at FF, the one open item; see
+below.
 
 Timing is at SS (0.63 V, 100 C) for setup and FF (0.77 V, 0 C) for hold,
 with 5% OCV and 32 ps and 8 ps of uncertainty. Power and the static drop
@@ -52,41 +44,48 @@ are at TT over the workload run's full-load window, from the second tile's
 first beat to its last beat (1,269 to 5,658 ns), with activity from a
 simulation of the final netlist (run 24, integration notes 2.3).
 
-| target | limit | measured (run 25) | check | state |
+| target | limit | measured (run 26) | check | state |
 |---|---|---|---|---|
 | slice sign-off | SIGNOFF PASS | PASS, 27 checks | `signoff` | met |
 | slice setup and hold | slack at least 0 | setup +38.8 ps, hold +2.1 ps | `slack` | met |
 | slice clock-pin slew, port registers | 60 ps at TT; within 53.3 ps | 39.6 ps; within 23.9 ps | `clocks` | met |
 | slice IR drop at full load | 0.3% | VSS 0.290%, VDD 0.270% at 10.56 mW | `ir` | met |
 | slice outline | at most 7,400 um2 | 7,323.1 um2 | `goals` | met |
-| top sign-off | SIGNOFF PASS | FAIL: 27 passed, `clocks` and `levels` failed | `signoff` | missed |
-| top setup and hold | slack at least 0 | setup +7.2 ps at SS (func), hold +3.8 ps at FF, every mode | `slack` | met |
-| top port registers | within 53.3 ps of the mean | 23.6 ps at SS, 28.9 ps at FF | `clocks` | met |
-| top clock-pin slew | at most 60 ps at TT | 75.0 ps at `scan_lockup_4/CLK`, 1 of 6,045 pins over | `clocks` | missed |
-| top slew and capacitance | 320 ps, 23.04 fF | 318.8 ps at SS; 15.33 fF | `electrical` | met |
+| top sign-off | SIGNOFF PASS | PASS, 29 checks | `signoff` | met |
+| top setup and hold | slack at least 0 | setup +26.1 ps at SS in func, +24.8 ps in slices_off; hold +4.8 ps at FF, +19.1 ps at SS | `slack` | met |
+| top port registers | within 53.3 ps of the mean | 26.4 ps at SS, 28.0 ps at TT, 30.2 ps at FF | `clocks` | met |
+| top clock-pin slew | at most 60 ps at TT | 40.2 ps, 0 of 6,045 pins over | `clocks` | met |
+| top slew and capacitance | 320 ps, 23.04 fF | 311.4 ps at SS; 14.97 fF | `electrical` | met |
 | top routing, DRC and LVS | no marker, no open or short | none | `routing`, `drc`, `lvs` | met |
-| levels | the slice's own run on its GDS | not found: the top's run started before the slice's ended | `levels` | missed |
-| top IR drop at full load | 2.1% | not measured with the slices' power in this run (top's own 15.57 mW only: VDD 1.054%, VSS 0.856%); run 24 read VDD 1.054%, VSS 1.296%, VDD_SW 0.576% at 100.08 mW on this layout | `ir` | open |
+| levels | the slice's own run on its GDS | the slice's run found, PASS | `levels` | met |
+| top IR drop at full load | 2.1% | VSS 1.254%, VDD 1.010%, VDD_SW 0.576% at 100.15 mW, the slices at their own run's 10.56 mW | `ir` | met |
 | throughput at K = 1,024 | at least 382.5 MACs per cycle | 382.51 | `goals` | met |
 | top outline | at most 77,400 um2 | 76,620 um2 | `goals` | met |
 | gate simulation, mutants, coverage | pass | gatesim 24 of 24 at each level; mutants 27/30 and 18/20 (top), 29/30 and 18/20 (slice); lines 100%, branches 99.7% (top) and 100% (slice) | `gatesim`, `mutants`, `coverage` | met |
 | extra bench runs | pass | 7 runs pass; `make bench-extra-bad` fails on release 1.1's top | tests/bench | met |
 | bench at 12 PE rows | 96 rows | pass | `make bench-rows12` | met |
-| flat timing across the hierarchy | slack at least 0 | func: setup +12.1 ps at SS, hold +3.8 ps at FF; shift: +188.0, +3.8 ps; slices_off: +7.5, +3.8 ps | tests/timing | met |
-| flat skew across the hierarchy | at most 100 ps | 118.8 ps at SS (to `scan_lockup_0`), 90.1 ps at FF; trial of commit 99abed8: 100.2 ps | tests/timing | missed |
-| SLVT share | at most 32% of cells | slice 26.10%, top 2.49%, engine 22.60% | tests/vt | met |
-| idle power (D5) | at most 15% of full load | 2.94% at TT (2.948 of 100.142 mW) | tests/power | met |
+| flat timing across the hierarchy | slack at least 0 | func: setup +39.5 ps at SS, hold +0.4 ps at SS and +4.0 ps at FF; shift: +224.7, +0.4, +4.0 ps; slices_off: +24.8, +20.0, +4.8 ps | tests/timing | met |
+| flat skew across the hierarchy | at most 100 ps | 79.9 ps at SS, 65.6 ps at FF | tests/timing | met |
+| SLVT share | at most 32% of cells | slice 26.10%, top 2.47%, engine 22.57% | tests/vt | met |
+| idle power (D5) | at most 15% of full load | 3.00% at TT (3.008 of 100.216 mW) | tests/power | met |
 | scan shift, every chain | pass | 17 top and 2 slice chains | tests/scan | met |
 | four-state reset and isolation (D8) | pass, `ID` 0x504D0602 | pass | tests/gate | met |
 | floorplan, both levels | utilization, keep-outs, pins, chains, layers | pass | tests/check_floorplan.tcl | met |
 | slices' early derate at the top | at most 0.95 of early/late alone | 0.9181 SS, 0.9350 TT, 0.9450 FF against 0.870, 0.885, 0.895 | `make view-arcs` | met |
-| hand-off read back | ports timed against budgets | not run on release 1.2 | `make integration-check` | open |
+| the engine's early derate in the chip shell | at most 0.95 of early/late alone | 0.7864 SS, 0.7660 FF (`weight_ready`) against 0.745, 0.725 | `make view-arcs-top` | met |
+| hand-off read back | ports timed against budgets | FAIL: hold at FF -9.3 ps at `result_data[82]` (11 ports below 0) with the early derate 0.725 that the four flags need; +30.3 ps with release 1.0's 0.845, which overstates their early arrival; setup +18.8 ps at SS | `make integration-check` | missed |
 
-Open items of release 1.2, each in `signoff/pending`: the top's
-`clocks` check (one lockup latch's slew), its `levels` check and its drop
-with the slices' power (both need the top's run after the slice's, as
-`make signoff` orders them), flat skew (118.8 ps), and the hand-off read
-back.
+Open item of release 1.2, in `signoff/pending`: the hand-off's read-back.
+The views carry one clock-to-output arc per output, the late arrival, and
+a chip derates it early by one factor for the whole block. The four
+data-port flags, each a flop ANDed with the negated clear, arrive early
+at 0.7864 (SS) and 0.7660 (FF) of their late arrival, so the safe factor
+is 0.745 and 0.725; with it, the chip shell's hold at FF on
+`result_data`, whose ratio is about 0.96, falls to -9.3 ps, and with
+release 1.0's 0.840 and 0.845 the shell passes (+30.3 ps) but takes the
+flags' early arrival up to 47 ps late at SS. An early arc per output in
+the views, or a faster clear path for the flags, is the mend; neither is
+built (runs/26).
 
 Known weaknesses, listed with their runs:
 
@@ -103,6 +102,16 @@ Known weaknesses, listed with their runs:
   the core reset, as `act_ready` and `weight_ready` did: the reset's
   synchronizer flop drives the whole reset tree, so these outputs start
   late. The placement's repair left `pwr_sleep_ack` at +6.1 ps (runs/25).
+- The four data-port flags are each a flop ANDed with the negated clear,
+  so their early and late arrivals differ by up to 185 ps at SS (the late
+  path starts at the power sequencer's `flush` flop). The views carry the
+  late arrival alone, and a chip must derate them early by at most 0.745
+  at SS and 0.725 at FF, against 0.840 and 0.845 for release 1.0
+  (integration notes 6.1, runs/26). A copy of the clear placed by the
+  outputs would narrow the gap; it is not built.
+- The lockup latches' buffers are balanced on the tree stage's estimates
+  and not again after routing; flat timing on run 26's layout finds no
+  latch among the twenty earliest or latest clock pins.
 - The register port's read-hold register is steady whenever `reg_clk` may
   load `cfg_rdata` from it only while `rst_n` is held for its four cycles
   and the crossing's 1 ns bound holds; the margin at the shortest reset is
@@ -122,8 +131,11 @@ Known weaknesses, listed with their runs:
   for the slice's functional checks and over 70 for the top's, which now
   run side by side. Which part of the testbench makes its C++ slow to
   compile was not found.
-- Hold is thin at both levels (about +2 ps on the slice and +4 ps on the
-  top at FF, inside the 8 ps of uncertainty).
+- Hold is thin at both levels (+2.1 ps on the slice and +4.8 ps on the
+  top at FF, inside the 8 ps of uncertainty), and flat timing's worst
+  hold at SS is +0.4 ps, on a top scan input
+  (`u_outlier_dot/u_unit_b/product_shift[13]/SI`), where the top's
+  sign-off run reads +19.1 ps (runs/26).
 - Mutants that survive the testbench, each argued in runs/25 or in earlier
   records, are listed by the `mutants` checks' reports; the design is
   never changed to remove one.
@@ -134,7 +146,9 @@ Known weaknesses, listed with their runs:
   `THREADS` = 6 and the top's at `TOP_THREADS` = 12.
 - `make signoff` from a clean checkout takes several hours: on run 25's
   machine the slice's stages took 50 minutes, the top's 65 minutes and
-  the two sign-off runs about 80 minutes each side by side.
+  the two sign-off runs about 80 minutes each side by side. The top's run
+  reads the slice's report, so it starts only once the slice's has ended,
+  as `make signoff` orders them.
 - The Liberty views of both levels are func-mode only, and no chip-level
   tool other than OpenSTA has read them (runs/21).
 - Release 1.1's ECO scripts (`flow/scripts/eco_function.tcl`,
@@ -149,7 +163,7 @@ Known weaknesses, listed with their runs:
 |---|---|---|---|
 | 1.0 | fcae887 | runs/20 (commit 3aaf3de, whose design, constraint and flow files fcae887 carries unchanged); hand-off runs/21; rebuilt in runs/22 and runs/23 | SIGNOFF PASS at both levels, every project check passed |
 | 1.1 | c9211de | runs/23, `make signoff-1.1` at commit 4167633 | SIGNOFF PASS of the ECO's configuration, every project check passed |
-| 1.2 | not released | runs/25 | not signed off: top `clocks` and `levels`, flat skew (runs/25) |
+| 1.2 | 5eaaf42 (design, constraint and flow files; later commits change records, documents, `signoff/pending` and the chip shell) | runs/26 (`make slice-signoff` at 0b3c718, the top's run at 22a5014) | SIGNOFF PASS at both levels, every project check passed; hand-off built (runs/26), its read-back misses hold at FF (one open item) |
 
 The `v1.0` tag is not in this repository; the table names each release's
 commit. `rtl/`, `tb/` and `model/` hold release 1.2. Release 1.0 and
