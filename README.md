@@ -28,9 +28,9 @@ as before, and the top is a new run of the flow. Its figures come from run
 integration check's chip shell), in run 25's clone and build with the
 stages found up to date by content.
 
-Release 1.2 is **signed off**: both levels end **SIGNOFF PASS** (the
-slice 27 checks, the top 29, with `--record`), and every project check
-of the same layout passes. The top's lockup latches now hang on the clock
+Both levels of release 1.2 end **SIGNOFF PASS** (the slice 27 checks,
+the top 29, with `--record`), and every project check of the same layout
+passes except the read-back of its hand-off views. The top's lockup latches now hang on the clock
 net whose arrival puts them at the top registers' mean (commits 0a214ac
 and 5eaaf42, runs/26), which took flat skew from 118.8 to 79.9 ps and
 cleared run 25's clock slew miss. The hand-off views of release 1.2 are
