@@ -163,7 +163,7 @@ Known weaknesses, listed with their runs:
 |---|---|---|---|
 | 1.0 | fcae887 | runs/20 (commit 3aaf3de, whose design, constraint and flow files fcae887 carries unchanged); hand-off runs/21; rebuilt in runs/22 and runs/23 | SIGNOFF PASS at both levels, every project check passed |
 | 1.1 | c9211de | runs/23, `make signoff-1.1` at commit 4167633 | SIGNOFF PASS of the ECO's configuration, every project check passed |
-| 1.2 | 5eaaf42 (design, constraint and flow files; later commits change records, documents, `signoff/pending` and the chip shell) | runs/26 (`make slice-signoff` at 0b3c718, the top's run at 22a5014) | SIGNOFF PASS at both levels, every project check passed; hand-off built (runs/26), its read-back misses hold at FF (one open item) |
+| 1.2 | 5eaaf42 (design, constraint and flow files; later commits change records, documents, `signoff/pending` and the chip shell) | runs/26 (`make slice-signoff` at 0b3c718, the top's run at 22a5014) | SIGNOFF PASS at both levels, every other project check passed; hand-off built (runs/26), its read-back misses hold at FF (one open item) |
 
 The `v1.0` tag is not in this repository; the table names each release's
 commit. `rtl/`, `tb/` and `model/` hold release 1.2. Release 1.0 and
