@@ -477,4 +477,16 @@ the requester's hold and the ``reg_clk`` phase, which found G7.
        79.9 ps at SS and 65.6 ps at FF, with no lockup latch among the twenty earliest or latest
        pins. Hanging the buffer one level above the leaf (99abed8) had read 100.2 ps.
      - Flat timing of runs 25 and 26.
+   * - G9
+     - The four data-port flags, each a flop ANDed with the negated clear, reach the outputs
+       early at 0.7864 (SS) and 0.7660 (FF) of their late arrival, the other outputs at about
+       0.96. The views carry the late arrival alone, and a chip derates it early by one factor:
+       0.745 and 0.725 cover the flags, and the chip shell's hold at FF is then -9.3 ps at
+       ``result_data[82]``; release 1.0's 0.840 and 0.845 pass the shell (+30.3 ps) and put the
+       flags' early arrival up to 47 ps late.
+     - serious
+     - Open. The chip shell uses 0.745 and 0.725, ``make view-arcs-top`` passes, and
+       ``make integration-check`` fails. An early arc per output in the views, or a faster clear
+       path for the flags, is the mend; neither is built.
+     - ``make view-arcs-top`` and ``make integration-check`` of run 26.
 
