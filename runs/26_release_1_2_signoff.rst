@@ -1,6 +1,6 @@
-=========================================================
+==========================================================
 Run 26: release 1.2, the lockup latches balanced, sign-off
-=========================================================
+==========================================================
 
 Purpose
 =======
