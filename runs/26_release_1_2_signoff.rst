@@ -34,12 +34,13 @@ move only (0a214ac), the buffers came within 31.2 ps of the mean, and the gates'
 left them within 42.7 ps; that tree stage was stopped and not routed. 5eaaf42 balances them again
 once the gates have settled.
 
-Tree stage of 5eaaf42, from run 25's placement (flow estimates at SS):
+Tree stage of 5eaaf42, from run 25's placement (flow estimates at SS). On 99abed8's feeds, timed
+in this stage's first round, the lockup buffers' latches stood -20.9 to +66.0 ps from the mean.
 
 =====================================  ==================  ==================
 figure                                 trial of 99abed8    run 26
 =====================================  ==================  ==================
-lockup buffers against the mean        up to +66 ps        within 18.2 ps
+lockup buffers against the mean        --                  within 18.2 ps
 top registers' clock arrival           348.7 to 473.7 ps   360.1 to 459.6 ps
 spread over the top's registers        125.0 ps            99.5 ps
 latest top clock pin                   a lockup latch      ``u_result_path/credit[3]``
@@ -54,8 +55,8 @@ pulled to each commit named below; the stage stamps found every slice stage and 
 up to placement up to date. The commands:
 
 1. ``make slice-signoff THREADS=6 SIGNOFF_ARGS=--record`` at commit 0b3c718, 04:38 to 06:06 UTC.
-2. ``make top-cts THREADS=6`` at 0a214ac from 04:41, stopped at the end of the stage's clock
-   report (above), then ``make top-cts THREADS=6`` at 5eaaf42, 04:48 to 04:55, and
+2. ``make top-cts THREADS=6`` at 0a214ac from 04:41, stopped by hand once its clock figures
+   (above) were printed, then ``make top-cts THREADS=6`` at 5eaaf42, 04:48 to 04:55, and
    ``make top-gds THREADS=6``, 04:56 to 05:58 (route to 05:47, ECO stage with its closure step to
    05:58, GDS).
 3. ``make -k THREADS=6 check-floorplan check-floorplan-top vt-share view-arcs`` and
