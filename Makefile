@@ -29,7 +29,7 @@ OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
         slice-synth slice-floorplan slice-scan slice-pdn slice-place slice-cts slice-route slice-eco slice-gds slice-views slice-views-placed \
         top-synth top-floorplan top-scan top-pdn top-place top-congestion top-cts top-route top-eco top-gds \
         slice-signoff top-signoff idle-power vt-share check-floorplan-top \
-        scan-shift gate-sim flat-timing hold-buffers scan-enable view-arcs view-arcs-bad view-arcs-top view-arcs-top-bad picture signoff clean \
+        scan-shift gate-sim flat-timing hold-buffers scan-enable view-arcs view-arcs-bad view-arcs-top picture signoff clean \
         eco-closure-bad
 
 all: slice-place top-place
@@ -367,9 +367,9 @@ view-arcs: slice-eco
 view-arcs-bad: slice-eco
 	! { $(call view_arcs,fast,VIEW_ARCS_DERATES="FF 0.95 TT 0.95 SS 0.95",view_arcs_bad); }
 
-# The same for the top's own views against the integration check's chip
-# shell, at SS and FF, on sign-off's extraction, after make signoff; the bad
-# run claims a derate of 0.95 and must fail
+# For the top, whose hand-off has an early view beside each late one, the
+# early and late arrival at each output at SS and FF on sign-off's
+# extraction, after make signoff, for make integration-check to compare
 define view_arcs_top
 	mkdir -p $(TOP)/reports/$(4); \
 	  PROJECT_ROOT=$(PROJECT_ROOT) STAGE_CORNERS=$(1) VIEW_ARCS_OUT=$(TOP)/reports/$(4) $(3) \
@@ -383,9 +383,6 @@ endef
 view-arcs-top: top-eco
 	$(call view_arcs_top,slow,SS,,view_arcs)
 	$(call view_arcs_top,fast,FF,,view_arcs)
-
-view-arcs-top-bad: top-eco
-	! { $(call view_arcs_top,fast,FF,VIEW_ARCS_DERATES="FF 0.95 SS 0.95",view_arcs_bad); }
 
 scan-enable: slice-eco top-eco
 	PROJECT_ROOT=$(PROJECT_ROOT) STAGE_DESIGN=mme_slice STAGE_CORNERS=slow \
@@ -429,7 +426,7 @@ signoff:
 # Hand-off views, after make signoff
 # ----------------------------------------------------------------------------
 
-.PHONY: handoff integration-check integration-check-bad
+.PHONY: handoff integration-check integration-check-bad integration-check-early-bad
 
 # The hand-off reads the final databases and sign-off's extraction and
 # rebuilds neither. No flow stage is a prerequisite, so a missing input stops
@@ -474,15 +471,16 @@ define handoff_sdc
 	   $(OPENROAD) flow/scripts/handoff_sdc.tcl"
 endef
 
-# Top timing view, one corner a session: hand-off corner, extraction corner,
-# kit corner
+# Top timing views, one corner a session, late and early: hand-off corner,
+# extraction corner, kit corner
 define handoff_model
 	$(STAGE) --output $(HANDOFF)/lib/padang_mme_$(1).lib --log $(HANDOFF_LOG)/padang_mme_$(1)_lib.log \
 	  $(addprefix --input ,$(TOP)/8_eco.odb $(TOP_SPEF)/$(2).spef $(SLICE)/views/mme_slice.lef \
 	    $(SLICE)/views/mme_slice_$(3).lib constraints/padang_mme.sdc flow/scripts/handoff_model.tcl $(HANDOFF_TCL)) -- \
 	  "PROJECT_ROOT=$(PROJECT_ROOT) STAGE_CORNERS=$(3) SLICE_VIEWS=$(SLICE)/views \
 	   HANDOFF_DATABASE=$(TOP)/8_eco.odb HANDOFF_SPEF=$(TOP_SPEF)/$(2).spef \
-	   HANDOFF_LIBERTY=$(HANDOFF)/lib/padang_mme_$(1).lib HANDOFF_ARRIVAL=$(HANDOFF)/lib/padang_mme_$(1)_arrival.csv \
+	   HANDOFF_LIBERTY=$(HANDOFF)/lib/padang_mme_$(1).lib HANDOFF_EARLY_LIBERTY=$(HANDOFF)/lib/padang_mme_$(1)_min.lib \
+	   HANDOFF_ARRIVAL=$(HANDOFF)/lib/padang_mme_$(1)_arrival.csv \
 	   $(OPENROAD) flow/scripts/handoff_model.tcl"
 endef
 
@@ -519,16 +517,26 @@ handoff:
 	$(MANIFEST) write --handoff $(HANDOFF)
 
 # The top's LEF and Liberty read back into a chip shell and timed against the
-# port budgets at SS and FF. The bad-input target takes one port out of
-# copies of those views, and must end in a failure.
+# port budgets at SS and FF, with the shell's arrival at each output compared
+# with make view-arcs-top's on the final database. Each bad-input target must
+# end in a failure: the first takes one port out of copies of the views, the
+# second gives copies whose early views are the late ones.
 INTEGRATION ?= $(BUILD)/integration
+VIEW_ARCS_TOP = $(TOP)/reports/view_arcs
 
 integration-check:
-	$(PYTHON) tests/integration/check_integration.py --handoff $(HANDOFF) --out $(INTEGRATION)/views --threads 4
+	$(PYTHON) tests/integration/check_integration.py --handoff $(HANDOFF) --out $(INTEGRATION)/views \
+	  --reference $(VIEW_ARCS_TOP) --threads 4
 
 integration-check-bad:
 	$(PYTHON) tests/integration/remove_port.py --handoff $(HANDOFF) --out $(INTEGRATION)/bad_views --port result_valid
-	$(PYTHON) tests/integration/check_integration.py --handoff $(INTEGRATION)/bad_views --out $(INTEGRATION)/bad --threads 4
+	$(PYTHON) tests/integration/check_integration.py --handoff $(INTEGRATION)/bad_views --out $(INTEGRATION)/bad \
+	  --reference $(VIEW_ARCS_TOP) --threads 4
+
+integration-check-early-bad:
+	$(PYTHON) tests/integration/remove_port.py --handoff $(HANDOFF) --out $(INTEGRATION)/early_bad_views --late-as-early
+	$(PYTHON) tests/integration/check_integration.py --handoff $(INTEGRATION)/early_bad_views --out $(INTEGRATION)/early_bad \
+	  --reference $(VIEW_ARCS_TOP) --threads 4
 
 clean:
 	rm -rf $(BUILD)/mme_slice $(BUILD)/padang_mme

@@ -45,6 +45,7 @@ def expected_files():
         files += [f"spef/{level}_{corner}.spef" for corner in CORNERS]
         files += [f"lib/{level}_{corner}.lib" for corner in CORNERS]
         files += [f"sdc/{level}_{mode}.sdc" for mode in modes(level)]
+    files += [f"lib/padang_mme_{corner}_min.lib" for corner in CORNERS]
     files += [f"lib/padang_mme_{corner}_arrival.csv" for corner in CORNERS]
     return sorted(files)
 

@@ -41,3 +41,101 @@ close $arrival
 
 set tag [dict get {slow ss typical tt fast ff} $::env(STAGE_CORNERS)]
 write_timing_model -library_name padang_mme_$tag -cell_name padang_mme $::env(HANDOFF_LIBERTY)
+
+# ----------------------------------------------------------------------------
+# Early view
+# ----------------------------------------------------------------------------
+
+# write_timing_model gives each output one clock-to-output arc, from the late
+# (max) arrival. A chip reads hold from the early one, and at the engine's
+# data-port flags the two differ by up to a quarter (the early path starts at
+# the flag's own flop, the late one at the power sequencer's flush flop). The
+# early view is the late view with each output's clock-to-output tables moved
+# by its early minus its late arrival, edge by edge, timed here without
+# derates; a chip reads it with read_liberty -min. Its transition tables and
+# its setup and hold arcs are the late view's.
+foreach kind {-cell_delay -net_delay} {
+  set_timing_derate -early 1.0 $kind
+  set_timing_derate -late  1.0 $kind
+}
+if {[info exists ::slice_macros] && [llength $::slice_macros]} {
+  set_timing_derate -early 1.0 -cell_delay $::slice_macros
+  set_timing_derate -late  1.0 -cell_delay $::slice_macros
+}
+
+# Arrival of every output by edge: side (min, max), edge (rise, fall), port
+set arrivals [dict create]
+set launches [dict create]
+foreach side {min max} {
+  foreach edge {rise fall} {
+    foreach end [find_timing_paths -path_delay $side -${edge}_to [all_outputs] \
+                   -group_path_count 100000 -endpoint_path_count 1] {
+      set port [get_full_name [get_property $end endpoint]]
+      set value [expr {[$end data_arrival_time] * 1e12}]
+      set key [list $side $edge $port]
+      if {![dict exists $arrivals $key]
+          || ($side eq "min" && $value < [dict get $arrivals $key])
+          || ($side eq "max" && $value > [dict get $arrivals $key])} {
+        dict set arrivals $key $value
+      }
+      dict lappend launches $port [get_full_name [get_property $end startpoint_clock]]
+    }
+  }
+}
+
+set handle [open $::env(HANDOFF_LIBERTY)]
+set late_view [split [read $handle] \n]
+close $handle
+
+set early_view {}
+set pin ""
+set related ""
+set type ""
+set table ""
+set moved 0
+set moved_ports [dict create]
+foreach line $late_view {
+  if {[regexp {^\s*library \((\w+)\) \{$} $line -> name]} {
+    set line "library (${name}_min) \{"
+  } elseif {[regexp {^\s*pin\("([^"]+)"\) \{$} $line -> pin]} {
+    set related ""
+    set type ""
+  } elseif {[regexp {^\s*timing\(\) \{$} $line]} {
+    set related ""
+    set type ""
+  } elseif {[regexp {^\s*related_pin : "(\w+)";$} $line -> related]} {
+  } elseif {[regexp {^\s*timing_type : (\w+);$} $line -> type]} {
+    if {$type ni {rising_edge setup_rising hold_rising min_clock_tree_path max_clock_tree_path}} {
+      error "handoff: pin $pin has an arc of type $type, which the early view does not handle"
+    }
+  } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition|rise_constraint|fall_constraint)\(} $line -> table]} {
+  } elseif {$type eq "rising_edge" && $table in {cell_rise cell_fall}
+            && [regexp {^(\s*values\(")([^"]+)("\);)$} $line -> head numbers tail]} {
+    set edge [dict get {cell_rise rise cell_fall fall} $table]
+    foreach side {min max} {
+      if {![dict exists $arrivals [list $side $edge $pin]]} {
+        error "handoff: output $pin has a $edge arc from $related and no timed $side arrival"
+      }
+    }
+    set clocks [lsort -unique [dict get $launches $pin]]
+    if {$clocks ne [list $related]} {
+      error "handoff: output $pin is launched by [join $clocks {, }], its arc by $related"
+    }
+    set shift [expr {[dict get $arrivals [list min $edge $pin]] - [dict get $arrivals [list max $edge $pin]]}]
+    set values [lmap value [split $numbers ,] { format %.5f [expr {$value + $shift}] }]
+    set line "$head[join $values ,]$tail"
+    incr moved
+    dict set moved_ports $pin 1
+  }
+  lappend early_view $line
+}
+
+set outputs [llength [get_ports -quiet [all_outputs]]]
+set timed [llength [lsort -unique [lmap key [dict keys $arrivals] { lindex $key 2 }]]]
+if {$moved == 0 || [dict size $moved_ports] != $timed} {
+  error "handoff: the early view moved the arcs of [dict size $moved_ports] outputs, $timed have a timed arrival"
+}
+set handle [open $::env(HANDOFF_EARLY_LIBERTY) w]
+puts -nonewline $handle [join $early_view \n]
+close $handle
+puts "handoff: early view with $moved tables of [dict size $moved_ports] outputs moved ($outputs outputs, $timed timed)"

@@ -180,9 +180,9 @@ def number(text):
         return None
 
 
-def run_timer(corner, liberty, kit, arrivals, out, threads, limit):
+def run_timer(corner, liberty, early_liberty, kit, arrivals, out, threads, limit):
     environment = dict(os.environ, PROJECT_ROOT=str(PROJECT), INTEGRATION_CORNER=corner,
-                       INTEGRATION_LIBERTY=str(liberty),
+                       INTEGRATION_LIBERTY=str(liberty), INTEGRATION_EARLY_LIBERTY=str(early_liberty),
                        INTEGRATION_KIT_LIBERTY=str(kit), INTEGRATION_ARRIVAL_CLK=arrivals["clk"],
                        INTEGRATION_ARRIVAL_REG_CLK=arrivals["reg_clk"])
     command = ["sta", "-no_init", "-no_splash", "-threads", str(threads), "-exit",
@@ -203,7 +203,7 @@ def run_timer(corner, liberty, kit, arrivals, out, threads, limit):
     if result.returncode != 0:
         fail(f"{corner}: the timer ended with status {result.returncode}, see {log}")
 
-    fields = {"CHECK": 2, "CLOCK": 6, "PORT": 6, "WORST": 3, "DONE": 1}
+    fields = {"CHECK": 2, "CLOCK": 6, "PORT": 6, "ARRIVAL": 4, "WORST": 3, "DONE": 1}
     records = {kind: [] for kind in fields}
     for number_of_line, line in enumerate((result.stdout + result.stderr).splitlines(), 1):
         words = line.split("\t")
@@ -212,6 +212,9 @@ def run_timer(corner, liberty, kit, arrivals, out, threads, limit):
             continue
         if words[0] == "PORT" and (number(words[3]) is None or number(words[4]) is None):
             fail(f"{corner}: unparsed slack in line {number_of_line}: '{line}'")
+            continue
+        if words[0] == "ARRIVAL" and (number(words[2]) is None or number(words[3]) is None):
+            fail(f"{corner}: unparsed arrival in line {number_of_line}: '{line}'")
             continue
         if words[0] == "WORST" and number(words[2]) is None:
             fail(f"{corner}: unparsed slack in line {number_of_line}: '{line}'")
@@ -318,6 +321,63 @@ def judge(corner, records, bits):
 
 
 # ----------------------------------------------------------------------------
+# Output arrivals against the engine's own timing
+# ----------------------------------------------------------------------------
+
+def reference_arrivals(path):
+    """Early and late arrival at each output, timed on the final database without derates."""
+    values = {}
+    lines = path.read_text().splitlines()
+    if not lines or lines[0] != "port,early_ps,late_ps,ratio":
+        fail(f"{path}: unexpected header")
+        return values
+    for line in lines[1:]:
+        match = re.fullmatch(r"([\w\[\]]+),(-?\d+\.\d+),(-?\d+\.\d+),(-?\d+\.\d+)", line)
+        if not match:
+            fail(f"{path}: unparsed line '{line}'")
+            continue
+        values[match.group(1)] = (float(match.group(2)), float(match.group(3)))
+    if not values:
+        fail(f"{path}: no output arrival")
+    return values
+
+
+def compare_arrivals(corner, records, reference):
+    """The shell, reading the views with its derates, must see every output no
+    later than the engine's own early arrival for hold, and no earlier than its
+    late arrival for setup."""
+    shell = {}
+    for name, early, late in records["ARRIVAL"]:
+        early, late = number(early), number(late)
+        if early == "none" and late == "none":
+            continue
+        if early == "none" or late == "none":
+            fail(f"{corner}: output {name} has only {'a late' if early == 'none' else 'an early'} arrival in the shell")
+            continue
+        shell[name] = (early, late)
+    figures = {"compared": 0, "early": None, "late": None}
+    for name in sorted(set(reference) - set(shell)):
+        fail(f"{corner}: output {name} has an arrival in the engine's timing and none in the shell")
+    for name in sorted(set(shell) - set(reference)):
+        fail(f"{corner}: output {name} has an arrival in the shell and none in the engine's timing")
+    for name in sorted(set(shell) & set(reference)):
+        (shell_early, shell_late), (early, late) = shell[name], reference[name]
+        if shell_early > early:
+            fail(f"{corner}: the shell's early arrival at {name} is {shell_early:.2f} ps, "
+                 f"later than the engine's {early:.2f} ps")
+        if shell_late < late:
+            fail(f"{corner}: the shell's late arrival at {name} is {shell_late:.2f} ps, "
+                 f"earlier than the engine's {late:.2f} ps")
+        for side, margin in (("early", early - shell_early), ("late", shell_late - late)):
+            if figures[side] is None or margin < figures[side][0]:
+                figures[side] = (margin, name)
+        figures["compared"] += 1
+    if not figures["compared"]:
+        fail(f"{corner}: no output arrival compared")
+    return figures
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
@@ -328,6 +388,8 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--corners", nargs="+", default=["ss", "ff"])
     parser.add_argument("--limit", type=int, default=600)
+    parser.add_argument("--reference", required=True,
+                        help="folder of make view-arcs-top's SS.csv and FF.csv: arrivals at the outputs on the final database")
     arguments = parser.parse_args()
 
     handoff = Path(arguments.handoff)
@@ -344,8 +406,10 @@ def main():
         if corner not in TAGS:
             fail(f"unknown corner {corner}")
             continue
-        views[corner] = (handoff / f"lib/padang_mme_{corner}.lib", handoff / f"lib/padang_mme_{corner}_arrival.csv",
-                         kit / f"asap7sc7p5t_INVBUF_RVT_{TAGS[corner]}_nldm_220122.lib.gz")
+        views[corner] = (handoff / f"lib/padang_mme_{corner}.lib", handoff / f"lib/padang_mme_{corner}_min.lib",
+                         handoff / f"lib/padang_mme_{corner}_arrival.csv",
+                         kit / f"asap7sc7p5t_INVBUF_RVT_{TAGS[corner]}_nldm_220122.lib.gz",
+                         Path(arguments.reference) / f"{TAGS[corner]}.csv")
     specification = PROJECT / "doc/interface.rst"
     shell = [PROJECT / "tests/integration/chip_wrapper.v", PROJECT / "tests/integration/chip.sdc",
              PROJECT / "tests/integration/chip_timing.tcl"]
@@ -364,24 +428,28 @@ def main():
     compare(f"{lef}", signals, bits)
     print(f"integration_check: LEF has {len(signals)} signal pins and supplies {' '.join(sorted(supplies))}")
     clock_ports = {bit for bit, (_, _, clock) in bits.items() if clock not in ("clk", "reg_clk", "async")}
-    for corner, (liberty, _, _) in views.items():
-        pins, clocks = liberty_pins(liberty, "padang_mme")
-        compare(f"{liberty}", pins, bits)
-        for bit in sorted(clock_ports - clocks):
-            fail(f"{liberty}: {bit} is not marked as a clock pin")
-        print(f"integration_check: {liberty.name} has {len(pins)} pins")
+    for corner, (liberty, early_liberty, _, _, _) in views.items():
+        for view in (liberty, early_liberty):
+            pins, clocks = liberty_pins(view, "padang_mme")
+            compare(f"{view}", pins, bits)
+            for bit in sorted(clock_ports - clocks):
+                fail(f"{view}: {bit} is not marked as a clock pin")
+            print(f"integration_check: {view.name} has {len(pins)} pins")
 
     # Timing, one corner a session
     results = {}
-    for corner, (liberty, arrival_file, kit_liberty) in views.items():
+    arrival_figures = {}
+    for corner, (liberty, early_liberty, arrival_file, kit_liberty, reference_file) in views.items():
         arrivals = arrival(arrival_file)
         if len(arrivals) < 2:
             continue
         print(f"integration_check: {corner} chip registers at the engine's mean arrival, "
               f"clk {arrivals['clk']} ps, reg_clk {arrivals['reg_clk']} ps")
-        records = run_timer(corner, liberty, kit_liberty, arrivals, out, arguments.threads, arguments.limit)
+        records = run_timer(corner, liberty, early_liberty, kit_liberty, arrivals, out, arguments.threads,
+                            arguments.limit)
         if records is not None:
             results[corner] = judge(corner, records, bits)
+            arrival_figures[corner] = compare_arrivals(corner, records, reference_arrivals(reference_file))
 
     # Summary
     print()
@@ -398,12 +466,20 @@ def main():
     widths = [max(len(str(row[i])) for row in rows + [columns]) for i in range(len(columns))]
     for row in [columns] + rows:
         print("  ".join(str(cell).rjust(width) for cell, width in zip(row, widths)))
+    print()
+    print("Output arrivals in the shell against the engine's own timing (ps; early: engine minus shell, "
+          "late: shell minus engine; neither may be below 0)")
+    for corner, figures in arrival_figures.items():
+        early = figures["early"] or (float("nan"), "-")
+        late = figures["late"] or (float("nan"), "-")
+        print(f"{corner}: {figures['compared']} outputs, least early margin {early[0]:.2f} at {early[1]}, "
+              f"least late margin {late[0]:.2f} at {late[1]}")
     for corner, figures in results.items():
         for label, pattern, reason in NO_PATH_IN_FUNC:
             count = sum(1 for bit in figures["held"] if re.fullmatch(pattern, bit))
             print(f"{corner}: no timed path on {label} ({count} {'bit' if count == 1 else 'bits'}), {reason}")
 
-    if failures or len(results) != len(arguments.corners):
+    if failures or len(results) != len(arguments.corners) or len(arrival_figures) != len(arguments.corners):
         print("FAIL integration_check")
         return 1
     print("PASS integration_check")

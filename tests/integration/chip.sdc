@@ -32,24 +32,17 @@ set_clock_uncertainty -hold  8.0  [all_clocks]
 # inside the engine behind its synchronizers
 set_clock_groups -asynchronous -group {clk chip_clk} -group {reg_clk chip_reg_clk}
 
-# OCV of 5%, early and late. The block's clock-to-output arcs carry no derate
-# of their own, since write_timing_model sets the derates aside; its setup and
-# hold arcs are single values and are not derated here.
+# OCV of 5%, early and late, on every arc, the engine's included. The
+# engine's views carry no derate of their own, since write_timing_model sets
+# the derates aside: its late view gives each output the late arrival of the
+# block alone, and its early view (read with read_liberty -min) the early
+# one, so that hold at the chip's registers counts from the block's earliest
+# path. Its setup and hold arcs are single values and are not
+# derated here.
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
-
-# write_timing_model gives each output of the block one clock-to-output arc,
-# the late (max) arrival. Hold needs the early one: timed without derates on
-# release 1.2's final database (runs/26), the early arrival at the engine's
-# outputs is at least 0.7864 of the late one at SS and 0.7660 at FF
-# (weight_ready, whose early path starts at its ready flop and whose late
-# path at the power sequencer's flush flop, through the clear). The block's early
-# derate is 0.95 times that, rounded down; make view-arcs-top checks it
-# against the final database.
-set engine_early_derate [dict get {ss 0.745 ff 0.725} $::env(INTEGRATION_CORNER)]
-set_timing_derate -early $engine_early_derate -cell_delay [get_cells u_engine]
 
 # ----------------------------------------------------------------------------
 # Case analysis

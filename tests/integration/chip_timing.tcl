@@ -11,7 +11,10 @@ proc record {args} {
 
 set project $::env(PROJECT_ROOT)
 
-read_liberty $::env(INTEGRATION_LIBERTY)
+# The engine's late view serves setup, its early view hold; the kit's cells
+# serve both
+read_liberty -max $::env(INTEGRATION_LIBERTY)
+read_liberty -min $::env(INTEGRATION_EARLY_LIBERTY)
 read_liberty $::env(INTEGRATION_KIT_LIBERTY)
 read_verilog $project/tests/integration/chip_wrapper.v
 link_design chip_wrapper
@@ -73,6 +76,33 @@ foreach port [get_ports *] {
     record PORT [get_full_name $port] [get_property $port direction] \
       [port_slack $port max] [port_slack $port min] $value
   }
+}
+
+# Early and late arrival at every output that a clock launches, with the
+# shell's derates, for comparison with the engine's own timing
+foreach port [all_outputs] {
+  set name [get_full_name $port]
+  set early none
+  set late none
+  foreach end [find_timing_paths -path_delay min -to $port -group_path_count 100 -endpoint_path_count 1] {
+    set value [sta::time_sta_ui [$end data_arrival_time]]
+    if {$early eq "none" || $value < $early} {
+      set early $value
+    }
+  }
+  foreach end [find_timing_paths -path_delay max -to $port -group_path_count 100 -endpoint_path_count 1] {
+    set value [sta::time_sta_ui [$end data_arrival_time]]
+    if {$late eq "none" || $value > $late} {
+      set late $value
+    }
+  }
+  if {$early ne "none"} {
+    set early [format %.2f $early]
+  }
+  if {$late ne "none"} {
+    set late [format %.2f $late]
+  }
+  record ARRIVAL $name $early $late
 }
 
 record WORST setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]

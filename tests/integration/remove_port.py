@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 # ============================================================================
 # remove_port.py
-# Copy of the top's views with one port taken out
+# Copy of the top's views with one port taken out, or with the late views
+# standing as the early ones
 # ============================================================================
 
 import argparse
@@ -34,7 +35,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--handoff", required=True)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--port", required=True)
+    choice = parser.add_mutually_exclusive_group(required=True)
+    choice.add_argument("--port")
+    choice.add_argument("--late-as-early", action="store_true",
+                        help="copy each late view as the early one, with the early view's library name")
     parser.add_argument("--corners", nargs="+", default=["ss", "ff"])
     arguments = parser.parse_args()
 
@@ -44,20 +48,33 @@ def main():
     (target / "lib").mkdir(parents=True, exist_ok=True)
 
     lef = (source / "lef/padang_mme.lef").read_text()
-    lef, count = without_lef_pin(lef, arguments.port)
-    if count != 1:
-        sys.exit(f"remove_port: {arguments.port} found {count} times in the LEF")
+    if arguments.port:
+        lef, count = without_lef_pin(lef, arguments.port)
+        if count != 1:
+            sys.exit(f"remove_port: {arguments.port} found {count} times in the LEF")
     (target / "lef/padang_mme.lef").write_text(lef)
 
     for corner in arguments.corners:
-        liberty = (source / f"lib/padang_mme_{corner}.lib").read_text()
-        liberty, count = without_liberty_pin(liberty, arguments.port)
-        if count != 1:
-            sys.exit(f"remove_port: {arguments.port} not found in the {corner} Liberty")
-        (target / f"lib/padang_mme_{corner}.lib").write_text(liberty)
+        for view in (f"padang_mme_{corner}", f"padang_mme_{corner}_min"):
+            if arguments.late_as_early and view.endswith("_min"):
+                liberty = (source / f"lib/padang_mme_{corner}.lib").read_text()
+                liberty, count = re.subn(rf"^library \(padang_mme_{corner}\) \{{", f"library ({view}) {{",
+                                         liberty, count=1, flags=re.M)
+                if count != 1:
+                    sys.exit(f"remove_port: no library padang_mme_{corner} in the {corner} late view")
+            else:
+                liberty = (source / f"lib/{view}.lib").read_text()
+            if arguments.port:
+                liberty, count = without_liberty_pin(liberty, arguments.port)
+                if count != 1:
+                    sys.exit(f"remove_port: {arguments.port} not found in {view}.lib")
+            (target / f"lib/{view}.lib").write_text(liberty)
         shutil.copy(source / f"lib/padang_mme_{corner}_arrival.csv", target / "lib")
 
-    print(f"remove_port: {arguments.port} taken out of the LEF and Liberty copies in {target}")
+    if arguments.port:
+        print(f"remove_port: {arguments.port} taken out of the LEF and Liberty copies in {target}")
+    else:
+        print(f"remove_port: the late views copied as the early ones in {target}")
     return 0
 
 

@@ -3,18 +3,21 @@
 # Early against late arrival at a level's outputs, for its views' derate
 # ============================================================================
 
-# A level's timing views carry one clock-to-output arc per output, the late
-# arrival of the level alone (write_timing_model). Whoever reads the views
-# gives them an early cell derate in its place: the top's SDC for the
-# slices, the integration check's chip shell for the engine. This session
-# times the level alone at one corner without derates, finds the smallest
+# The slice's timing views carry one clock-to-output arc per output, the
+# late arrival of the slice alone (write_timing_model), and the top's SDC
+# gives them an early cell derate in place of an early arc. This session
+# times the slice alone at one corner without derates, finds the smallest
 # ratio of early to late arrival over its outputs, and fails when that
 # corner's derate is above 0.95 times it, the reader's own early OCV.
 #
 # VIEW_ARCS_LEVEL is mme_slice (the default) or padang_mme. The slice is
-# read as its views are written (flow/scripts/slice_views.tcl); the top as
-# its hand-off views are (flow/scripts/handoff_model.tcl), on sign-off's
-# extraction, without a driving cell on the clock pins.
+# read as its views are written (flow/scripts/slice_views.tcl). The top's
+# hand-off carries an early view beside each late one, so no derate stands
+# in for its early arcs: for the top, this session only writes the early and
+# late arrival at each output, read as the hand-off views are
+# (flow/scripts/handoff_model.tcl) on sign-off's extraction without a driving
+# cell on the clock pins, and the integration check compares the chip
+# shell's arrivals from the views with them.
 
 source $::env(PROJECT_ROOT)/flow/scripts/load.tcl
 
@@ -73,13 +76,6 @@ if {$level eq "mme_slice"} {
   set ::env(SIGNOFF_CORNER) $tag
   read_sdc $copy_name
   file delete $copy_name
-  set reader "the chip shell's derate"
-  set table_source "engine_early_derate in tests/integration/chip.sdc"
-  if {![regexp -line {^set engine_early_derate \[dict get \{([^\}]*)\}} \
-          [read_text $project/tests/integration/chip.sdc] -> derates]} {
-    set derates ""
-  }
-  set key [string tolower $tag]
 } else {
   verdict "FAIL: unknown level $level"
   exit 1
@@ -95,20 +91,23 @@ if {[info exists ::slice_macros] && [llength $::slice_macros]} {
   set_timing_derate -late  1.0 -cell_delay $::slice_macros
 }
 
-# The derate table as the reader states it, or a table given for a test
-if {[info exists ::env(VIEW_ARCS_DERATES)]} {
-  set derates $::env(VIEW_ARCS_DERATES)
-  set key $tag
+# The slice's derate table as the top's SDC states it, or a table given for
+# a test
+if {$level eq "mme_slice"} {
+  if {[info exists ::env(VIEW_ARCS_DERATES)]} {
+    set derates $::env(VIEW_ARCS_DERATES)
+    set key $tag
+  }
+  if {$derates eq ""} {
+    verdict "FAIL: no $table_source"
+    exit 1
+  }
+  if {[catch {dict exists $derates $key} known] || !$known} {
+    verdict "FAIL: the derate table '$derates' has no $key"
+    exit 1
+  }
+  set derate [dict get $derates $key]
 }
-if {$derates eq ""} {
-  verdict "FAIL: no $table_source"
-  exit 1
-}
-if {[catch {dict exists $derates $key} known] || !$known} {
-  verdict "FAIL: the derate table '$derates' has no $key"
-  exit 1
-}
-set derate [dict get $derates $key]
 
 # Arrival at every output, early and late, from each side's worst path
 set arrivals {}
@@ -149,6 +148,11 @@ if {$count < 100} {
   exit 1
 }
 lassign $worst ratio port early late
+if {$level eq "padang_mme"} {
+  verdict [format "PASS: %d outputs with early and late arrival written to %s, smallest early/late %.4f at %s (%.2f against %.2f ps)" \
+             $count $out/$tag.csv $ratio $port $early $late]
+  exit 0
+}
 set bound [expr {0.95 * $ratio}]
 set line [format "%d outputs, smallest early/late %.4f at %s (%.2f against %.2f ps), bound %.4f, %s %.3f" \
             $count $ratio $port $early $late $bound $reader $derate]
