@@ -485,8 +485,15 @@ the requester's hold and the ``reg_clk`` phase, which found G7.
        ``result_data[82]``; release 1.0's 0.840 and 0.845 pass the shell (+30.3 ps) and put the
        flags' early arrival up to 47 ps late.
      - serious
-     - Open. The chip shell uses 0.745 and 0.725, ``make view-arcs-top`` passes, and
-       ``make integration-check`` fails. An early arc per output in the views, or a faster clear
-       path for the flags, is the mend; neither is built.
-     - ``make view-arcs-top`` and ``make integration-check`` of run 26.
+     - Closed. The hand-off has an early view for each corner beside the late one, with each
+       output's clock-to-output tables moved by its early minus late arrival
+       (``flow/scripts/handoff_model.tcl``), and the chip shell reads it with
+       ``read_liberty -min`` under its 5% OCV, with no derate of its own on the block.
+       ``make integration-check`` also fails where the shell sees an output later than the
+       block's early arrival or earlier than its late one on the final database: on run 26's
+       layout it passes (hold +54.8 ps at FF on ``result_data[82]``, setup +18.8 ps at SS), and
+       ``make integration-check-early-bad``, whose early views are the late ones, fails. The
+       clear path of the four flags is unchanged.
+     - ``make view-arcs-top``, ``make handoff``, ``make integration-check`` and
+       ``make integration-check-early-bad`` of run 27; run 26 for the figures that opened it.
 

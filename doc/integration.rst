@@ -30,7 +30,8 @@ folder or file      contents
 ``sdc/``            ``padang_mme_{func,shift,slices_off}.sdc`` and ``mme_slice_{func,shift}.sdc``,
                     written by the timer with propagated clocks
 ``lef/``            ``padang_mme.lef``, ``mme_slice.lef``
-``lib/``            ``padang_mme_{ss,tt,ff}.lib``, ``mme_slice_{ss,tt,ff}.lib``
+``lib/``            ``padang_mme_{ss,tt,ff}.lib`` (late) and ``padang_mme_{ss,tt,ff}_min.lib``
+                    (early, from release 1.2 on; section 6.1), ``mme_slice_{ss,tt,ff}.lib``
 ``MANIFEST.csv``    size, SHA-256, commit and run of every file
 ==================  ==========================================================================
 
@@ -46,6 +47,15 @@ setup slack +63.3 ps at SS (``outlier_valid``) and the worst hold slack +40.9 ps
 lists. The check's wrapper derates the block's arcs early (section 6.1), as a chip should. ``lib/padang_mme_{ss,tt,ff}_arrival.csv`` beside each Liberty view gives the
 mean clock arrival at the top's registers behind each clock pin, which the budgets count from
 (section 4.1).
+
+From release 1.2 on, the wrapper reads each corner's late view with ``read_liberty -max`` and its
+early view with ``read_liberty -min``, and the check also compares the wrapper's early and late
+arrival at every output, with its derates, against the block's own on the final database
+(``make view-arcs-top``): no output may arrive later than the block's early arrival or earlier
+than its late one. On release 1.2's views (run 27) it timed 758 of the 797 port bits, with the
+worst setup slack +18.8 ps at SS (``weight_ready``), the worst hold slack +43.4 ps at FF
+(``cfg_addr[12]``) and +54.8 ps at FF on an output (``result_data[82]``), and the wrapper's
+early arrivals 6.83 ps or more before the block's (``reg_scan_out`` at FF).
 
 
 2 Physical
@@ -400,21 +410,26 @@ least 0.9183 of the late one at SS, 0.9351 at TT and 0.9451 at FF (``make view-a
 SDC therefore derates the slices' cell arcs early by 0.870, 0.885 and 0.895, 0.95 times those
 figures rounded down, in place of the 5% OCV; the late derate stays 1.05.
 
-The top's own views are made the same way. On the final database, read as the views are written,
-the engine's early arrival at its outputs is at least 0.7864 of the late one at SS and 0.7660 at FF
-(``weight_ready``; median 0.942 and 0.962; ``make view-arcs-top``, run 26). The four flags
-``weight_ready``, ``outlier_ready``, ``act_ready`` and ``result_valid`` are the lowest (0.79 to
-0.87 at SS): each is its flop ANDed with the negated clear (core reset or flush), so its early
-path starts at that flop and its late path at the power sequencer's ``flush`` flop, through the
-clear's buffers (``weight_ready`` at SS: 680.6 against 865.4 ps). A chip that
-times the block for hold from ``lib/padang_mme_*.lib`` should derate the block's arcs early by at
-most 0.95 times those figures; the integration check's wrapper uses 0.745 at SS and 0.725 at FF
-(``tests/integration/chip.sdc``). One factor for every arc then takes the other outputs' early
-arrival too early: on run 26's views the wrapper's hold at FF is -9.3 ps at ``result_data[82]`` (11 ports
-below 0; setup +18.8 ps at SS), where release 1.0's 0.840 and 0.845 give +30.3 ps but take the four
-flags' early arrival up to 47 ps late. A chip should time those four ports for hold from their
-early arrival (the figures above), not from the view's arc; views with an early arc per output
-are not built.
+The top's views of releases 1.0 and 1.1 were made the same way, and a chip derated them early by
+0.840 at SS and 0.845 at FF. Release 1.2's top has an early view beside each late one. On its
+final database, read as the views are written, the engine's early arrival at its outputs is at
+least 0.7864 of the late one at SS and 0.7660 at FF (``weight_ready``; median 0.942 and 0.962;
+``make view-arcs-top``, run 26). The four flags ``weight_ready``, ``outlier_ready``,
+``act_ready`` and ``result_valid`` are the lowest (0.79 to 0.87 at SS): each is its flop ANDed
+with the negated clear (core reset or flush), so its early path starts at that flop and its late
+path at the power sequencer's ``flush`` flop, through the clear's buffers (``weight_ready`` at
+SS: 680.6 against 865.4 ps). One early factor for every arc cannot serve both those flags and
+``result_data``, whose ratio is about 0.96: with 0.745 at SS and 0.725 at FF, which cover the
+flags, the integration check's hold at FF fell to -9.3 ps at ``result_data[82]`` on run 26's
+views, and with 0.840 and 0.845 the flags' early arrival was taken up to 47 ps late.
+
+``lib/padang_mme_{ss,tt,ff}_min.lib`` is therefore the late view with each output's
+clock-to-output tables moved by that output's early minus late arrival, edge by edge, timed
+without derates in the session that writes the late view (``flow/scripts/handoff_model.tcl``).
+Its transition tables, its setup and hold arcs and its clock tree arcs are the late view's. A
+chip reads it as the block's library for the early (min) analysis, with its own OCV on top, and
+the late view for the late (max) analysis; the integration check's wrapper does so with 5% each
+way (``tests/integration/chip.sdc``).
 
 Flat timing of both final netlists with their sign-off parasitics, one session a mode and corner,
 cross-checks the views: setup +26.9 ps at SS and hold +3.0 ps at FF in func, +353.1 ps and +3.0 ps
@@ -431,9 +446,11 @@ These figures rest on estimates or leave something out:
 * Sign-off times the top with the slices as their Liberty models, which the flow wrote from the
   slice's own extraction. Sign-off does not compare those models with the slice layout. Flat
   timing (section 6.1) is the project's cross-check.
-* The views' clock-to-output arcs are late arrivals only. The early derates of section 6.1 are
-  single factors measured on the final databases by ``make view-arcs`` and
-  ``make view-arcs-top``. ``make signoff`` runs the first; the second runs by hand.
+* The slice's views' clock-to-output arcs are late arrivals only, and the top's SDC derates
+  them early by single factors measured on the slice's final database by ``make view-arcs``,
+  which ``make signoff`` runs. The top's early view takes each output's early arrival at the
+  load of the session that writes it (the SDC's 4 fF) and keeps the late view's load
+  dependence and transition times.
 * Power comes from the workload run's simulated activity at TT over its full-load window (the
   second tile's first beat to the last beat), and every slice copy counts at the power of
   ``u_slice_0``. Glitch power is left out.
@@ -444,11 +461,12 @@ These figures rest on estimates or leave something out:
 -----------
 
 For release 1.0, no sign-off item or project check is pending: both levels end SIGNOFF PASS in
-the signing run, and every project check of the same run passes. For release 1.2 (run 26), the
-read-back of the hand-off views is pending (section 6.1). Hold is thin at FF: +3.0 ps on the top and
+the signing run, and every project check of the same run passes. For release 1.2, nothing is
+pending either: both levels end SIGNOFF PASS in run 26, and every project check passes on its
+layout, the hand-off's read-back in run 27. Hold is thin at FF: +3.0 ps on the top and
 +2.2 ps on the slice, inside the 8 ps of hold uncertainty. The slices' early derate at the top is
-measured on the slice's final database, so a new layout needs ``make view-arcs`` and
-``make view-arcs-top`` again.
+measured on the slice's final database, so a new layout needs ``make view-arcs`` again, and
+``make view-arcs-top``, ``make handoff`` and ``make integration-check`` after it.
 
 6.4 Not run
 -----------
@@ -464,7 +482,8 @@ The following has not been run:
 ==========
 
 This guide's figures are release 1.0's, except where a paragraph names run 26 (release 1.2):
-the drop at full load in section 2.3 and the engine's early derate in section 6.1. Release 1.1 (``ID`` 0x504D0602) adds the non-finite result
+the drop at full load in section 2.3, the early views and the engine's early and late arrival in
+section 6.1, and run 27's read-back in section 1. Release 1.1 (``ID`` 0x504D0602) adds the non-finite result
 flag ``ERROR[1]`` as an ECO on release 1.0's routed top, with the same ports, pins, outline, power
 intent, clocks, port budgets and slices (runs 23, Padang-MME Specification, section 13).
 
@@ -492,7 +511,7 @@ flag is low from the assertion of ``rst_n`` and in the flush cycle of a rail los
 their levels, and the register port never acknowledges a request that it sampled low. Its top is
 laid out again (runs 25 and 26) and signed off by run 26 (SIGNOFF PASS at both levels, every
 project check passed). Its lockup latches hang on the net whose arrival puts them at the top
-registers' mean (Padang-MME Specification, section 10.7). A chip that reads its views derates
-them early by at most 0.745 at SS and 0.725 at FF (section 6.1). Its hand-off views are built
-(``make handoff``, run 26), and their read-back into the chip shell misses hold at FF with that
-derate (section 6.1).
+registers' mean (Padang-MME Specification, section 10.7). Its hand-off adds an early view for
+each corner, which a chip reads for the early analysis in place of an early derate on the block
+(section 6.1). The views were built by ``make handoff`` in run 27 on run 26's layout, and their
+read-back into the chip shell passes (section 1).

@@ -115,7 +115,7 @@ The stage groute is the global route with its repair, and its DRC column
 counts the detailed router's violations after its last pass; in a sign-off row it counts the routing and drc markers (18 and 12). The top's
 overflow column is its global route's (run 03); the slice's placement rows
 give the global placer's final overflow figure. Runs 04 (testbench, mutants and
-early sign-off), 05 (idle power), 13 (hold buffers), 15, 17 and 21 (hand-off views)
+early sign-off), 05 (idle power), 13 (hold buffers), 15, 17, 21 and 27 (hand-off views)
 have no stage figures and are recorded in their own files. Run 23 is
 release 1.1's build (``make signoff-1.1``): its first rows are release
 1.0's stages, which it rebuilt on its way to the ECO, and the rows marked
@@ -125,5 +125,5 @@ SS, and the sign-off rows sign-off's own. Run 24 judged the slice's power and dr
 (its own record). Run 25 is release 1.2's build: its closure rows give the closure step's setup
 at SS and hold at FF on sign-off's extraction, and its last row is a trial of the lockup latches'
 clocking from its placement. Run 26 lays the top out again from run 25's placement with the
-lockup latches' buffers balanced by arrival, and signs both levels off. A commit of (tree) marks a run on a working tree that was
+lockup latches' buffers balanced by arrival, and signs both levels off. Run 27 builds release 1.2's hand-off again on run 26's layout, with an early view beside each late one, and its read-back passes. A commit of (tree) marks a run on a working tree that was
 changed before the next commit; its record says what changed.

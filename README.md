@@ -24,19 +24,23 @@ Padang-MME Specification, section 13) and judges the static drop at full
 load. It is laid out again from its sources: the slices' layout is the same
 as before, and the top is a new run of the flow. Its figures come from run
 26 (runs/26), at commit 5eaaf42 for every design, constraint and flow file
-(later commits change records, documents, `signoff/pending` and the
-integration check's chip shell), in run 25's clone and build with the
-stages found up to date by content.
+(later commits change records, documents, `signoff/pending`, the
+hand-off's Liberty writer and the integration check), in run 25's clone
+and build with the stages found up to date by content. The hand-off
+views and their read-back come from run 27 (runs/27, commit 2717fc2) on
+the same layout.
 
 Both levels of release 1.2 end **SIGNOFF PASS** (the slice 27 checks,
 the top 29, with `--record`), and every project check of the same layout
-passes except the read-back of its hand-off views. The top's lockup latches now hang on the clock
+passes, the read-back of its hand-off views included. The top's lockup latches now hang on the clock
 net whose arrival puts them at the top registers' mean (commits 0a214ac
 and 5eaaf42, runs/26), which took flat skew from 118.8 to 79.9 ps and
-cleared run 25's clock slew miss. The hand-off views of release 1.2 are
-built (`make handoff`), and their read-back into the chip shell
-(`make integration-check`) misses hold at FF, the one open item; see
-below.
+cleared run 25's clock slew miss. The top's hand-off has an early
+Liberty view beside each late one (runs/27), so a chip times hold from
+each output's early arrival instead of derating the whole block by one
+factor. Nothing is pending. Not run: `make signoff` from a clean
+checkout and an empty build of the final commit (runs 26 and 27 reused
+run 25's build, stage by stage).
 
 Timing is at SS (0.63 V, 100 C) for setup and FF (0.77 V, 0 C) for hold,
 with 5% OCV and 32 ps and 8 ps of uncertainty. Power and the static drop
@@ -72,20 +76,7 @@ simulation of the final netlist (run 24, integration notes 2.3).
 | four-state reset and isolation (D8) | pass, `ID` 0x504D0602 | pass | tests/gate | met |
 | floorplan, both levels | utilization, keep-outs, pins, chains, layers | pass | tests/check_floorplan.tcl | met |
 | slices' early derate at the top | at most 0.95 of early/late alone | 0.9181 SS, 0.9350 TT, 0.9450 FF against 0.870, 0.885, 0.895 | `make view-arcs` | met |
-| the engine's early derate in the chip shell | at most 0.95 of early/late alone | 0.7864 SS, 0.7660 FF (`weight_ready`) against 0.745, 0.725 | `make view-arcs-top` | met |
-| hand-off read back | ports timed against budgets | FAIL: hold at FF -9.3 ps at `result_data[82]` (11 ports below 0) with the early derate 0.725 that the four flags need; +30.3 ps with release 1.0's 0.845, which overstates their early arrival; setup +18.8 ps at SS | `make integration-check` | missed |
-
-Open item of release 1.2, in `signoff/pending`: the hand-off's read-back.
-The views carry one clock-to-output arc per output, the late arrival, and
-a chip derates it early by one factor for the whole block. The four
-data-port flags, each a flop ANDed with the negated clear, arrive early
-at 0.7864 (SS) and 0.7660 (FF) of their late arrival, so the safe factor
-is 0.745 and 0.725; with it, the chip shell's hold at FF on
-`result_data`, whose ratio is about 0.96, falls to -9.3 ps, and with
-release 1.0's 0.840 and 0.845 the shell passes (+30.3 ps) but takes the
-flags' early arrival up to 47 ps late at SS. An early arc per output in
-the views, or a faster clear path for the flags, is the mend; neither is
-built (runs/26).
+| hand-off read back (run 27) | ports timed against budgets; every output's arrival in the chip shell within the block's early and late arrival | 758 of 797 bits timed; setup +18.8 ps at SS (`weight_ready`); hold +43.4 ps at FF (`cfg_addr[12]`), +54.8 ps on an output (`result_data[82]`); the shell's early arrivals 6.83 ps or more before the block's, its late ones 15.97 ps or more after; `make integration-check-early-bad` fails | `make integration-check` | met |
 
 Known weaknesses, listed with their runs:
 
@@ -104,11 +95,11 @@ Known weaknesses, listed with their runs:
   late. The placement's repair left `pwr_sleep_ack` at +6.1 ps (runs/25).
 - The four data-port flags are each a flop ANDed with the negated clear,
   so their early and late arrivals differ by up to 185 ps at SS (the late
-  path starts at the power sequencer's `flush` flop). The views carry the
-  late arrival alone, and a chip must derate them early by at most 0.745
-  at SS and 0.725 at FF, against 0.840 and 0.845 for release 1.0
-  (integration notes 6.1, runs/26). A copy of the clear placed by the
-  outputs would narrow the gap; it is not built.
+  path starts at the power sequencer's `flush` flop). A chip must read
+  the top's early views (`lib/padang_mme_*_min.lib`) for hold, since no
+  single early derate on the late views serves both these flags and
+  `result_data` (integration notes 6.1, runs/26 and runs/27). The early
+  views keep the late views' transition tables and load dependence.
 - The lockup latches' buffers are balanced on the tree stage's estimates
   and not again after routing; flat timing on run 26's layout finds no
   latch among the twenty earliest or latest clock pins.
@@ -163,7 +154,7 @@ Known weaknesses, listed with their runs:
 |---|---|---|---|
 | 1.0 | fcae887 | runs/20 (commit 3aaf3de, whose design, constraint and flow files fcae887 carries unchanged); hand-off runs/21; rebuilt in runs/22 and runs/23 | SIGNOFF PASS at both levels, every project check passed |
 | 1.1 | c9211de | runs/23, `make signoff-1.1` at commit 4167633 | SIGNOFF PASS of the ECO's configuration, every project check passed |
-| 1.2 | 5eaaf42 (design, constraint and flow files; later commits change records, documents, `signoff/pending` and the chip shell) | runs/26 (`make slice-signoff` at 0b3c718, the top's run at 22a5014) | SIGNOFF PASS at both levels, every other project check passed; hand-off built (runs/26), its read-back misses hold at FF (one open item) |
+| 1.2 | 5eaaf42 (design, constraint and flow files; later commits change records, documents, `signoff/pending`, the hand-off's Liberty writer and the integration check) | runs/26 (`make slice-signoff` at 0b3c718, the top's run at 22a5014); hand-off runs/27 at 2717fc2 | SIGNOFF PASS at both levels, every project check passed |
 
 The `v1.0` tag is not in this repository; the table names each release's
 commit. `rtl/`, `tb/` and `model/` hold release 1.2. Release 1.0 and
@@ -173,15 +164,15 @@ release 1.1 rebuild from their own commits (`make signoff` at fcae887,
 Release 1.2 builds and is checked from a clean checkout with
 
     make -j3 signoff THREADS=6 SIGNOFF_ARGS=--record
+    make view-arcs-top THREADS=6
     make handoff THREADS=6
     make integration-check THREADS=6
-    make view-arcs-top THREADS=6
 
 `make signoff` builds both levels from their sources, runs both sign-off
 runs and then every project check (floorplan at both levels, SLVT share,
 idle power, scan shift, four-state reset and isolation, flat timing,
 `view-arcs`). `make handoff` writes GDS, netlists, UPF, SPEF, SDC by mode
-and LEF and Liberty by corner under `build/handoff/`, with
+and LEF and Liberty by corner (for the top, a late and an early view) under `build/handoff/`, with
 `MANIFEST.csv`; none of it is committed. `doc/integration.rst` is the
 guide for chip integration.
 
@@ -218,9 +209,9 @@ counts as signed off.
 | `make scan-enable` | after `make signoff`, the `scan_en` tree's delay and the lead a tester must leave, at SS, for both levels |
 | `make picture` | the picture of the routed top above, `runs/padang_mme_routed.png` |
 | `make view-arcs` | after `make signoff`, the slice timed alone at each corner without derates: fails when the top's early derate on the slices is above 0.95 of the smallest early to late arrival at a slice output. `make view-arcs-bad` gives it a derate of 0.95, and fails |
-| `make view-arcs-top` | after `make signoff`, the same for the top's own views at SS and FF, against the integration check's chip shell. `make view-arcs-top-bad` gives it 0.95, and fails |
+| `make view-arcs-top` | after `make signoff`, the early and late arrival at each top output at SS and FF, timed alone without derates on the final database, for `make integration-check` |
 | `make handoff` | after `make signoff`, the hand-off views under `build/handoff/`. It rebuilds no stage and stops if a final file or sign-off report is missing |
-| `make integration-check` | the top's LEF and Liberty read back into a chip shell, with its ports timed against their budgets at SS and FF. `make integration-check-bad` runs it on copies of the views with one port taken out, and fails |
+| `make integration-check` | after `make view-arcs-top` and `make handoff`, the top's LEF and late and early Liberty read back into a chip shell, with its ports timed against their budgets at SS and FF and each output's arrival compared with `make view-arcs-top`'s. `make integration-check-bad` runs it on copies of the views with one port taken out, and `make integration-check-early-bad` on copies whose early views are the late ones; both fail |
 
 Each flow stage writes a database under `build/` and is redone only when the
 content of its inputs changes. The thread counts are pinned in the Makefile
