@@ -463,7 +463,8 @@ These figures rest on estimates or leave something out:
 For release 1.0, no sign-off item or project check is pending: both levels end SIGNOFF PASS in
 the signing run, and every project check of the same run passes. For release 1.2, nothing is
 pending either: both levels end SIGNOFF PASS in run 26, and every project check passes on its
-layout, the hand-off's read-back in run 27. Hold is thin at FF: +3.0 ps on the top and
+layout, the hand-off's read-back in run 27; run 28 built and checked all of it again from a clean
+checkout of one commit, with the same figures. Hold is thin at FF: +3.0 ps on the top and
 +2.2 ps on the slice, inside the 8 ps of hold uncertainty. The slices' early derate at the top is
 measured on the slice's final database, so a new layout needs ``make view-arcs`` again, and
 ``make view-arcs-top``, ``make handoff`` and ``make integration-check`` after it.
@@ -514,4 +515,7 @@ project check passed). Its lockup latches hang on the net whose arrival puts the
 registers' mean (Padang-MME Specification, section 10.7). Its hand-off adds an early view for
 each corner, which a chip reads for the early analysis in place of an early derate on the block
 (section 6.1). The views were built by ``make handoff`` in run 27 on run 26's layout, and their
-read-back into the chip shell passes (section 1).
+read-back into the chip shell passes (section 1). Run 28 built release 1.2 from a clean checkout of
+commit 0f685d4, signed off both levels, ran every project check and built the views again, with
+every figure as in runs 26 and 27 and every view equal apart from the time stamps of the GDS and
+SPEF files.

@@ -109,6 +109,10 @@ run    commit       level       stage       WNS (ps)   TNS (ps)  hold    overflo
 26     0b3c718      mme_slice   sign-off    +38.8      0         +2.1    --        0      4,488.2     PASS: 27 checks; --record
 26     5eaaf42      padang_mme  sign-off    --         --        --      --        --     6,229.5     stopped: clocks failed on a stale pending row
 26     22a5014      padang_mme  sign-off    +24.8      0         +4.8    --        0      6,229.5     PASS: 29 checks; --record
+28     0f685d4      padang_mme  route       +0.5       0         +5.8    0         0      6,229.5     clean checkout; 17 passes
+28     0f685d4      padang_mme  closure     +27.6      0         +4.0    --        0      6,229.5     run 26's figures
+28     0f685d4      mme_slice   sign-off    +38.8      0         +2.1    --        0      4,488.2     PASS: 27 checks; --record
+28     0f685d4      padang_mme  sign-off    +24.8      0         +4.8    --        0      6,229.5     PASS: 29 checks; --record
 =====  ===========  ==========  ==========  =========  ========  ======  ========  =====  ==========  ===============================
 
 The stage groute is the global route with its repair, and its DRC column
@@ -125,5 +129,5 @@ SS, and the sign-off rows sign-off's own. Run 24 judged the slice's power and dr
 (its own record). Run 25 is release 1.2's build: its closure rows give the closure step's setup
 at SS and hold at FF on sign-off's extraction, and its last row is a trial of the lockup latches'
 clocking from its placement. Run 26 lays the top out again from run 25's placement with the
-lockup latches' buffers balanced by arrival, and signs both levels off. Run 27 builds release 1.2's hand-off again on run 26's layout, with an early view beside each late one, and its read-back passes. A commit of (tree) marks a run on a working tree that was
+lockup latches' buffers balanced by arrival, and signs both levels off. Run 27 builds release 1.2's hand-off again on run 26's layout, with an early view beside each late one, and its read-back passes. Run 28 builds release 1.2 from a clean checkout of 0f685d4, and every figure equals run 26's. A commit of (tree) marks a run on a working tree that was
 changed before the next commit; its record says what changed.

@@ -22,13 +22,13 @@ the notes for chip integration are `doc/integration.rst`.
 Release 1.2 mends six defects of the always-on top (listed in the
 Padang-MME Specification, section 13) and judges the static drop at full
 load. It is laid out again from its sources: the slices' layout is the same
-as before, and the top is a new run of the flow. Its figures come from run
-26 (runs/26), at commit 5eaaf42 for every design, constraint and flow file
-(later commits change records, documents, `signoff/pending`, the
-hand-off's Liberty writer and the integration check), in run 25's clone
-and build with the stages found up to date by content. The hand-off
-views and their read-back come from run 27 (runs/27, commit 2717fc2) on
-the same layout.
+as before, and the top is a new run of the flow. Its signing run is run
+28 (runs/28): `make -j3 signoff`, `make view-arcs-top`, `make handoff`
+and `make integration-check` from a clean checkout of commit 0f685d4
+and an empty build, with the top's sign-off run started again with
+twelve jobs. Every figure below is run 28's, and each equals the one
+that runs 26 and 27 (runs/26, runs/27) read in run 25's reused build;
+later commits change records and documents only.
 
 Both levels of release 1.2 end **SIGNOFF PASS** (the slice 27 checks,
 the top 29, with `--record`), and every project check of the same layout
@@ -38,9 +38,7 @@ and 5eaaf42, runs/26), which took flat skew from 118.8 to 79.9 ps and
 cleared run 25's clock slew miss. The top's hand-off has an early
 Liberty view beside each late one (runs/27), so a chip times hold from
 each output's early arrival instead of derating the whole block by one
-factor. Nothing is pending. Not run: `make signoff` from a clean
-checkout and an empty build of the final commit (runs 26 and 27 reused
-run 25's build, stage by stage).
+factor. Nothing is pending.
 
 Timing is at SS (0.63 V, 100 C) for setup and FF (0.77 V, 0 C) for hold,
 with 5% OCV and 32 ps and 8 ps of uncertainty. Power and the static drop
@@ -48,7 +46,7 @@ are at TT over the workload run's full-load window, from the second tile's
 first beat to its last beat (1,269 to 5,658 ns), with activity from a
 simulation of the final netlist (run 24, integration notes 2.3).
 
-| target | limit | measured (run 26) | check | state |
+| target | limit | measured (run 28) | check | state |
 |---|---|---|---|---|
 | slice sign-off | SIGNOFF PASS | PASS, 27 checks | `signoff` | met |
 | slice setup and hold | slack at least 0 | setup +38.8 ps, hold +2.1 ps | `slack` | met |
@@ -76,7 +74,7 @@ simulation of the final netlist (run 24, integration notes 2.3).
 | four-state reset and isolation (D8) | pass, `ID` 0x504D0602 | pass | tests/gate | met |
 | floorplan, both levels | utilization, keep-outs, pins, chains, layers | pass | tests/check_floorplan.tcl | met |
 | slices' early derate at the top | at most 0.95 of early/late alone | 0.9181 SS, 0.9350 TT, 0.9450 FF against 0.870, 0.885, 0.895 | `make view-arcs` | met |
-| hand-off read back (run 27) | ports timed against budgets; every output's arrival in the chip shell within the block's early and late arrival | 758 of 797 bits timed; setup +18.8 ps at SS (`weight_ready`); hold +43.4 ps at FF (`cfg_addr[12]`), +54.8 ps on an output (`result_data[82]`); the shell's early arrivals 6.83 ps or more before the block's, its late ones 15.97 ps or more after; `make integration-check-early-bad` fails | `make integration-check` | met |
+| hand-off read back | ports timed against budgets; every output's arrival in the chip shell within the block's early and late arrival | 758 of 797 bits timed; setup +18.8 ps at SS (`weight_ready`); hold +43.4 ps at FF (`cfg_addr[12]`), +54.8 ps on an output (`result_data[82]`); the shell's early arrivals 6.83 ps or more before the block's, its late ones 15.97 ps or more after; `make integration-check-early-bad` fails | `make integration-check` | met |
 
 Known weaknesses, listed with their runs:
 
@@ -135,11 +133,14 @@ Known weaknesses, listed with their runs:
 - Results repeat at a fixed thread count on one machine, not across
   machines (runs/19, runs/22, runs/23). The slice's stages run at
   `THREADS` = 6 and the top's at `TOP_THREADS` = 12.
-- `make signoff` from a clean checkout takes several hours: on run 25's
-  machine the slice's stages took 50 minutes, the top's 65 minutes and
-  the two sign-off runs about 80 minutes each side by side. The top's run
-  reads the slice's report, so it starts only once the slice's has ended,
-  as `make signoff` orders them.
+- `make signoff` from a clean checkout takes several hours: in run 28
+  the slice's stages took 44 minutes, the top's ended 118 minutes after
+  the start (51 of them in detailed routing), the slice's sign-off run 86
+  minutes and the top's 81 minutes at twelve jobs, after the slice's,
+  whose report it reads: about 3.5 hours to the top's verdict, then the
+  project checks and the hand-off. At `THREADS` = 6 the Makefile runs the
+  top's sign-off with six jobs; run 28 stopped that and ran it with
+  twelve through `SIGNOFF`.
 - The Liberty views of both levels are func-mode only, and no chip-level
   tool other than OpenSTA has read them (runs/21).
 - Release 1.1's ECO scripts (`flow/scripts/eco_function.tcl`,
@@ -154,7 +155,7 @@ Known weaknesses, listed with their runs:
 |---|---|---|---|
 | 1.0 | fcae887 | runs/20 (commit 3aaf3de, whose design, constraint and flow files fcae887 carries unchanged); hand-off runs/21; rebuilt in runs/22 and runs/23 | SIGNOFF PASS at both levels, every project check passed |
 | 1.1 | c9211de | runs/23, `make signoff-1.1` at commit 4167633 | SIGNOFF PASS of the ECO's configuration, every project check passed |
-| 1.2 | 5eaaf42 (design, constraint and flow files; later commits change records, documents, `signoff/pending`, the hand-off's Liberty writer and the integration check) | runs/26 (`make slice-signoff` at 0b3c718, the top's run at 22a5014); hand-off runs/27 at 2717fc2 | SIGNOFF PASS at both levels, every project check passed |
+| 1.2 | 0f685d4 | runs/28, `make -j3 signoff` and the hand-off from a clean checkout of 0f685d4; runs/26 and runs/27 gave the same figures | SIGNOFF PASS at both levels, every project check passed |
 
 The `v1.0` tag is not in this repository; the table names each release's
 commit. `rtl/`, `tb/` and `model/` hold release 1.2. Release 1.0 and
